@@ -1,0 +1,201 @@
+Ranging receiver design review
+==============================
+
+The plan was reviewed before any design work by working concrete cases through
+it: area and pin counts against the floorplan, timing budgets across boundaries
+and corners, the clock and power plans, and the design's own hazards. Only faults
+that could be shown with a failing case were kept. Every one was fixed in the plan
+before the specification was written. Pacing the sample periods by the lane FIFOs
+changed the architecture later, so that change was reviewed in the same way.
+
+The last column names the test or run that covers each fix. Testbench runs are
+named by their ``+test=`` argument, and this column is the plan of record for
+them.
+
+Review of the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A lane's 16 TRS entries become final in slots 0 to 15 of the last sample
+       of a segment and are reused 20 cycles later, while the dump port takes
+       one sum a cycle. Two lanes that close a segment in the same period need
+       32 dump cycles within 20. With 16 TRS windows aligned, about 235 of the
+       256 sums were lost.
+     - serious
+     - Lane ``k`` closes its segments at ``T mod 64 = floor(64 k / CORR_LANES)``,
+       so no two lanes close within two periods, and a window that opens between
+       boundaries starts with a short segment. The closing lane holds the dump
+       port for its 16 consecutive cycles.
+     - ``+test=workload`` opens every TRS window in one sample period and checks
+       every tap sum against the reference model.
+   * - R2
+     - While a TRS window was open all 16 accumulator entries were in use, so a
+       burst job had no entry, and its sums had nowhere to go but the TRS
+       beam-state words. The peak of 256 TRS and 48 PSS MACs could not run.
+     - serious
+     - The accumulator file has 20 entries, one for each slot. Job sums go to a
+       job result store in flops and never into beam state.
+     - ``+test=workload`` runs a PSS search during every TRS window, and
+       ``FIGURE macs_per_sample`` counts only MACs whose results were checked.
+   * - R3
+     - The stored TRS replica was reused over the four comb periods of a symbol
+       without the factor ``j^c`` between them. For comb phases 1 to 3 the four
+       periods cancel and every tap holds only noise.
+     - serious
+     - Each beam has a 2-bit comb phase, and the lane swaps and negates the
+       replica components at every 512-sample boundary.
+     - ``+test=trs_comb`` with comb phases 0, 1, 2 and 3.
+   * - R4
+     - A frequency loop driven by the prompt phase from burst to burst pulls in
+       only ±1/(2T), which is ±25 Hz for bursts 20 ms apart. A Doppler of 233 Hz
+       then locks 250 Hz off, and the reported frequency is wrong.
+     - serious
+     - The FLL uses the change of prompt phase within a burst. The prompt after
+       the first half of the burst is copied into loop state, and the second
+       half is the total less that copy, 0.5 ms later, which pulls in about
+       ±1 kHz. Phase from burst to burst is used only once the error is well
+       inside ±1/(2T).
+     - ``+test=fll`` with a 233 Hz carrier offset and the frequency checked.
+   * - R5
+     - The lane clock gates were closed in the reset state, so the gated flops
+       never saw their synchronous reset. Idle lanes stayed unknown in four-state
+       simulation, and a core reset in mid-traffic left stale flags in them.
+     - serious
+     - Each correlator lane's clock gate is forced open while ``core_rst_n`` is
+       asserted and for 4 cycles after it.
+     - Four-state reset simulation with every lane idle. ``+test=reset_core`` in
+       mid-traffic.
+   * - R6
+     - The handshake between ``hclk`` and ``clk_core`` used toggles, which fall
+       out of step when one side is reset alone. A core reset replayed the last
+       access, an access in flight ended OKAY although it was never done, and an
+       ``hclk`` reset issued an access that was never requested.
+     - serious
+     - A four-phase level handshake whose idle state is the reset state of both
+       sides. Each side sees the other's reset through a reset synchronizer. An
+       access pending at a core reset ends with ERROR, and an acknowledge that
+       matches no request is ignored.
+     - ``+test=reset_core`` and ``+test=reset_hclk``, each with the reset after
+       an odd and after an even number of accesses, with an access pending, and
+       with an access in the first cycle after release.
+   * - R7
+     - A sync sample cleared the lane counters, which were also the scheduler's
+       time base. A lane reset or a lost frame moved every beam's window times,
+       and a core reset alone could wait for a sync sample without end.
+     - serious
+     - Lane counts run free and are never cleared by a sync sample. The front end
+       pairs samples on count minus a learned offset, and the core owns the
+       sample time, which only ``core_rst_n`` clears. The transceiver sends a
+       sync sample on both lanes every 10 ms, as an interface assumption.
+     - ``+test=reset_rx0`` and ``+test=reset_rx1`` in mid-traffic with beams
+       tracked, ``+test=reset_core``, and ``+test=lanes`` with the lanes started
+       at different counts.
+   * - R8
+     - The core area was too small. The plan's own flops came to about 23,000,
+       and 25,000 after the fixes of R2 and R4. Their scan flops alone took
+       8,400 µm² against 8,000 µm² allowed for every cell, so the floorplan would
+       have started at 63%.
+     - serious
+     - A budget of 25,000 flops and 11,500 µm² of cells, which gives a core of
+       about 50,000 µm². ``CORR_LANES`` is set from the first synthesis, and the
+       outline is derived again from it.
+     - Cell and flop counts of the first synthesis in the run records, and the
+       utilization check on the floorplan.
+   * - R9
+     - The single-cycle accumulate wrote the regfile directly. Its 50 ps setup
+       with the 10% derate, and the hold buffers that its pins need, left about
+       5 ps, which a placed 32-bit adder cannot meet.
+     - serious
+     - The cycle ends at the write register, which is also the bypass register,
+       and the regfile is written from it on the next cycle. The bypass covers
+       both writes in flight. The adder is a prefix adder and may use SLVT cells.
+     - Setup at SS on the accumulate path of the placed design.
+       ``+test=workload`` checks every beam-state word against the model.
+   * - R10
+     - The stream outputs seemed to fail. 813.8 ps less the 360 ps budget and
+       25 ps of uncertainty left about 61 ps after 350 ps of derated insertion,
+       because the plan had not said where a port budget starts.
+     - serious, closed by a definition
+     - Port budgets count from the mean clock arrival at the registers, since the
+       chip's tree clocks the far end at the same latency. Registers on port
+       paths sit within 40 ps of that mean.
+     - Port budgets and port register skew in the sign-off timing check, mode
+       ``func``.
+   * - R11
+     - With ``strm_ready`` registered, the output register has to decide before
+       it sees the ready that takes its word, so words are lost or sent twice
+       under back-pressure.
+     - serious
+     - The output register loads whenever ``strm_valid`` is low or ``strm_ready``
+       is high. ``strm_ready`` drives only that load enable, through a buffer
+       tree.
+     - ``+test=stream`` with random ``strm_ready``, every word received once and
+       in order.
+   * - R12
+     - A falling-edge capture flop late in a chain takes the bit that the
+       rising-edge flop before it has just loaded, so the chain loses a stage.
+     - minor
+     - The falling-edge flops come first in their chain, straight after
+       ``scan_in``.
+     - Scan shift simulation through every chain, with each chain's length
+       checked.
+   * - R13
+     - Power straps on M5 and M6 would take layers that are given to signals, in
+       the crowded middle strip.
+     - minor
+     - Power is on the M1 and M2 rails and the M8 and M9 mesh only, joined by via
+       stacks. The SRAMs' M4 stripes are reached by via stacks from M8.
+     - Routing layer check on the placed design. Static IR drop in sign-off.
+   * - R14
+     - The requantization settings were shown crossing into the lane clocks,
+       although requantization runs in ``clk_core``. A multi-bit setting passed
+       through separate bit synchronizers can be seen wrong for a cycle.
+     - minor
+     - The settings stay in ``clk_core``. Only the lane enable crosses.
+     - Clock-domain crossing check in sign-off.
+   * - R15
+     - AHB and the stream both drained the measurement FIFO, so a 64-bit entry
+       could be split between two 32-bit reads and the stream's records lost
+       words.
+     - minor
+     - ``STREAM_EN`` selects the one side that drains the FIFO. AHB reads through
+       a 64-bit holding register that the read of the low half loads.
+     - ``+test=stream``, AHB reads with ``STREAM_EN`` set and clear while the
+       stream is stalled and while it drains.
+
+Review of sample period pacing
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The fixed 20-cycle sample schedule cannot keep up with a lane clock that
+       is slightly fast. A lane 20 ppm fast delivers a sample every 19.9996 core
+       cycles, so a fixed 20-cycle period overflows the 8-entry FIFO in about
+       6.5 ms. Each lost sample moves the sample time by 16.3 ns, or 4.9 m of
+       range. Pacing by arrival alone would put slot 19 on slot 0 of the next
+       period about once in 2,500 periods.
+     - serious
+     - Periods are paced by the FIFO fill and last 19, 20 or 21 to 24 cycles
+       (Ranging receiver specification, section "Sample period pacing"). Slots
+       0 to 18 run in every period, and slot 19 serves only the beam-job
+       channel, which paces itself, so no sample or sum is lost. The scheduler,
+       the dumps and the loop filters work on the sample time, never on cycle
+       counts.
+     - ``+test=pacing`` with the lane clocks fast and slow.

@@ -1,0 +1,503 @@
+Ranging receiver specification
+==============================
+
+The ranging receiver (``ranging_rx``) takes two antenna streams of 12-bit I/Q at
+61.44 Msps from an RF transceiver, tracks up to 16 gNB beams by their SSB and TRS
+bursts, and reports each beam's timing, carrier phase and frequency to the
+navigation engine. It is built flat in ASAP7 at 1228.8 MHz, so one sample period
+is nominally 20 core cycles. The block has about 50,000 standard cells and 17
+SRAM macros.
+
+The only sizing parameter is ``CORR_LANES``, the number of correlator lanes (16,
+accepted range 12 to 24). Lane ``k`` tracks beam ``k``, so the number of beams is
+``BEAMS = min(CORR_LANES, 16)``. Lanes at index 16 and above serve burst jobs only.
+
+Ports, registers, record formats and the rules for requests that meet on one
+resource are given in the interface notes. This document gives the units, their
+arithmetic and the physical plan. Where a figure here is exact, the reference
+model in ``tb/`` computes the same bits.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============================ ============ =====================================================
+clock           source                       period       contents
+=============== ============================ ============ =====================================================
+``clk_core``    chip PLL, east edge          813.8 ps     FIFO read sides, front end, correlators, loop
+                                                          processor, scheduler, register bank, stream, SRAMs
+``rx0_clk``     transceiver, west edge       4069 ps      lane 0 capture, deserializer, count, FIFO write
+``rx1_clk``     transceiver, west edge       4069 ps      lane 1, as lane 0
+``hclk``        fabric, east edge            2500 ps      AHB-Lite slave and its side of the handshake
+``scan_clk``    south edge                   10 ns        shift only
+=============== ============================ ============ =====================================================
+
+The four functional clocks are asynchronous to each other. Both lane clocks come
+from one transceiver and have the same nominal rate, but neither their phase nor
+their exact rate relative to ``clk_core`` is known.
+
+Each domain has an active-low reset that is asserted asynchronously and released
+through a reset synchronizer in that domain (``core_rst_n``, ``hresetn``,
+``rx0_rst_n``, ``rx1_rst_n``). Behind the synchronizer every register has a
+synchronous reset, because the ASAP7 scan flops have no reset pin. The
+synchronizer flops are the only asynchronous-reset cells and stay out of the scan
+chains. A pair of domains that share a FIFO or a handshake also sees the partner's
+reset through a reset synchronizer in its own domain.
+
+Two modes are timed. In ``func`` the functional clocks run. In ``shift``
+(``test_mode = 1``, ``scan_en = 1``) the clock mux at each domain root selects
+``scan_clk``, the reset synchronizers are bypassed so that every domain reset is
+released, and every clock gate is open. Capture is not a timed mode.
+
+Clock muxes, clock gates, data synchronizers, reset synchronizers and SRAMs are
+each behind a wrapper module (``clock_mux``, ``clock_gate``, ``sync_2ff``,
+``reset_sync``, ``sram_256x128``, ``sram_256x64``, ``regfile_128x64``).
+
+Data flow
+---------
+
+=================== ================================ ====================================================== ===========
+unit                module                           function                                               cells
+=================== ================================ ====================================================== ===========
+lane receiver x2    ``lane_rx``                      DDR capture, deserializer, sample count, FIFO write    1,500 each
+front end           ``front_end``                    FIFO read, pairing, sample time, requantizer,          5,000
+                                                     decimators, sample broadcast, window writer
+correlator array    ``corr_array``, ``corr_lane``    one complex MAC per lane per cycle, burst buffers,     2,200 a lane
+                                                     replica memories, job engine, dump arbiter
+loop processor      ``loop_proc``                    NCOs, CORDIC, beam-state accumulation, job results,    10,000
+                                                     discriminators, loop filters, measurement records
+burst scheduler     ``burst_sched``                  per-beam windows, buffer slots, job dispatch           2,500
+host interface      ``ahb_slave``, ``reg_bank``      AHB-Lite slave, handshake into ``clk_core``, registers 3,000
+measurement stream  ``meas_stream``                  16-entry record FIFO, 64-bit valid/ready port          1,500
+=================== ================================ ====================================================== ===========
+
+Samples flow west to east. Each lane receiver timestamps its samples in its own
+clock and writes them into an asynchronous FIFO. The front end pairs the two
+antennas on one core sample time, requantizes them to 8 bits and broadcasts them
+along the correlator array, and it writes scheduled SSB windows into the burst
+buffers at 7.68 or 3.84 Msps. The correlator lanes correlate the broadcast
+samples against TRS replicas and the job engine's burst-buffer streams against
+PSS, SSS and DMRS replicas. Their sums go through one dump port to the loop
+processor, which derotates them, accumulates beam state, closes the tracking
+loops at the end of each burst and sends measurement records to the stream.
+
+Lane receiver
+-------------
+
+Each lane has a forwarded clock ``rxN_clk``, three data bits ``rxN_data[2:0]``
+and a frame strobe ``rxN_frame``, all double data rate and centre aligned. A
+sample is 24 bits, I[11:0] in bits 23 to 12 and Q[11:0] in bits 11 to 0, both two's
+complement. It is sent in eight unit intervals, MSB first: unit interval ``u``
+(0 to 7) carries sample bits ``23-3u``, ``22-3u`` and ``21-3u`` on ``data[2]``,
+``data[1]`` and ``data[0]``. Even unit intervals are captured on the rising edge
+and odd ones on the falling edge, so a sample takes four clock cycles and the
+lane carries 61.44 Msps.
+
+``frame`` is high during unit intervals 0 and 1 of every sample and low during
+2 to 7. A sync sample holds ``frame`` high for all eight. The transceiver sends a
+sync sample on both lanes at the same ADC instant at every 10 ms radio frame
+boundary. The design needs only that both lanes' sync samples come from one
+instant; it does not depend on their spacing.
+
+Four rising-edge flops (``rise_data_q``, ``rise_frame_q``) and four falling-edge
+flops (``fall_data_q``, ``fall_frame_q``) sit next to the pins. At each rising edge
+the deserializer takes the pair captured in the cycle before (rise then fall),
+six data bits and two frame bits. A frame start is a pair with both frame bits
+high that follows a pair with both low. A two-bit pair counter is cleared at a
+frame start and otherwise counts modulo 4, so a lost strobe only shifts
+alignment until the next start. The sample is complete when the fourth pair is
+in, and it is a sync sample when all eight frame bits were high.
+
+The sample count is a free-running 32-bit counter, cleared only by the lane's
+own reset. The first complete sample after reset gets timestamp 0, and each later
+one the next value. The FIFO entry (24 data bits, 32-bit timestamp, sync flag) is
+written at the second rising edge after the rising edge that captured unit
+interval 6 of the sample. This is 1.5 lane cycles after the last unit interval
+and never depends on ``clk_core``, so the timestamp latency is the same for every
+FIFO pointer phase.
+
+The FIFO has 8 entries in flops, written in the lane clock and read in the core
+clock, with Gray-coded 4-bit pointers passed through ``sync_2ff``. When the FIFO
+is full, the new sample is dropped. The read side counts lost samples from the
+gaps in the timestamps, so no count has to cross the clock boundary. The lane enable is the only signal from the core to the lane and
+crosses through ``sync_2ff``. A disabled lane keeps counting samples but writes
+none.
+
+A reset of either the lane or the core holds both sides of that FIFO in reset
+until both are released. The lane side sees ``core_rst_n`` through a reset
+synchronizer in the lane clock, and the read side sees the lane reset through one
+in the core clock.
+
+Front end
+---------
+
+FIFO read and pairing
+~~~~~~~~~~~~~~~~~~~~~
+
+The core owns a 32-bit sample time ``T``, cleared only by ``core_rst_n``. It
+advances by one at the start of every sample period. Each lane is in one of two
+states on the read side: unsynchronized or synchronized with a 32-bit offset
+``O``. A synchronized sample with timestamp ``ts`` belongs to core time
+``ts - O``. A lane is *live* when it is enabled, out of reset on both sides and
+synchronized.
+
+At most one FIFO word per lane is popped each cycle. Let ``N`` be the time of the
+period that is to start next.
+
+* An unsynchronized lane pops and discards every word that is not a sync sample.
+* A synchronized lane pops and discards a word whose time is below ``N`` (the
+  dropped count goes up). A word whose time equals ``N`` is *ready* and waits.
+  A word whose time is above ``N`` stays in the FIFO, and that lane's antenna is
+  zero for period ``N`` (the missing count goes up).
+* An unsynchronized lane with a sync sample at the head learns its offset:
+
+  - if no lane is synchronized, ``O = ts - N``, and the word is ready;
+  - if the other lane is synchronized and took a sync sample at core time
+    ``S`` with ``N - S <= 2``, then ``O = ts - S``, and the usual rules then drop
+    the word or make it ready;
+  - otherwise the word waits at the head, for at most 4 periods, for the other
+    lane's sync sample. After that it is discarded and the lane stays
+    unsynchronized (the sync mismatch count goes up).
+
+* A synchronized lane that takes a sync sample records ``S`` as its last sync
+  time. A sync sample on a synchronized lane does not change its offset.
+* A live lane that has had its antenna zeroed because its FIFO was empty for 4
+  periods in a row becomes unsynchronized.
+
+Sample period pacing
+~~~~~~~~~~~~~~~~~~~~
+
+The lane clocks are asynchronous to ``clk_core``, so a sample period cannot be a
+fixed 20 cycles. A transceiver 20 ppm fast delivers a sample every 19.9996 core
+cycles, and a fixed period would overflow the 8-entry FIFO in about 6.5 ms. The
+period is therefore paced by the FIFOs. Let ``c`` be the number of cycles since
+the current period started. The next period starts at the first cycle at which
+
+* every live lane has a ready word, and ``c >= 20``; or
+* every live lane has a ready word, ``c = 19``, and some live lane holds 3 or more
+  words (a short period); or
+* ``c = 24`` (a late period: live lanes without a ready word are zero, and the
+  late count goes up); or
+* no lane is live and ``c = 20``.
+
+A period is therefore 19, 20 or 21 to 24 cycles long. In steady state a fast lane
+gives one 19-cycle period about every 2,500 periods at 20 ppm and a slow lane one
+21-cycle period. Only slot 19 is affected. In a 19-cycle period it does not run,
+and in a longer one the slots after 19 are idle. Slots 0 to 18 run in every
+period, so no sample or TRS sum is ever lost to pacing. Slot 19 serves only the
+self-paced beam job channel (see the job engine), whose step is simply not taken.
+
+Requantizer and broadcast
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each 12-bit component ``x`` of a live lane becomes
+``y = sat8((x + r) >>> s)``, where ``s`` is ``REQ_SHIFT`` (0 to 4),
+``r = 2^(s-1)`` for ``s > 0`` and 0 for ``s = 0``, and ``sat8`` clamps to -128 to
+127. A lane that is not live gives 0 for both components.
+
+The broadcast carries a one-cycle strobe, ``T``, the live flags and the four
+8-bit components (antenna 0 I and Q, antenna 1 I and Q). It is registered at the
+front end and again at the middle of the correlator array, so the eastern lanes
+see each period one cycle after the western ones. Every lane uses ``T`` from the
+broadcast, never its own count, so this skew has no effect on the sums.
+
+Decimators
+~~~~~~~~~~
+
+Four halfband stages per antenna and component give 30.72, 15.36, 7.68 and
+3.84 Msps. They share one datapath over the cycles of the period. Each stage uses
+the 7-tap halfband filter with taps (-1, 0, 9, 16, 9, 0, -1) / 32. For a stage
+whose input sequence is ``u``, the output taken at input index ``m`` is::
+
+    v = sat8((-u[m-6] + 9*u[m-4] + 16*u[m-3] + 9*u[m-2] - u[m] + 16) >>> 5)
+
+Stage 1 takes the requantized samples, with input index ``T``, and gives an
+output when ``T[0] = 1``. Stage ``k`` gives an output when the low ``k`` bits of
+``T`` are all ones, using the last seven outputs of stage ``k-1``. The 7.68 Msps
+stream is stage 3 (``T[2:0] = 7``) and the 3.84 Msps stream is stage 4
+(``T[3:0] = 15``). Each output is labelled with the ``T`` at which it is
+produced. The delay lines start at zero after a core reset.
+
+Window writer
+~~~~~~~~~~~~~
+
+The burst buffers hold 16 slots, eight per antenna. Slot ``b`` belongs to antenna
+``b[3]``, lies in macro ``u_burst_buf_<b[3:1]>``, and takes words 0 to 127
+(``b[0] = 0``) or 128 to 255 (``b[0] = 1``). A slot holds 1024 samples of 8-bit I
+and Q, eight to a 128-bit word, sample ``j`` of the word in bits ``16j+15`` to
+``16j`` with I in the upper byte.
+
+A window is opened with a slot, a mode and a start time ``T0``:
+
+* SSB mode: the 7.68 Msps stream of the slot's antenna. The first output with
+  label at or after ``T0`` starts symbol 0. Each of four symbols drops
+  ``CP_LEN`` samples and stores the next 256, so the slot holds samples 0 to
+  1023 as four 256-sample symbols.
+* Search mode: the 3.84 Msps stream, 1024 contiguous samples from the first
+  output labelled at or after ``T0``.
+
+Four write channels each hold one open window with its 128-bit assembly register,
+so up to four windows are open at once. An open request when all four are busy is
+refused and counted. When a window's last word is written, the writer reports the
+slot as done. Burst-buffer writes have priority over reads of the same macro.
+
+Correlator lanes
+----------------
+
+Slots
+~~~~~
+
+Every lane runs a slot counter that is cleared by the broadcast strobe and stops
+at 20. In each slot the lane does one complex multiply-accumulate into the
+accumulator entry of the same number, so the lane holds 20 entries. Slots 0 to
+15 are the TRS taps: slot ``s`` is tap ``d = s mod 8`` of antenna ``a = s div 8``.
+Slots 16, 17 and 18 are three PSS search hypotheses on job channel P, and slot 19
+is the beam job on channel B. TRS entries are 16-bit I and Q, job entries 20-bit
+I and Q. Entries overflow by wrapping, and the sizes below make that
+impossible for valid replicas.
+
+At 16 lanes a 20-cycle period holds 320 MACs: 256 TRS taps, 48 PSS hypotheses and
+16 beam-job slots, of which channel B uses one at a time.
+
+TRS correlation
+~~~~~~~~~~~~~~~
+
+The scheduler opens a TRS burst on lane ``k`` with a reference time ``W``. The
+burst has four symbols. Symbol ``q`` starts at ``W_q = W + TRS_OFFSET_q`` (the
+offsets are registers; consecutive offsets must differ by at least 2120, so that
+no segment holds two symbols). For the
+period with time ``T`` and symbol ``q``, tap ``d`` is active when
+``n = T - W_q - d`` lies in 0 to 2047. It then adds ``x_a(T) * c_q(n)`` to entry
+``8a + d``, where ``x_a`` is the broadcast sample of antenna ``a`` and ``c_q(n)`` is
+the replica value.
+
+The stored TRS replica is one comb period, 512 samples of 1-bit I and Q, of which
+bit value 0 means +1 and 1 means -1. It is stored already conjugated, so the
+product is a plain complex multiply, done as adds and subtracts. Consecutive
+comb periods of a TRS symbol differ by ``j^c``, where ``c`` is the beam's 2-bit comb
+phase, so ``c_q(n) = r_q(n mod 512) * j^(c * (n div 512))``. The lane applies the
+power of ``j`` as a swap and sign change of the replica components.
+
+A segment is 64 samples. Lane ``k`` closes its segments after the period whose
+time has ``T mod 64 = floor(64 k / CORR_LANES)``, so no two lanes close within two
+periods of each other. When a segment closes and at least one tap was active in
+it, the 16 TRS entries are dumped in slot order on the 16 cycles that follow
+their final MACs, and each entry restarts from zero at its next use. A window
+that opens or closes between segment boundaries gives a short segment. A segment
+sum is at most 64 x 256 in magnitude and fits 16 bits.
+
+Each dump record carries the lane, antenna, tap, symbol, the closing time
+``T_close``, and the flags *first* (first segment of the burst for this tap) and
+*last* (last segment of symbol 3). The lane's clock gate is closed while it has
+no TRS burst open and no job step, and it is forced open while the core reset is
+asserted and for 4 cycles after, so that every lane flop sees the synchronous
+reset.
+
+The lane reads its replica words from ``u_trs_rep_<q>`` (address ``16 k`` plus
+``(n mod 512) div 32``, 32 samples a word, sample ``j`` in bits ``2j+1`` (I) and
+``2j`` (Q)) through a read arbiter per macro, ahead of use.
+
+Job engine
+~~~~~~~~~~
+
+Burst jobs run on two broadcast channels, so the job data and replicas are read
+once for all lanes.
+
+Channel P, PSS search, steps once per period and serves slots 16 to 18 of every
+lane. A pass over slot ``b`` with base hypothesis ``h0`` streams
+``x(n)``, the slot's samples for ``n = h0`` to ``h0 + 174`` (0 beyond sample 1023),
+together with the PSS replica ``p(n - h0)`` for ``n - h0 < 128`` and 0 after it.
+The replica passes along a 48-stage delay chain, three stages in each of lanes 0
+to 15, so hypothesis ``j = 3k + (s - 16)`` sees the replica delayed by ``j``
+steps. Its entry ends the pass with
+
+    C(h0 + j) = sum over i = 0..127 of x(h0 + j + i) * p(i)
+
+and is dumped once it is final, after step ``h0 + j + 127``. A search of
+``PSS_PASSES`` passes uses ``h0 = PSS_START + 48 m``. The PSS replica is 128
+samples of 2-bit I and Q codes, where code ``v`` means the value ``2v - 3``, and is
+held in flops in the array. With fewer than 16 lanes, hypotheses ``j >= 3 x
+CORR_LANES`` do not exist and the search covers fewer per pass.
+
+Channel B, the beam job, serves slot 19 of the lane of its beam, one step per slot
+19 that runs. For beam ``m`` with its SSB in slot ``b`` it computes, for SSB symbols
+``q = 1, 2, 3``,
+
+    D(m, q) = sum over i = 0..255 of x(256 q + i) * g_q(m, i)
+
+with ``g_q`` from ``u_dmrs_rep_<q-1>`` at address ``16 m + i div 16`` (16 samples a
+word, sample ``j`` in bits ``4j+3`` to ``4j``, I code above Q code, same coding as
+the PSS replica). Each symbol's sum is dumped at the symbol's end. Beam jobs run
+one at a time in the order the scheduler queued them.
+
+Job sums are at most 256 x 3 x 128 x 2 in magnitude and fit 20 bits.
+
+Dump arbiter
+~~~~~~~~~~~~
+
+One record per cycle goes to the loop processor. The lane that is sending its
+TRS segment has priority for its 16 cycles, and job dumps take the other cycles
+round robin. A job entry is not reused for at least 19 cycles after it is final,
+and at most two job dumps wait at once, so none is lost.
+
+Loop processor
+--------------
+
+Per-beam loop state
+~~~~~~~~~~~~~~~~~~~
+
+Each beam has in flops: carrier phase ``theta0`` (unsigned 32 bits, cycles times
+2^32), carrier frequency ``f`` (signed 32, cycles per sample times 2^32), carrier
+integrator ``ic`` (signed 32), code phase ``tau0`` (signed 32, samples times 2^16),
+code rate ``rho`` (signed 32, samples per sample times 2^32), code integrator
+``id`` (signed 32), update time ``T0`` (32), the two prompt copies ``P1_a``
+(signed 32-bit I and Q each), the coast count (8), the burst count (8) and the
+flags *locked* and *pll*. The host writes the initial values while the beam is
+disabled.
+
+The NCOs are functions of the sample time, so a beam coasts between bursts
+without any update:
+
+    theta(T) = theta0 + f * (T - T0)               modulo 2^32
+    tau(T)   = tau0 + ((rho * (T - T0)) >>> 16)    modulo 2^32
+
+``T - T0`` is taken modulo 2^32 and is below 2^24 while a beam is tracked. The
+products keep their low 32 bits (theta) or bits 47 to 16 (tau).
+
+CORDIC
+~~~~~~
+
+One 16-stage pipelined CORDIC with quadrant folding, after *Creating a Custom
+32-bit Pipelined RISC-V SoC with a hardware accelerated Field Oriented Control
+(FOC) Engine*, section "16-Stage Pipelined CORDIC Engine", serves every rotation
+and vectoring operation, one operation per cycle. It differs from that engine in
+what it computes: it rotates or vectors a complex value rather than producing
+sine and cosine. Its datapath is 24 bits with two fraction bits, and its angle is
+20 bits for a full turn of 2^20. The angle table is
+``A[i] = round(atan(2^-i) * 2^20 / (2 pi))`` for i = 0 to 15.
+
+Rotation by ``-phi`` (``phi`` a 16-bit angle, a full turn being 2^16) of a 20-bit
+value (X, Y):
+
+#. Fold. ``q = ((phi + 0x2000) >> 14) mod 4`` and ``r = phi - q * 0x4000`` as a signed
+   16-bit value in -0x2000 to 0x1FFF. Multiply by ``(-j)^q``: q = 0 gives (X, Y),
+   1 gives (Y, -X), 2 gives (-X, -Y), 3 gives (-Y, X).
+#. ``x0 = X' << 2``, ``y0 = Y' << 2`` (24 bits), ``z0 = -(r << 4)`` (20 bits).
+#. For i = 0 to 15: if ``z >= 0``, ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``z' = z - A[i]``; otherwise ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+   ``z' = z + A[i]``.
+#. The result is ``(x16 >>> 2, y16 >>> 2)``, 22 bits, with the CORDIC gain of about
+   1.647.
+
+Vectoring of a 20-bit value (X, Y):
+
+#. Fold. If ``X < 0``: (x0, y0) = (-X << 2, -Y << 2) and ``z0 = 0x80000``;
+   otherwise (X << 2, Y << 2) and ``z0 = 0``.
+#. For i = 0 to 15: if ``y >= 0``, ``x' = x + (y >>> i)``, ``y' = y - (x >>> i)``,
+   ``z' = z + A[i]``; otherwise ``x' = x - (y >>> i)``, ``y' = y + (x >>> i)``,
+   ``z' = z - A[i]``.
+#. The magnitude is ``x16 >>> 2`` (22 bits, gain about 1.647) and the phase is
+   ``z16[19:4]``, a 16-bit angle.
+
+Segment path and beam-state accumulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A TRS record of beam ``m`` is derotated by ``theta(T_close)[31:16]`` and added
+into word ``8 m + d`` of ``u_beam_state_<a>``, as I in bits 63 to 32 and Q in bits
+31 to 0, each a wrapping 32-bit sum of sign-extended 22-bit values. A record with
+the *first* flag writes its value instead of adding it.
+
+The accumulate is one cycle, fixed by the architecture. The registered read data
+of the regfile passes through a bypass mux and a 32-bit prefix adder into the
+write register, which is also the bypass register, and the regfile is written
+from it on the next cycle. The stage takes a record every cycle, in any address
+order, without a stall. When the word read is still in the write register, or is
+being written into the regfile, the bypass gives its new value. The address
+compare is made one stage earlier and registered.
+
+When the record of symbol 1, tap 4, antenna ``a`` with the last segment of symbol 1
+is accumulated, the new word is also copied into ``P1_a``.
+
+Job results
+~~~~~~~~~~~
+
+Job records are vectored, never added into beam state. For a PSS hypothesis the
+magnitude ``M`` is compared with the peak of its antenna, and when
+``M > PSS_PEAK_MAG_a`` the peak magnitude and hypothesis ``h0 + j`` are replaced.
+The host clears the peaks by starting a search. For a beam job the magnitude and
+phase of ``D(m, q)`` are stored in the job result store at beam ``m`` and symbol
+``q``. Magnitudes are stored as ``M[21:6]``.
+
+Discriminators and loop filters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the record with the *last* flag of beam ``m``, the loop processor reads the
+beam's 16 words ``S_a,d`` and updates the beam at ``T_end = T_close`` of that
+record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
+``S`` shifted right arithmetically by ``DISC_SHIFT`` and clamped to 20 bits.
+
+#. Vector ``v(S_a,d)`` for a = 0, 1 and d = 3, 4, 5, giving magnitudes
+   ``m_a,d = M[21:6]`` and phases. Vector ``v(P1_e)`` and ``v(S_e,4 - P1_e)``.
+#. PLL error ``ep`` = phase of ``v(S_e,4)``, as a signed 16-bit angle.
+#. FLL error ``ef`` = phase of ``v(S_e,4 - P1_e)`` minus phase of ``v(P1_e)``, signed
+   16 bits. The two halves of the burst are 0.5 ms apart, which gives about
+   plus or minus 1 kHz of pull-in.
+#. DLL error ``ed = sat16((E - L) >>> DLL_SHIFT)`` with
+   ``E = m_0,3^2 + m_1,3^2`` and ``L = m_0,5^2 + m_1,5^2``.
+#. Lock test. When ``m_e,4 < LOCK_MIN`` the beam coasts: the coast count goes up
+   (saturating at 255), *locked* clears once it exceeds ``COAST_LIMIT``, and steps 6
+   and 7 are skipped.
+#. Carrier filter. *pll* becomes ``|ef| < PLL_ENTRY``. The error is
+   ``ec = ep`` when *pll* is set and ``ef`` otherwise.
+   ``ic = clamp(ic + (ec <<< KI_C), -CLAMP_C, CLAMP_C)`` and
+   ``f = sat32(ic + (ec <<< KP_C))``, both with ``ec`` sign-extended to 32 bits.
+#. Code filter. ``id = clamp(id + (ed <<< KI_D), -CLAMP_D, CLAMP_D)`` and
+   ``rho = sat32(id + (ed <<< KP_D))``. The coast count clears and *locked* sets.
+#. In every case ``theta0 = theta(T_end)`` and ``tau0 = tau(T_end)`` with the old
+   ``f`` and ``rho``, then ``T0 = T_end``, and the burst count goes up (wrapping).
+#. The four words of the measurement record go to the measurement FIFO, and the
+   scheduler gets ``(tau0 + 0x8000) >>> 16`` as the beam's timing correction.
+
+The filters are PI filters with clamped integrators, as in the same document's
+section "Dual Discrete-Time PI Current Regulators". Gains are powers of two set by
+shift registers, so the filters need no multiplier. The clamp keeps the
+integrator from winding up while a beam reacquires.
+
+Burst scheduler
+---------------
+
+For each enabled beam the scheduler holds the nominal reference of its next TRS
+burst and of its next SSB, with the periods ``P_TRS`` and ``P_SSB`` (registers).
+It checks one beam per cycle, beams 0 to ``BEAMS - 1`` in turn. For a beam with
+timing correction ``t``, the next window is due at ``W = R + t``. When
+``W - T <= LEAD`` (signed) it is opened and ``R`` advances by its period. A window
+whose start ``W`` is already in the past is skipped (counted), and ``R`` advances.
+
+* A TRS burst opens on the beam's lane with reference ``W``.
+* An SSB window opens in SSB mode at ``W`` on a free slot of the beam's reference
+  antenna. With no free slot, or no free write channel, it is skipped and
+  counted. When the window is done, a beam job for that beam is queued. The slot
+  is freed when the beam job ends.
+* A PSS search is started by the host with a search window and ``PSS_PASSES``.
+  Its slot is reserved by the host and never allocated to an SSB.
+
+Windows that fall due in the same cycle open in beam order, one per cycle, and
+``LEAD`` leaves room for 16 beams.
+
+Host interface and stream
+-------------------------
+
+The AHB-Lite slave is 32-bit in ``hclk``. Every access to core-side resources
+crosses into ``clk_core`` through a four-phase request and acknowledge whose idle
+state is both sides' reset state, with ``hreadyout`` low until the acknowledge
+returns. Each side sees the other's reset through a reset synchronizer and holds
+its handshake cleared until both are released. An access to core-side resources
+while ``clk_core`` is in reset, or pending when that reset arrives, ends with a
+two-cycle ERROR response, and an acknowledge that matches no pending request is
+ignored.
+
+Measurements go into a 16-entry FIFO of 64-bit words. ``STREAM_EN`` selects
+whether the stream or AHB drains it. AHB reads an entry through a holding
+register that is loaded when the low half is read. ``strm_data`` and
+``strm_valid`` come straight from the output register, which loads whenever
+``strm_valid`` is low or ``strm_ready`` is high. ``strm_ready`` therefore drives
+only that register's load enable.
