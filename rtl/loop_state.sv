@@ -1,0 +1,166 @@
+// Per-beam loop state registers with the beam select read port.
+module loop_state #(
+  parameter int BEAMS = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic [3:0]  select_beam,
+  output logic [31:0] select_theta0,
+  output logic [31:0] select_frequency,
+  output logic [31:0] select_carrier_integral,
+  output logic [31:0] select_tau0,
+  output logic [31:0] select_code_rate,
+  output logic [31:0] select_code_integral,
+  output logic [31:0] select_time0,
+  output logic        select_locked,
+  output logic        select_pll,
+  output logic [7:0]  select_coast_count,
+  output logic [7:0]  select_burst_count,
+  output logic [63:0] select_prompt_0,
+  output logic [63:0] select_prompt_1,
+
+  input  logic        host_write,
+  input  logic [3:0]  host_beam,
+  input  logic [2:0]  host_word,
+  input  logic [31:0] host_wdata,
+
+  input  logic        update_write,
+  input  logic [3:0]  update_beam,
+  input  logic [31:0] update_theta0,
+  input  logic [31:0] update_frequency,
+  input  logic [31:0] update_carrier_integral,
+  input  logic [31:0] update_tau0,
+  input  logic [31:0] update_code_rate,
+  input  logic [31:0] update_code_integral,
+  input  logic [31:0] update_time0,
+  input  logic        update_locked,
+  input  logic        update_pll,
+  input  logic [7:0]  update_coast_count,
+  input  logic [7:0]  update_burst_count,
+
+  input  logic        prompt_write,
+  input  logic [3:0]  prompt_beam,
+  input  logic        prompt_antenna,
+  input  logic [63:0] prompt_word
+);
+
+  logic [31:0] theta0           [BEAMS];
+  logic [31:0] frequency        [BEAMS];
+  logic [31:0] carrier_integral [BEAMS];
+  logic [31:0] tau0             [BEAMS];
+  logic [31:0] code_rate        [BEAMS];
+  logic [31:0] code_integral    [BEAMS];
+  logic [31:0] time0            [BEAMS];
+  logic        locked           [BEAMS];
+  logic        pll              [BEAMS];
+  logic [7:0]  coast_count      [BEAMS];
+  logic [7:0]  burst_count      [BEAMS];
+  logic [63:0] prompt_0         [BEAMS];
+  logic [63:0] prompt_1         [BEAMS];
+
+  // REGISTERS
+  // The host writes a beam only while it is disabled and the update engine
+  // only while it is enabled, so the two never write one beam together.
+
+  for (genvar m = 0; m < BEAMS; m++) begin : g_beam
+    logic host_selected;
+    logic update_selected;
+
+    assign host_selected = host_write && (host_beam == 4'(m));
+    assign update_selected = update_write && (update_beam == 4'(m));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        theta0[m] <= 32'h0;
+        frequency[m] <= 32'h0;
+        carrier_integral[m] <= 32'h0;
+        tau0[m] <= 32'h0;
+        code_rate[m] <= 32'h0;
+        code_integral[m] <= 32'h0;
+        time0[m] <= 32'h0;
+        locked[m] <= 1'b0;
+        pll[m] <= 1'b0;
+        coast_count[m] <= 8'h0;
+        burst_count[m] <= 8'h0;
+      end else if (host_selected) begin
+        case (host_word)
+          3'd0: theta0[m] <= host_wdata;
+          3'd1: frequency[m] <= host_wdata;
+          3'd2: carrier_integral[m] <= host_wdata;
+          3'd3: tau0[m] <= host_wdata;
+          3'd4: code_rate[m] <= host_wdata;
+          3'd5: code_integral[m] <= host_wdata;
+          3'd6: time0[m] <= host_wdata;
+          default: begin
+            locked[m] <= host_wdata[0];
+            pll[m] <= host_wdata[1];
+            coast_count[m] <= host_wdata[15:8];
+            burst_count[m] <= host_wdata[23:16];
+          end
+        endcase
+      end else if (update_selected) begin
+        theta0[m] <= update_theta0;
+        frequency[m] <= update_frequency;
+        carrier_integral[m] <= update_carrier_integral;
+        tau0[m] <= update_tau0;
+        code_rate[m] <= update_code_rate;
+        code_integral[m] <= update_code_integral;
+        time0[m] <= update_time0;
+        locked[m] <= update_locked;
+        pll[m] <= update_pll;
+        coast_count[m] <= update_coast_count;
+        burst_count[m] <= update_burst_count;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prompt_0[m] <= 64'h0;
+        prompt_1[m] <= 64'h0;
+      end else if (prompt_write && (prompt_beam == 4'(m))) begin
+        if (prompt_antenna) begin
+          prompt_1[m] <= prompt_word;
+        end else begin
+          prompt_0[m] <= prompt_word;
+        end
+      end
+    end
+  end
+
+  // BEAM SELECT
+
+  always_comb begin
+    select_theta0 = 32'h0;
+    select_frequency = 32'h0;
+    select_carrier_integral = 32'h0;
+    select_tau0 = 32'h0;
+    select_code_rate = 32'h0;
+    select_code_integral = 32'h0;
+    select_time0 = 32'h0;
+    select_locked = 1'b0;
+    select_pll = 1'b0;
+    select_coast_count = 8'h0;
+    select_burst_count = 8'h0;
+    select_prompt_0 = 64'h0;
+    select_prompt_1 = 64'h0;
+    for (int m = 0; m < BEAMS; m++) begin
+      if (select_beam == 4'(m)) begin
+        select_theta0 = theta0[m];
+        select_frequency = frequency[m];
+        select_carrier_integral = carrier_integral[m];
+        select_tau0 = tau0[m];
+        select_code_rate = code_rate[m];
+        select_code_integral = code_integral[m];
+        select_time0 = time0[m];
+        select_locked = locked[m];
+        select_pll = pll[m];
+        select_coast_count = coast_count[m];
+        select_burst_count = burst_count[m];
+        select_prompt_0 = prompt_0[m];
+        select_prompt_1 = prompt_1[m];
+      end
+    end
+  end
+
+endmodule
