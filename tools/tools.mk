@@ -1,0 +1,33 @@
+# THREADS
+THREADS ?= 4
+
+# SYNTHESIS (gatesyn)
+SYNTH := gatesyn
+SYNTH_EFFORT ?= medium
+export SYNTH_EFFORT
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+SYNTH_VERSION = $(SYNTH) --version
+
+# PLACE AND ROUTE (laypnr, OpenROAD commands)
+PNR := laypnr
+PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit -log
+PNR_VERSION = $(PNR) -version
+
+# Lines of a layout log that fail CI: an SDC object that matches nothing, an exception that does nothing, and an
+# unconstrained endpoint that check_setup reports. check_setup itself only warns, so this search is the verdict.
+PNR_LOG_FAILURES := -E 'STA-03(49|5[0-9]|6[0-9]|7[0-3])|STA-047[0-9]|unconstrained endpoints'
+PNR_CHECK_LOG = ! grep -n $(PNR_LOG_FAILURES)
+
+# PICTURES (OpenROAD, which can draw)
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# SIMULATION (Poppy)
+SIM := poppy
+SIM_RUN = $(SIM) sim
+
+# EQUIVALENCE (eqcheck, with a reference written by gatesyn)
+EQUIV := eqcheck
+EQUIV_RUN = bash tools/eqcheck.sh
+
+# SIGN-OFF
+SIGNOFF := signoff
