@@ -55,7 +55,13 @@ report_checks -path_count 20 > $out/1_synth_paths.txt
 # Standard cells by threshold flavour, flops and area, without the macros (their area comes from their LEF).
 set figures [dict create cells 0 flops 0 area 0.0 macros 0 RVT 0 LVT 0 SLVT 0]
 set usage [open $out/1_synth_cells.txt]
-foreach line [split [read $usage] "\n"] {
+set text [read $usage]
+# With kept modules the report lists each module and then the whole design: count only the whole.
+set whole [string first "=== design hierarchy ===" $text]
+if {$whole >= 0} {
+    set text [string range $text $whole end]
+}
+foreach line [split $text "\n"] {
     if {[scan $line "%d %f %s" count area cell] != 3} continue
     if {![string match {*_ASAP7_*} $cell] && $cell ni $macro_masters} continue
     if {$cell in $macro_masters} {

@@ -31,3 +31,12 @@ EQUIV_RUN = bash tools/eqcheck.sh
 
 # SIGN-OFF
 SIGNOFF := signoff
+
+# TOOL CHECK
+# Every tool that the flow and the checks call must be on the path.
+REQUIRED_TOOLS := $(SIGNOFF) $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator python3
+.PHONY: check-tools
+check-tools:
+	@for tool in $(REQUIRED_TOOLS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
