@@ -1,0 +1,148 @@
+# DESIGN
+DESIGN := ranging_rx
+DESIGN_JSON ?= design.json
+BUILD ?= build
+OUT := $(BUILD)/$(DESIGN)
+LOGS := $(OUT)/logs
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan global place picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
+all: place
+
+# FLOW SETTINGS
+# Targets that the floorplan, the scan chains and the router must keep; the floorplan check reads the same values.
+export DESIGN
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export CORE_UTILIZATION := 56
+export CORE_ASPECT := 1.5
+export SCAN_CHAINS := 16
+export MAX_ROUTING_LAYER := M7
+export THREADS
+
+FLOW_SETTINGS := $(DESIGN) $(PLATFORM_DIR) $(CORE_UTILIZATION) $(CORE_ASPECT) $(SCAN_CHAINS) $(MAX_ROUTING_LAYER) $(SYNTH_EFFORT)
+
+# CONTENT STAMPS
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a
+# change of content and never on a new date alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(FLOW_SETTINGS)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "changed: $@"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RESET_PORTS = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join([d["reset"]["port"]] + [r["port"] for r in d.get("more_resets") or []]))')
+SETUP := flow/setup.tcl tools/tools.mk
+
+# SYNTHESIS
+synth: $(OUT)/1_synth.v
+
+$(OUT)/1_synth.sum: FORCE
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/1_synth.v: $(OUT)/1_synth.sum
+	@mkdir -p $(LOGS)
+	printf '%s\n' $(RTL_FILES) > $(OUT)/1_synth_rtl.f
+	RTL_LIST=$(OUT)/1_synth_rtl.f RESET_PORTS="$(RESET_PORTS)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(OUT) \
+	  $(SYNTH_RUN) > $(LOGS)/1_synth.log 2>&1 || { tail -20 $(LOGS)/1_synth.log; exit 1; }
+	cat $(OUT)/1_synth_stats.txt
+
+# FLOORPLAN
+# Die, rows, macros, pins, taps, power grid, then the scan swap.
+floorplan: $(OUT)/2_floorplan.def
+
+$(OUT)/2_floorplan.sum: $(OUT)/1_synth.v FORCE
+	$(call stamp,$(OUT)/1_synth.v $(OUT)/1_synth_stats.txt flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/2_floorplan.def: $(OUT)/2_floorplan.sum
+	FLOW_INPUT_NETLIST=$(OUT)/1_synth.v SYNTH_STATS=$(OUT)/1_synth_stats.txt FLOW_SDC=constraints/func.sdc \
+	  FLOW_OUTPUT=$(OUT)/2_floorplan $(PNR_RUN) $(LOGS)/2_floorplan.log flow/floorplan.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/2_floorplan.log
+
+# PLACEMENT
+# A first global placement, the scan chains stitched by location, then repair and detailed placement.
+global: $(OUT)/3_1_global.def
+place: $(OUT)/3_2_place.def picture
+
+$(OUT)/3_1_global.sum: $(OUT)/2_floorplan.def FORCE
+	$(call stamp,$(OUT)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/3_1_global.def: $(OUT)/3_1_global.sum
+	FLOW_INPUT_DEF=$(OUT)/2_floorplan.def FLOW_SDC=constraints/func.sdc PLACE_STEP=global SCAN_CHAIN_FILE=$(OUT)/scan_chains.txt \
+	  FLOW_OUTPUT=$(OUT)/3_1_global $(PNR_RUN) $(LOGS)/3_1_global.log flow/place.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/3_1_global.log
+
+$(OUT)/3_2_place.sum: $(OUT)/3_1_global.def FORCE
+	$(call stamp,$(OUT)/3_1_global.def flow/place.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/3_2_place.def: $(OUT)/3_2_place.sum
+	FLOW_INPUT_DEF=$(OUT)/3_1_global.def FLOW_SDC=constraints/func.sdc PLACE_STEP=detailed \
+	  FLOW_OUTPUT=$(OUT)/3_2_place $(PNR_RUN) $(LOGS)/3_2_place.log flow/place.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/3_2_place.log
+	cat $(OUT)/3_2_place_timing.txt
+
+picture: $(OUT)/3_2_place.png
+
+$(OUT)/3_2_place.png: $(OUT)/3_2_place.def flow/picture.tcl
+	FLOW_INPUT_DEF=$< FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/3_2_picture.log 2>&1
+
+# CHECKS
+# The floorplan check holds the placed design to the flow settings; its second run must fail on a pin moved to the
+# wrong edge.
+check-floorplan: $(OUT)/3_1_global.def
+	FLOW_INPUT_DEF=$< FLOORPLAN_DEF=$(OUT)/2_floorplan.def FLOW_SDC=constraints/func.sdc CHECK_CHAINS=1 \
+	  $(PNR_RUN) $(LOGS)/check_floorplan.log flow/check_floorplan.tcl > /dev/null || { grep -h '^FAIL' $(LOGS)/check_floorplan.log; exit 1; }
+	grep -h '^PASS\|^floorplan check' $(LOGS)/check_floorplan.log
+
+check-floorplan-fails: $(OUT)/3_1_global.def
+	python3 tests/cases/pin_on_wrong_edge.py $< $(OUT)/bad_pin_side.def
+	! FLOW_INPUT_DEF=$(OUT)/bad_pin_side.def FLOORPLAN_DEF=$(OUT)/2_floorplan.def FLOW_SDC=constraints/func.sdc CHECK_CHAINS=1 \
+	  $(PNR_RUN) $(LOGS)/check_floorplan_bad.log flow/check_floorplan.tcl > /dev/null
+	grep -h '^FAIL' $(LOGS)/check_floorplan_bad.log
+
+# Each mode's constraints on the placed design: every endpoint timed, every name matched, every supply pin joined.
+check-modes: $(OUT)/3_1_global.def
+	for mode in func shift; do \
+	  FLOW_INPUT_DEF=$< FLOW_SDC=constraints/$$mode.sdc \
+	    $(PNR_RUN) $(LOGS)/check_$$mode.log flow/check_mode.tcl > /dev/null || exit 1; \
+	  $(PNR_CHECK_LOG) $(LOGS)/check_$$mode.log || exit 1; \
+	done
+
+equivalence: $(OUT)/3_1_global.def
+	$(EQUIV_RUN) $(DESIGN) $(OUT)/1_synth_rtl.f $(OUT)/3_1_global.v $(OUT)/equivalence $(OUT)/1_synth_stages
+
+early: $(OUT)/3_1_global.def
+	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
+
+# FUNCTION
+# The bench on the RTL with the lock and design checks; each sign-off subset writes to its own folder.
+function:
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/function
+
+# CI
+# Every step runs even after a failure; the last line counts them.
+CI_STEPS := function ci-flow
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The flow through global placement, then the floorplan check, equivalence and the early sign-off run.
+ci-flow: $(OUT)/3_1_global.def
+	$(MAKE) check-modes
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-fails
+	$(MAKE) equivalence
+	$(MAKE) early
+
+# CLEAN
+clean-flow:
+	rm -rf $(OUT)

@@ -1,0 +1,31 @@
+# CLOCKS
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+
+set_clock_uncertainty -setup 300 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# MODE
+# Shift mode routes scan_clk through all four clock muxes, holds every scan multiplexer on its scan input and opens
+# every clock gate.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are held low while the tester shifts; the clock muxes deselect them.
+set_case_analysis 0 [get_ports {clk_core hclk rx0_clk rx1_clk}]
+
+source [file join [file dirname [info script]] common.sdc]
+
+# SCAN PORTS
+set scan_inputs [get_ports {scan_in[*] scan_en test_mode}]
+set_input_delay -clock scan_clk -max 4000 $scan_inputs
+set_input_delay -clock scan_clk -min 0 $scan_inputs
+set_output_delay -clock scan_clk -max 4000 [get_ports {scan_out[*]}]
+set_output_delay -clock scan_clk -min 0 [get_ports {scan_out[*]}]
+
+# FUNCTIONAL PORTS
+# The tester drives and strobes every other port on the scan clock while it shifts, with the scan ports' budget.
+set functional_inputs [get_ports {rx0_data[*] rx0_frame rx1_data[*] rx1_frame hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready strm_ready}]
+set functional_outputs [get_ports {hrdata[*] hreadyout hresp strm_data[*] strm_valid}]
+set_input_delay -clock scan_clk -max 4000 $functional_inputs
+set_input_delay -clock scan_clk -min 0 $functional_inputs
+set_output_delay -clock scan_clk -max 4000 $functional_outputs
+set_output_delay -clock scan_clk -min 0 $functional_outputs

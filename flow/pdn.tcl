@@ -1,0 +1,42 @@
+# SUPPLY NETS
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2 under every row, joined by via stacks to vertical M9 straps. M3 to M8 hold only the stacks'
+# landings, so M3 to M7 stay free for signals. The M9 straps are the block's supply pins. No M8 strap runs over the
+# rows: parallel to the rails, it would cover rails of the other net and cut them off from M9.
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+# The default via arrays break the cut spacing of V6 and V8; this cut pitch keeps both legal.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRIDS
+# Each SRAM and register file has horizontal M4 supply stripes across its full width. M8 straps over each macro
+# reach them by via stacks and meet the M9 straps that cross it, which the 8 um pitch guarantees for the narrowest
+# macro (8.36 um).
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+pdngen
+
+# SUPPLY CHECK
+# Every supply pin of every instance is on its net.
+set unconnected 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+            incr unconnected
+        }
+    }
+}
+if {$unconnected} {
+    error "$unconnected supply pins are not connected"
+}
