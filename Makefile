@@ -7,7 +7,7 @@ LOGS := $(OUT)/logs
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
+.PHONY: all synth floorplan global place picture doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
 all: place
 
 # FLOW SETTINGS
@@ -89,6 +89,10 @@ picture: $(OUT)/3_2_place.png
 
 $(OUT)/3_2_place.png: $(OUT)/3_2_place.def flow/picture.tcl
 	FLOW_INPUT_DEF=$< FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/3_2_picture.log 2>&1
+
+# The small picture in the README and the run records is made from the full one (ImageMagick).
+doc-picture: $(OUT)/3_2_place.png
+	convert $< -resize 640x -colors 64 doc/images/placed.png
 
 # CHECKS
 # The floorplan check holds the placed design to the flow settings; its second run must fail on a pin moved to the

@@ -100,9 +100,11 @@ IDLE and BUSY transfers get a zero-wait OKAY. Every other access crosses into
 cycles, and the slave takes one access at a time. A write to a read-only address
 or to an unmapped address is ignored with OKAY, and a read there returns 0.
 
-An access ends with a two-cycle ERROR response, with no effect, when ``clk_core``
-is in reset at its address phase or when a core reset arrives while it is
-pending. The hclk side sees the core reset through a two-stage synchronizer, so an
+An access ends with a two-cycle ERROR response when ``clk_core`` is in reset at
+its address phase or when a core reset arrives while it is pending. Registers are
+then unchanged, but a write that reached an SRAM before the core reset stays
+there. An address phase in the two ``hclk`` cycles after ``hresetn`` rises also ends
+with ERROR, because the slave is still leaving its own reset. The hclk side sees the core reset through a two-stage synchronizer, so an
 access whose address phase falls within three ``hclk`` cycles after ``core_rst_n``
 rises may end either way; later accesses complete normally.
 
@@ -249,7 +251,8 @@ Requests that meet
   never meet. A read during an update returns each word whole.
 * AHB and the stream on the measurement FIFO: ``STREAM_EN`` decides. With it set,
   MEAS_LO returns 0 and pops nothing. With it clear, the stream output holds
-  ``strm_valid`` low.
+  ``strm_valid`` low, except that a word already in the output register when
+  ``STREAM_EN`` clears stays valid until it is taken.
 * Windows due together: the scheduler opens them one per cycle in beam order. A
   host window (SEARCH_CTRL) waits for the next cycle in which no beam opens one.
 * Write channels and slots: an open request with no free channel or slot is
@@ -279,7 +282,8 @@ Stream port
 A word is transferred on each rising edge of ``clk_core`` at which ``strm_valid``
 and ``strm_ready`` are both high. ``strm_data`` is stable while ``strm_valid`` is
 high and ``strm_ready`` low. Words leave in FIFO order, each once. The port holds
-``strm_valid`` low while ``STREAM_EN`` is clear and while ``clk_core`` is in reset.
+``strm_valid`` low while ``clk_core`` is in reset, and raises it only while
+``STREAM_EN`` is set.
 
 Resets of one domain
 --------------------

@@ -108,8 +108,9 @@ alignment until the next start. The sample is complete when the fourth pair is
 in, and it is a sync sample when all eight frame bits were high.
 
 The sample count is a free-running 32-bit counter, cleared only by the lane's
-own reset. The first complete sample after reset gets timestamp 0, and each later
-one the next value. The FIFO entry (24 data bits, 32-bit timestamp, sync flag) is
+own reset. Samples are counted from the first frame start after reset, so idle or
+misaligned data right after a reset gets no timestamp. The first complete sample
+gets timestamp 0, and each later one the next value. The FIFO entry (24 data bits, 32-bit timestamp, sync flag) is
 written at the second rising edge after the rising edge that captured unit
 interval 6 of the sample. This is 1.5 lane cycles after the last unit interval
 and never depends on ``clk_core``, so the timestamp latency is the same for every
@@ -134,7 +135,8 @@ FIFO read and pairing
 ~~~~~~~~~~~~~~~~~~~~~
 
 The core owns a 32-bit sample time ``T``, cleared only by ``core_rst_n``. It
-advances by one at the start of every sample period. Each lane is in one of two
+advances by one at the start of every sample period, so the first period after
+a core reset has ``T = 1``. Each lane is in one of two
 states on the read side: unsynchronized or synchronized with a 32-bit offset
 ``O``. A synchronized sample with timestamp ``ts`` belongs to core time
 ``ts - O``. A lane is *live* when it is enabled, out of reset on both sides and
@@ -160,8 +162,12 @@ period that is to start next.
 
 * A synchronized lane that takes a sync sample records ``S`` as its last sync
   time. A sync sample on a synchronized lane does not change its offset.
-* A live lane that has had its antenna zeroed because its FIFO was empty for 4
-  periods in a row becomes unsynchronized.
+* A live lane becomes unsynchronized after 4 periods in a row in which its FIFO
+  was empty at the period start and no word was popped. A lane that is only one
+  or two samples late keeps popping, so it catches up without losing its offset.
+* A disabled lane discards every word and loses its offset.
+* Each read side pops at most one word every 4 cycles, which still clears a full
+  FIFO of stale words within two periods.
 
 Sample period pacing
 ~~~~~~~~~~~~~~~~~~~~
@@ -235,6 +241,8 @@ A window is opened with a slot, a mode and a start time ``T0``:
 * Search mode: the 3.84 Msps stream, 1024 contiguous samples from the first
   output labelled at or after ``T0``.
 
+``CP_LEN`` is taken when the window opens. A window sees only outputs produced
+after the cycle in which it opens, so the scheduler opens it ahead of ``T0``.
 Four write channels each hold one open window with its 128-bit assembly register,
 so up to four windows are open at once. An open request when all four are busy is
 refused and counted. When a window's last word is written, the writer reports the
@@ -279,15 +287,18 @@ power of ``j`` as a swap and sign change of the replica components.
 
 A segment is 64 samples. Lane ``k`` closes its segments after the period whose
 time has ``T mod 64 = floor(64 k / CORR_LANES)``, so no two lanes close within two
-periods of each other. When a segment closes and at least one tap was active in
+periods of each other. When a segment closes and at least one tap of the current symbol was active in
 it, the 16 TRS entries are dumped in slot order on the 16 cycles that follow
 their final MACs, and each entry restarts from zero at its next use. A window
 that opens or closes between segment boundaries gives a short segment. A segment
 sum is at most 64 x 256 in magnitude and fits 16 bits.
 
 Each dump record carries the lane, antenna, tap, symbol, the closing time
-``T_close``, and the flags *first* (first segment of the burst for this tap) and
-*last* (last segment of symbol 3). The lane's clock gate is closed while it has
+``T_close`` and two flags. *first* marks the records of the burst's first dumped
+segment, and *symbol end* the records of the last dumped segment of a symbol,
+which is the segment that holds tap 7's last sample. The *symbol end* records of
+symbol 3 end the burst. A segment of an inactive tap is dumped as zero, so the
+first segment writes every entry of the beam whichever taps were active in it. The lane's clock gate is closed while it has
 no TRS burst open and no job step, and it is forced open while the core reset is
 asserted and for 4 cycles after, so that every lane flop sees the synchronous
 reset.
@@ -360,8 +371,9 @@ without any update:
     theta(T) = theta0 + f * (T - T0)               modulo 2^32
     tau(T)   = tau0 + ((rho * (T - T0)) >>> 16)    modulo 2^32
 
-``T - T0`` is taken modulo 2^32 and is below 2^24 while a beam is tracked. The
-products keep their low 32 bits (theta) or bits 47 to 16 (tau).
+Only the low 24 bits of ``T - T0`` are used, which covers 273 ms and so any
+coast limit in use. The products keep their low 32 bits (theta) or bits 47 to 16
+(tau).
 
 CORDIC
 ~~~~~~
@@ -414,7 +426,7 @@ order, without a stall. When the word read is still in the write register, or is
 being written into the regfile, the bypass gives its new value. The address
 compare is made one stage earlier and registered.
 
-When the record of symbol 1, tap 4, antenna ``a`` with the last segment of symbol 1
+When the record of symbol 1, tap 4, antenna ``a`` with the *symbol end* flag
 is accumulated, the new word is also copied into ``P1_a``.
 
 Job results
@@ -430,7 +442,7 @@ phase of ``D(m, q)`` are stored in the job result store at beam ``m`` and symbol
 Discriminators and loop filters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-After the record with the *last* flag of beam ``m``, the loop processor reads the
+After the last record (slot 15) with the *symbol end* flag of symbol 3 of beam ``m``, the loop processor reads the
 beam's 16 words ``S_a,d`` and updates the beam at ``T_end = T_close`` of that
 record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
 ``S`` shifted right arithmetically by ``DISC_SHIFT`` and clamped to 20 bits.
@@ -445,11 +457,12 @@ record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
    ``E = m_0,3^2 + m_1,3^2`` and ``L = m_0,5^2 + m_1,5^2``.
 #. Lock test. When ``m_e,4 < LOCK_MIN`` the beam coasts: the coast count goes up
    (saturating at 255), *locked* clears once it exceeds ``COAST_LIMIT``, and steps 6
-   and 7 are skipped.
+   and 7 are skipped, so *pll*, ``f``, ``ic``, ``rho`` and ``id`` keep their values.
 #. Carrier filter. *pll* becomes ``|ef| < PLL_ENTRY``. The error is
    ``ec = ep`` when *pll* is set and ``ef`` otherwise.
    ``ic = clamp(ic + (ec <<< KI_C), -CLAMP_C, CLAMP_C)`` and
-   ``f = sat32(ic + (ec <<< KP_C))``, both with ``ec`` sign-extended to 32 bits.
+   ``f = sat32(ic + (ec <<< KP_C))``, with ``ec`` sign-extended to 32 bits, each
+   shift wrapping in 32 bits, and ``f`` taken from the new ``ic``.
 #. Code filter. ``id = clamp(id + (ed <<< KI_D), -CLAMP_D, CLAMP_D)`` and
    ``rho = sat32(id + (ed <<< KP_D))``. The coast count clears and *locked* sets.
 #. In every case ``theta0 = theta(T_end)`` and ``tau0 = tau(T_end)`` with the old
@@ -467,14 +480,21 @@ Burst scheduler
 
 For each enabled beam the scheduler holds the nominal reference of its next TRS
 burst and of its next SSB, with the periods ``P_TRS`` and ``P_SSB`` (registers).
-It checks one beam per cycle, beams 0 to ``BEAMS - 1`` in turn. For a beam with
+It checks one beam per cycle, beams 0 to ``BEAMS - 1`` in turn, starting again at
+beam 0 whenever the sample time advances. The timing correction ``t`` of a beam is
+0 while it is disabled and takes the loop processor's value after each update.
+The correction therefore applies to windows opened after that update, and
+``P_TRS`` must exceed the burst length plus ``LEAD`` by enough for the update to
+finish (a few hundred cycles). For a beam with
 timing correction ``t``, the next window is due at ``W = R + t``. When
 ``W - T <= LEAD`` (signed) it is opened and ``R`` advances by its period. A window
-whose start ``W`` is already in the past is skipped (counted), and ``R`` advances.
+with ``W - T < 0`` is already in the past and is skipped (counted), and ``R``
+advances. A reference whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not
+advance.
 
 * A TRS burst opens on the beam's lane with reference ``W``.
-* An SSB window opens in SSB mode at ``W`` on a free slot of the beam's reference
-  antenna. With no free slot, or no free write channel, it is skipped and
+* An SSB window opens in SSB mode at ``W`` on the lowest free slot of the beam's
+  reference antenna. With no free slot, or no free write channel, it is skipped and
   counted. When the window is done, a beam job for that beam is queued. The slot
   is freed when the beam job ends.
 * A PSS search is started by the host with a search window and ``PSS_PASSES``.

@@ -22,4 +22,9 @@ foreach net {VDD VSS} {
         }
     }
 }
-save_image -resolution 0.25 $::env(FLOW_PICTURE)
+# Microns per pixel: 0.25 for inspection, 0.6 for the small picture in the documents.
+set resolution 0.25
+if {[info exists ::env(FLOW_PICTURE_RESOLUTION)]} {
+    set resolution $::env(FLOW_PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(FLOW_PICTURE)

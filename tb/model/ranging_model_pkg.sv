@@ -861,15 +861,15 @@ package ranging_model;
 
     function logic [31:0] carrier_phase(int beam, logic [31:0] t);
       logic [31:0] elapsed;
-      elapsed = t - beam_loop[beam].t0;
+      elapsed = {8'b0, 24'(t - beam_loop[beam].t0)};
       return beam_loop[beam].theta0 + beam_loop[beam].freq * elapsed;
     endfunction
 
-    // T - T0 taken as unsigned
+    // low 24 bits of T - T0, unsigned
     function logic [31:0] code_phase(int beam, logic [31:0] t);
       logic [31:0] elapsed;
       logic [63:0] product;
-      elapsed = t - beam_loop[beam].t0;
+      elapsed = {8'b0, 24'(t - beam_loop[beam].t0)};
       product = {{32{beam_loop[beam].rho[31]}}, beam_loop[beam].rho} * {32'b0, elapsed};
       return beam_loop[beam].tau0 + product[47:16];
     endfunction
