@@ -97,6 +97,7 @@
     "files": [
       "tb/model/ranging_model_pkg.sv",
       "tb/ranging_tb_pkg.sv",
+      "tb/ranging_check_pkg.sv",
       "tb/lane_source.sv",
       "tb/ahb_master.sv",
       "tb/stream_sink.sv",
@@ -107,7 +108,12 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=lane_timing",
+      "+test=pacing",
+      "+test=reset_core",
+      "+test=reset_domains",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",
