@@ -9,8 +9,7 @@ before the specification was written. Pacing the sample periods by the lane FIFO
 changed the architecture later, so that change was reviewed in the same way.
 
 The last column names the test or run that covers each fix. Testbench runs are
-named by their ``+test=`` argument, and this column is the plan of record for
-them.
+named by their ``+test=`` argument.
 
 Review of the plan
 ------------------
@@ -53,7 +52,7 @@ Review of the plan
      - serious
      - Each beam has a 2-bit comb phase, and the lane swaps and negates the
        replica components at every 512-sample boundary.
-     - ``+test=trs_comb`` with comb phases 0, 1, 2 and 3.
+     - ``+test=workload``, whose 16 beams use comb phases 0, 1, 2 and 3.
    * - R4
      - A frequency loop driven by the prompt phase from burst to burst pulls in
        only ±1/(2T), which is ±25 Hz for bursts 20 ms apart. A Doppler of 233 Hz
@@ -64,7 +63,8 @@ Review of the plan
        half is the total less that copy, 0.5 ms later, which pulls in about
        ±1 kHz. Phase from burst to burst is used only once the error is well
        inside ±1/(2T).
-     - ``+test=fll`` with a 233 Hz carrier offset and the frequency checked.
+     - ``+test=pacing`` with carrier offsets of plus and minus 233 Hz and the
+       frequency checked.
    * - R5
      - The lane clock gates were closed in the reset state, so the gated flops
        never saw their synchronous reset. Idle lanes stayed unknown in four-state
@@ -84,7 +84,7 @@ Review of the plan
        sides. Each side sees the other's reset through a reset synchronizer. An
        access pending at a core reset ends with ERROR, and an acknowledge that
        matches no request is ignored.
-     - ``+test=reset_core`` and ``+test=reset_hclk``, each with the reset after
+     - ``+test=reset_core`` and ``+test=reset_domains``, each with the reset after
        an odd and after an even number of accesses, with an access pending, and
        with an access in the first cycle after release.
    * - R7
@@ -96,8 +96,8 @@ Review of the plan
        pairs samples on count minus a learned offset, and the core owns the
        sample time, which only ``core_rst_n`` clears. The transceiver sends a
        sync sample on both lanes every 10 ms, as an interface assumption.
-     - ``+test=reset_rx0`` and ``+test=reset_rx1`` in mid-traffic with beams
-       tracked, ``+test=reset_core``, and ``+test=lanes`` with the lanes started
+     - ``+test=reset_domains`` resets each lane alone in mid-traffic with beams
+       tracked, ``+test=reset_core``, and ``+test=lane_timing`` with the lanes started
        at different counts.
    * - R8
      - The core area was too small. The plan's own flops came to about 23,000,
@@ -119,7 +119,10 @@ Review of the plan
        and the regfile is written from it on the next cycle. The bypass covers
        both writes in flight. The adder is a prefix adder and may use SLVT cells.
      - Setup at SS on the accumulate path of the placed design.
-       ``+test=workload`` checks every beam-state word against the model.
+       ``+test=workload`` checks every beam-state word against the model. Sums
+       to one word on consecutive cycles cannot be made from the ports, because
+       a beam's segments close 64 periods apart, so the bypass cases rest on the
+       loop processor's own unit simulation, which is not part of the bench.
    * - R10
      - The stream outputs seemed to fail. 813.8 ps less the 360 ps budget and
        25 ps of uncertainty left about 61 ps after 350 ps of derated insertion,
