@@ -7,7 +7,7 @@ LOGS := $(OUT)/logs
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place picture doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
+.PHONY: all synth floorplan global place picture cts route final gds doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
 all: place
 
 # FLOW SETTINGS
@@ -93,6 +93,60 @@ $(OUT)/3_2_place.png: $(OUT)/3_2_place.def flow/picture.tcl
 # The small picture in the README and the run records is made from the full one (ImageMagick).
 doc-picture: $(OUT)/3_2_place.png
 	convert $< -resize 640x -colors 64 doc/images/placed.png
+
+# CLOCK TREE
+# The trees, the SRAM clock pins hung on them, then repair against the propagated clocks and detailed placement.
+cts: $(OUT)/4_cts.def
+
+$(OUT)/4_cts.sum: $(OUT)/3_2_place.def FORCE
+	$(call stamp,$(OUT)/3_2_place.def flow/cts.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/4_cts.def: $(OUT)/4_cts.sum
+	FLOW_INPUT_DEF=$(OUT)/3_2_place.def FLOW_SDC=constraints/func.sdc \
+	  FLOW_OUTPUT=$(OUT)/4_cts $(PNR_RUN) $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/4_cts.log
+	cat $(OUT)/4_cts_timing.txt $(OUT)/4_cts_clocks.txt
+
+# ROUTING
+# Global route, which stops on overflow, with one round of repair on its wires; then detailed route, the antenna
+# check, fill, and a routed netlist.
+route: $(OUT)/5_2_route.def
+
+$(OUT)/5_1_grt.sum: $(OUT)/4_cts.def FORCE
+	$(call stamp,$(OUT)/4_cts.def flow/route.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/5_1_grt.def: $(OUT)/5_1_grt.sum
+	FLOW_INPUT_DEF=$(OUT)/4_cts.def FLOW_SDC=constraints/func.sdc ROUTE_STEP=global \
+	  FLOW_OUTPUT=$(OUT)/5_1_grt $(PNR_RUN) $(LOGS)/5_1_grt.log flow/route.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/5_1_grt.log
+	cat $(OUT)/5_1_grt_timing.txt
+
+$(OUT)/5_2_route.sum: $(OUT)/5_1_grt.def FORCE
+	$(call stamp,$(OUT)/5_1_grt.def $(OUT)/5_1_grt.guide flow/route.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/5_2_route.def: $(OUT)/5_2_route.sum
+	FLOW_INPUT_DEF=$(OUT)/5_1_grt.def FLOW_INPUT_GUIDE=$(OUT)/5_1_grt.guide FLOW_SDC=constraints/func.sdc ROUTE_STEP=detailed \
+	  FLOW_OUTPUT=$(OUT)/5_2_route $(PNR_RUN) $(LOGS)/5_2_route.log flow/route.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/5_2_route.log
+	cat $(OUT)/5_2_route_timing.txt
+
+# FINAL LAYOUT
+# The routed DEF merged with the cells' layouts by KLayout, with the platform's technology file and cells kept as
+# instances. The SRAM and register file masters have no layout and stay as their LEF pins.
+final: gds
+gds: $(OUT)/final.gds $(OUT)/final.png
+
+$(OUT)/final.sum: $(OUT)/5_2_route.def FORCE
+	$(call stamp,$(OUT)/5_2_route.def flow/gds.py flow/picture.tcl)
+
+$(OUT)/final.gds: $(OUT)/final.sum
+	cp $(OUT)/5_2_route.def $(OUT)/final.def
+	FLOW_INPUT_DEF=$(OUT)/final.def FLOW_GDS=$@ GDS_ALLOW_EMPTY='fake.*' \
+	  klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
+	tail -1 $(LOGS)/6_gds.log
+
+$(OUT)/final.png: $(OUT)/final.gds
+	FLOW_INPUT_DEF=$(OUT)/final.def FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
 # CHECKS
 # The floorplan check holds the placed design to the flow settings; its second run must fail on a pin moved to the

@@ -1,0 +1,274 @@
+source flow/setup.tcl
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+
+# Trunks of the trees run on M5 and M6; the leaf nets at the registers keep the signal layers.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set_wire_rc -signal -layers {M2 M3 M4 M5}
+
+proc location_of {inst} {
+    lmap value [$inst getLocation] { ord::dbu_to_microns $value }
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc pin_centre {port} {
+    set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# The cell of a domain's clock mux that the clock port drives.
+proc clock_mux_of {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set muxes [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
+    if {[llength $muxes] != 1} {
+        error "$port drives [llength $muxes] cells, not one clock mux"
+    }
+    return [lindex $muxes 0]
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    error "[$inst getName] has no output net"
+}
+
+proc new_buffer {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    place_at $inst $x $y
+    return $inst
+}
+
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+
+# Clock cells are SLVT, the fastest, so that the core tree stays within its insertion budget on this die.
+set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
+
+# CLOCK MUXES
+# Each domain's mux stands beside its clock pin, so that its tree starts at the edge. The lane muxes go just east
+# of the capture fences.
+set fence_depth 6.0
+foreach port {clk_core hclk} {
+    lassign [pin_centre $port] x y
+    place_at [clock_mux_of $port] [expr {$core_right - 2.0}] $y
+}
+foreach port {rx0_clk rx1_clk} {
+    lassign [pin_centre $port] x y
+    place_at [clock_mux_of $port] [expr {$core_left + $fence_depth + 0.5}] $y
+}
+
+# LANE CAPTURE BRANCHES
+# Behind each lane's mux, one buffer inside the fence drives the eight capture flops, and a second one beside the
+# mux drives the rest of the lane domain, whose tree the tree builder makes below it. Both buffers and the mux net
+# are held as placed, so the capture branch stays two cells from the pin.
+set capture_registers {rise_data_q rise_frame_q fall_data_q fall_frame_q}
+set held_insts {}
+set held_nets {}
+foreach lane {rx0 rx1} {
+    set mux [clock_mux_of ${lane}_clk]
+    set mux_net [output_net $mux]
+    lassign [location_of $mux] x y
+
+    set capture_pins [get_pins [lmap register $capture_registers { string cat u_lane_${lane}.${register}*/CLK }]]
+    if {[llength $capture_pins] != 8} {
+        error "lane $lane has [llength $capture_pins] capture clock pins, not 8"
+    }
+    set capture_names [lmap pin $capture_pins { get_full_name $pin }]
+    set other_pins {}
+    foreach pin [get_pins -of_objects [get_nets [$mux_net getName]] -filter "direction == input"] {
+        if {[get_full_name $pin] ni $capture_names} {
+            lappend other_pins $pin
+        }
+    }
+
+    set capture [insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $capture_pins \
+                     -buffer_name ${lane}_capture_clock -net_name ${lane}_capture_clock \
+                     -location [list [expr {$core_left + $fence_depth - 1.5}] $y]]
+    set branch [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -load_pins $other_pins \
+                    -buffer_name ${lane}_domain_clock -net_name ${lane}_domain_clock \
+                    -location [list [expr {$x + 1.0}] $y]]
+
+    set capture_inst [$block findInst [get_full_name $capture]]
+    set capture_net [output_net $capture_inst]
+    [[[lindex [$capture_net getITerms] end] getInst] getGroup] addInst $capture_inst
+    lappend held_insts $mux $capture_inst [$block findInst [get_full_name $branch]]
+    lappend held_nets $mux_net $capture_net
+}
+
+# SCAN CLOCK
+# scan_clk reaches only the four domain muxes. Each mux gets its own buffer beside it, so the long net from the
+# south pin sees four buffer inputs.
+set scan_net [[$block findBTerm scan_clk] getNet]
+foreach port {clk_core hclk rx0_clk rx1_clk} {
+    set mux [clock_mux_of $port]
+    set pins [lmap iterm [$scan_net getITerms] {
+        expr {[$iterm getInst] eq $mux ? [get_pins [get_full_name [get_cells [$mux getName]]]/[[$iterm getMTerm] getName]] : [continue]}
+    }]
+    lassign [location_of $mux] x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name scan_clock_$port \
+        -net_name scan_clock_$port -location [list $x [expr {$y + 0.27}]]
+}
+
+# SRAM CLOCK PINS
+# The macros' clock pins leave the core net before the tree is built, so that the tree balances registers only.
+# Each is hung on the tree afterwards, beside its port flops.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+            lappend macro_clock_pins $iterm
+            $iterm disconnect
+        }
+    }
+}
+
+# TREES
+detailed_placement
+foreach inst $held_insts {
+    $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+set skip_nets [lmap net $held_nets { $net getName }]
+foreach port {clk_core hclk rx0_clk rx1_clk} {
+    lappend skip_nets [[[$block findBTerm $port] getNet] getName]
+}
+set_cts_config -skip_nets $skip_nets
+clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \
+    -max_skew 50 -max_slew 50
+report_cts -out_file $::env(FLOW_OUTPUT)_cts.txt
+
+# SRAMS ON THE TREE
+# Each macro's clock pins join the tree through a buffer of their own beside the macro, driven from the parent of
+# the leaf nearest to the macro among those that clock its port flops. The macro is then clocked with its port
+# flops and adds no load to their leaf.
+proc driving_flop {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] || [string match DFF* $master]} {
+            return $inst
+        }
+        if {![regexp {^(BUF|INV|HB)} $master]} {
+            return NULL
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+proc centre_of {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    list [ord::dbu_to_microns [expr {round($x / [llength $iterms])}]] [ord::dbu_to_microns [expr {round($y / [llength $iterms])}]]
+}
+
+set macro_leaves {}
+foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
+    set clock_iterms [lmap iterm $macro_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
+    lassign [centre_of $clock_iterms] pin_x pin_y
+
+    set leaves {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set flop [driving_flop [$iterm getNet]]
+        if {$flop ne "NULL"} {
+            dict set leaves [[[$flop findITerm CLK] getNet] getName] 1
+        }
+    }
+    set nearest ""
+    set best 1e9
+    foreach name [dict keys $leaves] {
+        set driver [[[$block findNet $name] getFirstOutput] getInst]
+        if {![string match BUF* [[$driver getMaster] getName]]} continue
+        lassign [location_of $driver] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $driver
+        }
+    }
+    if {$nearest eq ""} {
+        error "[$inst getName]: no port flop on a buffered leaf"
+    }
+    set parent [[$nearest findITerm A] getNet]
+
+    foreach iterm $clock_iterms {
+        $iterm connect $parent
+    }
+    set macro_box [$inst getBBox]
+    set west [expr {$pin_x < [ord::dbu_to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]}]
+    set x [expr {$west ? $pin_x - 2.0 : $pin_x + 1.0}]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
+        -load_pins [lmap iterm $clock_iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }] \
+        -buffer_name macro_clock -net_name macro_clock -location [list $x $pin_y]
+    lappend macro_leaves [format "%s %s %.1f um" [$inst getName] [$nearest getName] $best]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# TREE AS BUILT
+set_propagated_clock [all_clocks]
+report_clock_trees $::env(FLOW_OUTPUT)_tree.txt
+set report [open $::env(FLOW_OUTPUT)_tree.txt a]
+puts $report "macro, leaf buffer beside which it hangs, distance"
+puts $report [join $macro_leaves \n]
+close $report
+
+# PORT BUDGETS
+# The AHB and stream budgets count from the mean clock arrival at the registers, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set_dont_touch [concat [lmap net $held_nets { $net getName }] [lmap inst $held_insts { $inst getName }]]
+
+# REPAIR
+# Setup is repaired at the slow corner and hold at the fast one, where the SRAM inputs need about 50 ps each. The
+# hold margin allows for the difference between these estimates and extracted wires.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $::env(FLOW_OUTPUT)_timing.txt w]
+puts $report "stage cts"
+foreach {label command} {
+    setup {report_worst_slack -max}
+    setup_tns {report_tns -max}
+    hold {report_worst_slack -min}
+    hold_tns {report_tns -min}
+    area {report_design_area}
+} {
+    with_output_to_variable text $command
+    puts $report "$label: [string trim $text]"
+}
+close $report
+report_clock_skew > $::env(FLOW_OUTPUT)_skew.txt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(FLOW_OUTPUT)_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_OUTPUT)_hold.txt
+write_def $::env(FLOW_OUTPUT).def
+
+# The tree as repaired; this takes the derates off, so it comes last.
+report_clock_trees $::env(FLOW_OUTPUT)_clocks.txt
