@@ -1,9 +1,14 @@
 include = "signoff/ranging_rx.limits.toml"
 design = "design.json"
 
+# The layout folder; a run on a kept copy sets it with -D layout=FOLDER.
+[vars]
+layout = "build/ranging_rx"
+
 [files]
-synth = "build/ranging_rx/1_synth.v"
-def = "build/ranging_rx/3_2_place.def"
+synth = "$layout/1_synth.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
