@@ -201,6 +201,93 @@ ci-flow: $(OUT)/3_1_global.def
 	$(MAKE) equivalence
 	$(MAKE) early
 
+# PROJECT CHECKS
+# Lane latency, four-state reset and scan shift, which the sign-off command does not run. Each has a twin target that
+# must fail on a bad input from tests/cases/: it passes only when the run ends with the check's FAIL line.
+.PHONY: checks checks-fail lane-latency lane-latency-fails reset-x reset-x-fails scan-shift scan-shift-fails
+CHECKS := $(BUILD)/checks
+SCAN_NETLIST ?= $(OUT)/3_1_global.v
+
+checks: lane-latency reset-x scan-shift
+checks-fail: lane-latency-fails reset-x-fails scan-shift-fails
+
+# $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
+expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
+expect_fail = grep -q '^$(2) FAIL' $(1) || { tail -20 $(1); echo "$(2): bad input not caught, see $(1)"; exit 1; }
+
+lane-latency:
+	@mkdir -p $(CHECKS)/lane
+	$(LANE_SIM_RUN) rtl/sync_2ff.sv rtl/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/lane/run.log
+	@$(call expect_pass,$(CHECKS)/lane/run.log,LANE LATENCY)
+
+lane-latency-fails:
+	@mkdir -p $(CHECKS)/lane/late
+	patch -s -o - rtl/lane_rx.sv tests/cases/lane_write_late.patch > $(CHECKS)/lane/late/lane_rx.sv
+	! $(LANE_SIM_RUN) rtl/sync_2ff.sv $(CHECKS)/lane/late/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/late/run.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/lane/late/run.log
+	@$(call expect_fail,$(CHECKS)/lane/late/run.log,LANE LATENCY)
+
+reset-x:
+	@mkdir -p $(CHECKS)/reset
+	$(RESET_SIM_RUN) $(RTL_FILES) tests/reset_x_tb.sv > $(CHECKS)/reset/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/reset/run.log
+	@$(call expect_pass,$(CHECKS)/reset/run.log,RESET X)
+
+# Two bad inputs: lane clock gates no longer forced open in reset, and the CTRL register without its reset.
+reset-x-fails:
+	@mkdir -p $(CHECKS)/reset/gate $(CHECKS)/reset/ctrl
+	patch -s -o - rtl/corr_array.sv tests/cases/lane_gate_closed_in_reset.patch > $(CHECKS)/reset/gate/corr_array.sv
+	! $(RESET_SIM_RUN) $(patsubst rtl/corr_array.sv,$(CHECKS)/reset/gate/corr_array.sv,$(RTL_FILES)) tests/reset_x_tb.sv \
+	  > $(CHECKS)/reset/gate/run.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/reset/gate/run.log
+	@$(call expect_fail,$(CHECKS)/reset/gate/run.log,RESET X)
+	patch -s -o - rtl/reg_bank.sv tests/cases/ctrl_without_reset.patch > $(CHECKS)/reset/ctrl/reg_bank.sv
+	! $(RESET_SIM_RUN) $(patsubst rtl/reg_bank.sv,$(CHECKS)/reset/ctrl/reg_bank.sv,$(RTL_FILES)) tests/reset_x_tb.sv \
+	  > $(CHECKS)/reset/ctrl/run.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/reset/ctrl/run.log
+	@$(call expect_fail,$(CHECKS)/reset/ctrl/run.log,RESET X)
+
+# Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
+# out, and the empty tap and fill cells.
+LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
+SCAN_LIBERTY := $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
+  $(foreach vt,RVT LVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+    $(foreach group,AO OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))
+SCAN_MODELS = $(CHECKS)/scan/cells.v $(PLATFORM_DIR)/verilog/stdcell/empty.v tests/models/ICGx2_ASAP7_75t_R.v \
+  rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
+
+$(CHECKS)/scan/cells.v:
+	@mkdir -p $(@D)
+	yosys -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# The chain list is held to the netlist, then the bench is built for it; a build takes about 13 minutes.
+$(CHECKS)/scan/%/obj/scan_shift: $(CHECKS)/scan/%/netlist.v $(OUT)/scan_chains.txt tests/scan_chains.tcl tests/scan_shift_tb.sv $(SCAN_MODELS)
+	tclsh tests/scan_chains.tcl $< $(OUT)/scan_chains.txt $(@D)/../scan_chains.svh > $(@D)/../chains.log || { cat $(@D)/../chains.log; exit 1; }
+	cat $(@D)/../chains.log
+	$(SCAN_SIM_BUILD) --Mdir $(@D) -I$(@D)/.. -o scan_shift tests/scan_shift_tb.sv $(SCAN_MODELS) $< \
+	  > $(@D)/../build.log 2>&1 || { tail -20 $(@D)/../build.log; exit 1; }
+
+.SECONDARY: $(CHECKS)/scan/good/netlist.v $(CHECKS)/scan/cut/netlist.v
+
+$(CHECKS)/scan/good/netlist.v: $(SCAN_NETLIST)
+	@mkdir -p $(@D)/obj
+	cp $< $@
+
+$(CHECKS)/scan/cut/netlist.v: $(SCAN_NETLIST) $(OUT)/scan_chains.txt tests/cases/scan_cut.tcl
+	@mkdir -p $(@D)/obj
+	tclsh tests/cases/scan_cut.tcl $< $(OUT)/scan_chains.txt $@
+
+scan-shift: $(CHECKS)/scan/good/obj/scan_shift
+	$< $(SCAN_SIM_ARGS) > $(CHECKS)/scan/good/run.log 2>&1 || true
+	cat $(CHECKS)/scan/good/run.log
+	@$(call expect_pass,$(CHECKS)/scan/good/run.log,SCAN SHIFT)
+
+scan-shift-fails: $(CHECKS)/scan/cut/obj/scan_shift
+	! $< $(SCAN_SIM_ARGS) > $(CHECKS)/scan/cut/run.log 2>&1
+	cat $(CHECKS)/scan/cut/run.log
+	@$(call expect_fail,$(CHECKS)/scan/cut/run.log,SCAN SHIFT)
+
 # CLEAN
 clean-flow:
 	rm -rf $(OUT)
