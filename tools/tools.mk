@@ -3,7 +3,7 @@ THREADS ?= 4
 
 # SYNTHESIS (gatesyn)
 SYNTH := gatesyn
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 export SYNTH_EFFORT
 SYNTH_RUN = $(SYNTH) tools/synth.tcl
 SYNTH_VERSION = $(SYNTH) --version
