@@ -233,9 +233,13 @@ module corr_lane #(
         buffer_valid_q[replica_parity] <= 1'b1;
     end
 
+  // Each half is written by its own select, not by a part-select with a
+  // variable base, which some tools read wrongly once it is written back out
   always_ff @(posedge clk_lane)
-    if (replica_valid)
-      buffer_code_q[2*replica_parity +: 2] <= replica_data;
+    if (replica_valid && replica_parity)
+      buffer_code_q[3:2] <= replica_data;
+    else if (replica_valid)
+      buffer_code_q[1:0] <= replica_data;
 
   // TAP WINDOW
   // Tap d holds c_q(n0 - d). The new sample enters after slot 15 for the

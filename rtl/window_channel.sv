@@ -100,9 +100,13 @@ module window_channel (
   end
 
   // WORD ASSEMBLY
+  // One compare per slot, as in the correlator lane's replica buffer, in place
+  // of a part-select with a variable base
   always_ff @(posedge clk) begin
-    if (store) begin
-      word_q[16*count_q[2:0] +: 16] <= event_sample;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (store && count_q[2:0] == 3'(slot)) begin
+        word_q[16*slot +: 16] <= event_sample;
+      end
     end
   end
 
