@@ -130,8 +130,15 @@ the lane clock at its pin.
      - 4.0 ns
      - 4.0 ns
      - ``scan_clk``, mode ``shift``
+   * - every other port
+     - 4.0 ns, 2.0 ns minimum
+     - 4.0 ns
+     - ``scan_clk``, mode ``shift``
 
-The minimum delay is 0 on every port other than the lane inputs. The chip's
+The minimum delay is 0 on every port other than the lane inputs and, in
+``shift``, the functional inputs. While the chains shift, the tester must change
+the functional inputs no earlier than 2 ns after the ``scan_clk`` edge at the
+pin, because ``scan_clk`` reaches their registers through up to 1 ns of tree. The chip's
 side of each path must fit within the delays above. The block's mean clock
 insertion on ``clk_core`` and ``hclk`` is to be filled from the run records.
 

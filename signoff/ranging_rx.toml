@@ -1,6 +1,9 @@
 include = "signoff/ranging_rx.limits.toml"
 design = "design.json"
 
+# The flat design has about 180,000 cells, so every tool gets three times its usual time.
+patience = 3
+
 # The layout folder; a run on a kept copy sets it with -D layout=FOLDER.
 [vars]
 layout = "build/ranging_rx"
@@ -34,9 +37,54 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The tester drives and strobes the functional ports on scan_clk while it shifts.
+# The tester strobes the functional ports on scan_clk while it shifts, and changes the functional inputs no
+# earlier than 2 ns after its edge.
 [[timing.port]]
 name = ["rx0_data*", "rx0_frame", "rx1_data*", "rx1_frame", "h*", "strm_*"]
 modes = ["shift"]
-input_ns = [0.0, 4.0]
+input_ns = [2.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_slave.state[2]", "u_reg_bank.hs_ack"]
+reason = "four-phase request and acknowledge levels between hclk and clk_core, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane_rx0.wptr_gray_q", "u_lane_rx1.wptr_gray_q", "u_front_end.u_fifo_read0.rptr_gray_q", "u_front_end.u_fifo_read1.rptr_gray_q"]
+reason = "Gray-coded lane FIFO pointers, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bank.ctrl"]
+reason = "lane enable into each lane clock through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_slave.hs_write", "u_ahb_slave.hs_addr", "u_ahb_slave.hs_wdata"]
+to = ["u_reg_bank.host_write", "u_reg_bank.host_addr", "u_reg_bank.host_wdata"]
+reason = "held stable from the request until the acknowledge returns; the core loads them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bank.hs_rdata"]
+to = ["u_ahb_slave.hrdata"]
+reason = "held stable with the acknowledge; hclk loads it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane_rx0.entry_q", "u_lane_rx1.entry_q"]
+to = ["u_front_end.u_fifo_read0.head_q", "u_front_end.u_fifo_read1.head_q"]
+reason = "FIFO words, written a cycle before the write pointer moves and read only behind the synchronized pointer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "hresetn", "rx0_rst_n", "rx1_rst_n"]
+reason = "each domain reset reaches only reset synchronizers, one in its own domain and one in each partner domain"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "SEQ and NONSEQ transfers are handled alike; htrans[1] alone marks an active transfer"
