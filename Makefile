@@ -7,7 +7,7 @@ LOGS := $(OUT)/logs
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place picture cts route final gds doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
+.PHONY: all synth floorplan global place picture cts route eco final gds doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
 all: place
 
 # FLOW SETTINGS
@@ -98,14 +98,24 @@ doc-picture: $(OUT)/3_2_place.png
 # The trees, the SRAM clock pins hung on them, then repair against the propagated clocks and detailed placement.
 cts: $(OUT)/4_cts.def
 
-$(OUT)/4_cts.sum: $(OUT)/3_2_place.def FORCE
+$(OUT)/4_1_cts.sum: $(OUT)/3_2_place.def FORCE
 	$(call stamp,$(OUT)/3_2_place.def flow/cts.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
 
-$(OUT)/4_cts.def: $(OUT)/4_cts.sum
+$(OUT)/4_1_cts.def: $(OUT)/4_1_cts.sum
 	FLOW_INPUT_DEF=$(OUT)/3_2_place.def FLOW_SDC=constraints/func.sdc \
-	  FLOW_OUTPUT=$(OUT)/4_cts $(PNR_RUN) $(LOGS)/4_cts.log flow/cts.tcl > /dev/null
+	  FLOW_OUTPUT=$(OUT)/4_1_cts $(PNR_RUN) $(LOGS)/4_1_cts.log flow/cts.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/4_1_cts.log
+	cat $(OUT)/4_1_cts_timing.txt $(OUT)/4_1_cts_clocks.txt
+
+# Hold repair of the shift mode on the built trees.
+$(OUT)/4_cts.sum: $(OUT)/4_1_cts.def FORCE
+	$(call stamp,$(OUT)/4_1_cts.def flow/shift_hold.tcl constraints/shift.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/4_cts.def: $(OUT)/4_cts.sum
+	FLOW_INPUT_DEF=$(OUT)/4_1_cts.def FLOW_SDC=constraints/shift.sdc \
+	  FLOW_OUTPUT=$(OUT)/4_cts $(PNR_RUN) $(LOGS)/4_cts.log flow/shift_hold.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(LOGS)/4_cts.log
-	cat $(OUT)/4_cts_timing.txt $(OUT)/4_cts_clocks.txt
+	cat $(OUT)/4_cts_timing.txt
 
 # ROUTING
 # Global route, which stops on overflow, with one round of repair on its wires; then detailed route, the antenna
@@ -130,17 +140,32 @@ $(OUT)/5_2_route.def: $(OUT)/5_2_route.sum
 	$(PNR_CHECK_LOG) $(LOGS)/5_2_route.log
 	cat $(OUT)/5_2_route_timing.txt
 
+# ECO
+# Setup and hold repaired on the extracted wires of the routed design; only the nets of changed cells and the nets
+# at the router's markers are routed again.
+eco: $(OUT)/5_3_eco.def
+
+$(OUT)/5_3_eco.sum: $(OUT)/5_2_route.def FORCE
+	$(call stamp,$(OUT)/5_2_route.def $(OUT)/5_2_route_drc.rpt flow/eco.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+
+$(OUT)/5_3_eco.def: $(OUT)/5_3_eco.sum
+	FLOW_INPUT_DEF=$(OUT)/5_2_route.def FLOW_INPUT_DRC=$(OUT)/5_2_route_drc.rpt FLOW_SDC=constraints/func.sdc \
+	  FLOW_OUTPUT=$(OUT)/5_3_eco $(PNR_RUN) $(LOGS)/5_3_eco.log flow/eco.tcl > /dev/null
+	$(PNR_CHECK_LOG) $(LOGS)/5_3_eco.log
+	cat $(OUT)/5_3_eco_timing.txt
+
 # FINAL LAYOUT
 # The routed DEF merged with the cells' layouts by KLayout, with the platform's technology file and cells kept as
 # instances. The SRAM and register file masters have no layout and stay as their LEF pins.
 final: gds
 gds: $(OUT)/final.gds $(OUT)/final.png
 
-$(OUT)/final.sum: $(OUT)/5_2_route.def FORCE
-	$(call stamp,$(OUT)/5_2_route.def flow/gds.py flow/picture.tcl)
+$(OUT)/final.sum: $(OUT)/5_3_eco.def FORCE
+	$(call stamp,$(OUT)/5_3_eco.def flow/gds.py flow/picture.tcl)
 
 $(OUT)/final.gds: $(OUT)/final.sum
-	cp $(OUT)/5_2_route.def $(OUT)/final.def
+	cp $(OUT)/5_3_eco.def $(OUT)/final.def
+	cp $(OUT)/5_3_eco.v $(OUT)/final.v
 	FLOW_INPUT_DEF=$(OUT)/final.def FLOW_GDS=$@ GDS_ALLOW_EMPTY='fake.*' \
 	  klayout -zz -r flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -5 $(LOGS)/6_gds.log; exit 1; }
 	tail -1 $(LOGS)/6_gds.log
@@ -177,9 +202,10 @@ early: $(OUT)/3_1_global.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
 # FUNCTION
-# The bench on the RTL with the lock and design checks; each sign-off subset writes to its own folder.
+# The bench on the RTL with its coverage, and the lock and design checks; each sign-off subset writes to its own
+# folder.
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/function
 
 # CI
 # Every step runs even after a failure; the last line counts them.

@@ -21,16 +21,6 @@ proc pin_centre {port} {
         [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# The cell of a domain's clock mux that the clock port drives.
-proc clock_mux_of {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set muxes [lsort -unique [lmap iterm [$net getITerms] { $iterm getInst }]]
-    if {[llength $muxes] != 1} {
-        error "$port drives [llength $muxes] cells, not one clock mux"
-    }
-    return [lindex $muxes 0]
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -38,6 +28,26 @@ proc output_net {inst} {
         }
     }
     error "[$inst getName] has no output net"
+}
+
+# The net behind a port's own buffer.
+proc port_net {port} {
+    set iterms [[[[ord::get_db_block] findBTerm $port] getNet] getITerms]
+    set inst [[lindex $iterms 0] getInst]
+    if {[llength $iterms] != 1 || ![string match BUF* [[$inst getMaster] getName]]} {
+        error "$port has no port buffer"
+    }
+    return [output_net $inst]
+}
+
+# The cell of a domain's clock mux that the clock port drives through its port buffer.
+proc clock_mux_of {port} {
+    set net [port_net $port]
+    set muxes [lsort -unique [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]]
+    if {[llength $muxes] != 1} {
+        error "$port drives [llength $muxes] cells, not one clock mux"
+    }
+    return [lindex $muxes 0]
 }
 
 proc new_buffer {master name x y} {
@@ -54,13 +64,14 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
 
 # CLOCK MUXES
-# Each domain's mux stands beside its clock pin, so that its tree starts at the edge. The lane muxes go just east
-# of the capture fences.
+# The hclk mux stands beside its pin. The clk_core mux stands at the middle of the core, level with its pin, so
+# that the core tree starts from its centre: from the east edge it reached the far registers 10 ps later. The lane
+# muxes go just east of the capture fences.
 set fence_depth 6.0
-foreach port {clk_core hclk} {
-    lassign [pin_centre $port] x y
-    place_at [clock_mux_of $port] [expr {$core_right - 2.0}] $y
-}
+lassign [pin_centre hclk] x y
+place_at [clock_mux_of hclk] [expr {$core_right - 2.0}] $y
+lassign [pin_centre clk_core] x y
+place_at [clock_mux_of clk_core] [expr {($core_left + $core_right) / 2}] $y
 foreach port {rx0_clk rx1_clk} {
     lassign [pin_centre $port] x y
     place_at [clock_mux_of $port] [expr {$core_left + $fence_depth + 0.5}] $y
@@ -107,7 +118,7 @@ foreach lane {rx0 rx1} {
 # SCAN CLOCK
 # scan_clk reaches only the four domain muxes. Each mux gets its own buffer beside it, so the long net from the
 # south pin sees four buffer inputs.
-set scan_net [[$block findBTerm scan_clk] getNet]
+set scan_net [port_net scan_clk]
 foreach port {clk_core hclk rx0_clk rx1_clk} {
     set mux [clock_mux_of $port]
     set pins [lmap iterm [$scan_net getITerms] {
@@ -141,7 +152,7 @@ estimate_parasitics -placement
 
 set skip_nets [lmap net $held_nets { $net getName }]
 foreach port {clk_core hclk rx0_clk rx1_clk} {
-    lappend skip_nets [[[$block findBTerm $port] getNet] getName]
+    lappend skip_nets [[[$block findBTerm $port] getNet] getName] [[port_net $port] getName]
 }
 set_cts_config -skip_nets $skip_nets
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \

@@ -120,6 +120,16 @@ foreach inst $beam_state side {above below} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
 }
 
+# Each register file pin is a 24 nm square beside the macro's own M4 supply stripes. A wire that drops onto one
+# from M5 needs an M4 patch for the minimum area, and the patch runs into those stripes, so M5 is blocked along
+# the pin edge and every wire comes in on M4 from the west.
+set pin_edge_block [ord::microns_to_dbu 1.0]
+foreach inst $beam_state {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer M5] \
+        [expr {[$box xMin] - $pin_edge_block}] [$box yMin] [expr {[$box xMin] + $pin_edge_block}] [$box yMax]
+}
+
 foreach inst [concat [macros_of fakeram_256x128] [macros_of fakeram_256x64] $beam_state] {
     $inst setPlacementStatus FIRM
 }

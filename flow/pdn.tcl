@@ -15,13 +15,23 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 
 # MACRO GRIDS
-# Each SRAM and register file has horizontal M4 supply stripes across its full width. M8 straps over each macro
+# Each SRAM and register file has horizontal M4 supply stripes across its full width. M8 straps over each SRAM
 # reach them by via stacks and meet the M9 straps that cross it, which the 8 um pitch guarantees for the narrowest
 # macro (8.36 um).
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid macros -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
-add_pdn_connect -grid macros -layers {M4 M8} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch {0.114 0.114}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram_256x64} -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid srams -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_connect -grid srams -layers {M4 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid srams -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# The register files' M4 stripes start 24 nm from their signal pins on the west edge, and a via stack at that end
+# leaves the router no legal way into the pins. Their stripes go up through vertical M5 straps that stand 1.5 um
+# or more inside the pin edge, and from those to the M8 straps.
+define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {0.5 0.5 0.5 0.5}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.216 -spacing 0.552 -pitch 3.0 -offset 2.0
+add_pdn_stripe -grid regfiles -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 1.0
+add_pdn_connect -grid regfiles -layers {M4 M5} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid regfiles -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 pdngen
 

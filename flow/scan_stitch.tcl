@@ -83,19 +83,19 @@ if {$spare < 0 || $left != 0} {
 
 # ORDER BY LOCATION
 # A domain's flops are cut into vertical strips, one per chain, and each strip is walked in rows of 10 um, turning
-# at each row end. Falling-edge flops (the lane capture flops) lead the first chain of their domain, straight after
-# scan_in, so that no shift stage is lost between the two edges.
+# at each row end. Falling-edge flops (the lane capture flops, SDFL) lead the first chain of their domain, straight
+# after scan_in, so that no shift stage is lost between the two edges. They are found by their cell, because the
+# timer's names of bus bits do not compare equal with the database's escaped names.
 proc x_of {inst} { lindex [$inst getLocation] 0 }
 proc y_of {inst} { lindex [$inst getLocation] 1 }
 
 set row_pitch [ord::microns_to_dbu 10.0]
 set chains {}
 dict for {clock members} $domains {
-    set falling_names [lmap cell [all_registers -fall_clock $clock -cells] { get_full_name $cell }]
     set falling {}
     set rising {}
     foreach inst $members {
-        if {[$inst getName] in $falling_names} {
+        if {[string match SDFL* [[$inst getMaster] getName]]} {
             lappend falling $inst
         } else {
             lappend rising $inst

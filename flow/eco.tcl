@@ -1,0 +1,99 @@
+source flow/setup.tcl
+source flow/clock_report.tcl
+set block [ord::get_db_block]
+
+# The routed design on its extracted wires, with the built trees and the port budgets from their mean arrival.
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-M6
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+set rc_rules $platform_dir/rcx_patterns.rules
+
+proc slack_line {} {
+    with_output_to_variable setup {report_worst_slack -max}
+    with_output_to_variable hold {report_worst_slack -min}
+    with_output_to_variable tns {report_tns -max}
+    return "[string trim $setup], [string trim $tns], [string trim $hold]"
+}
+
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set before [slack_line]
+
+# CELLS BEFORE
+set placed [dict create]
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# REPAIR
+# Setup and hold on the extracted wires. Fill comes out first so that resized and new cells find room; each cell
+# that changes or moves loses the wires of its nets, and only those nets are routed again.
+remove_fillers
+repair_timing -setup -skip_pin_swap -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+# Nets at the router's markers are routed again too.
+set drc_report [open $::env(FLOW_INPUT_DRC)]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $drc_report]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched $name $net
+    }
+}
+close $drc_report
+
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: [dict size $touched] nets to route again"
+
+# ROUTING OF THE TOUCHED NETS
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4 0.25
+set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
+global_route -congestion_iterations 100
+detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -bottom_routing_layer M2 \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set drc_report [open $::env(FLOW_OUTPUT)_drc.rpt]
+set router_violations [regexp -all -line {^violation type:} [read $drc_report]]
+close $drc_report
+
+# FILL
+set fillers [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+filler_placement $fillers
+global_connect
+check_placement -verbose
+write_def $::env(FLOW_OUTPUT).def
+write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(FLOW_OUTPUT).v
+
+# REPORTS
+extract_parasitics -ext_model_file $rc_rules -for_timing
+set report [open $::env(FLOW_OUTPUT)_timing.txt w]
+puts $report "stage eco"
+puts $report "before (setup, tns, hold): $before"
+puts $report "after (setup, tns, hold): [slack_line]"
+puts $report "nets routed again: [dict size $touched]"
+puts $report "router_violations: $router_violations"
+with_output_to_variable area {report_design_area}
+puts $report "area: [string trim $area]"
+close $report
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded > $::env(FLOW_OUTPUT)_setup.txt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $::env(FLOW_OUTPUT)_hold.txt
+report_clock_trees $::env(FLOW_OUTPUT)_clocks.txt
