@@ -314,6 +314,26 @@ scan-shift-fails: $(CHECKS)/scan/cut/obj/scan_shift
 	cat $(CHECKS)/scan/cut/run.log
 	@$(call expect_fail,$(CHECKS)/scan/cut/run.log,SCAN SHIFT)
 
+include checks/checks.mk
+
+# SIGN-OFF
+# The layout rebuilt to GDS, the whole sign-off command on it, then the project's own checks on the RTL and the final
+# netlist and layout, each with its bad input. Every step runs even after a failure; the last line counts them.
+SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail
+SIGNOFF_JOBS ?= 2
+
+.PHONY: signoff signoff-run
+signoff: gds
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(OUT)/final.v; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+signoff-run:
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN)
+
 # CLEAN
 clean-flow:
 	rm -rf $(OUT)

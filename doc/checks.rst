@@ -104,3 +104,160 @@ almost all in Verilator's conversion on one thread. The shift itself ran in
 
 The check covers shift only: no capture cycle, no timing, and no
 chain on the routed netlist yet.
+
+Layout checks
+-------------
+
+Four more checks read the routed design (``ROUTED_DEF``, by default
+``final.def`` of the flow) with the cell LEFs and the SS and FF Liberty, as the
+layout flow reads them. Each prints one ``PASS`` or ``FAIL`` line per item with
+its figure and exits non-zero on any failure. A missing database, an unrouted
+net, a missing sink or path and a report line that cannot be read are failures
+too. ``make layout-checks`` runs the four and ``make layout-checks-fail`` their
+twins, each of which makes a bad copy of its input from ``tests/cases/`` and
+passes only when the check fails on the item that the bad input breaks. Logs,
+tables and bad copies go to ``build/checks/<name>/``.
+
+The figures below come from the routed database that the flow wrote from the
+working tree after commit ``5208f45`` (its own report: setup WNS −14.0 ps at SS,
+hold +12.4 ps at FF, no router markers). It was copied to
+``build/checks/routed/final.def`` (SHA-256 beginning ``6f51484c``) and every
+check and twin was run on that copy.
+
+================ ============================================ ========== =======================================
+check            items                                        result     twin, with its bad input
+================ ============================================ ========== =======================================
+``slvt-share``   SLVT share of standard cells                 pass       fails: logic swapped to SLVT
+``clock-tree``   ``clk_core`` and lane capture trees          **fail**   fails: a capture flop on a domain leaf
+``lane-margins`` capture setup and hold, both lanes and edges pass       fails: lane 0 input window closed
+``uncertainty``  uncertainty of each path class, both modes   pass       fails: capture uncertainty dropped
+================ ============================================ ========== =======================================
+
+SLVT share
+----------
+
+``make slvt-share`` counts the standard cells of the routed design by the
+suffix of their master (``_SL``, ``_L``, ``_R``). Macros, taps and fill (filler
+and decap cells) are left out, and a master with any other suffix fails the
+check. SLVT cells must be at most 32% of the count.
+
+The routed design has 171,629 standard cells, after leaving out 17 macros,
+11,946 taps and 1,041,828 fill cells.
+
+========== ========= ========
+cells      count     share
+========== ========= ========
+SLVT       12,740    7.4%
+LVT        13,362    7.8%
+RVT        145,527   84.8%
+========== ========= ========
+
+The bad input swaps every logic cell (all but flops, clock gates, taps and
+fill) to its SLVT twin, which has the same footprint. The share then came to
+77.2%, and the check failed.
+
+The check counts cells, not area or leakage, and reads only the DEF's masters.
+
+Clock trees
+-----------
+
+``make clock-tree`` extracts the routed wires with the platform's rules, reads
+the functional constraints again with the built trees and propagated clocks, as
+the routing stage does, and takes the derates off, so the figures are the
+trees' own. It uses the arrival procedure of the flow's clock report. Insertion
+is the latest arrival from the clock port at a sink, and skew is the latest less
+the earliest. A falling-edge flop counts at its falling edge. The ``clk_core``
+sinks are every register on that clock (clock gates are not registers) and
+every SRAM clock pin (``clk``, ``rclk``, ``wclk``), as one set. Each lane's sinks
+are its eight capture flops (``u_lane_rxN.rise_data_q[0..2]``,
+``rise_frame_q``, ``fall_data_q[0..2]``, ``fall_frame_q``), four on each edge.
+It is judged at SS; the FF figures are printed only. Every sink's arrival goes
+to ``sinks.txt``.
+
+============ ====== ============== ======= ========= ======= ========
+clock        sinks  insertion, SS  limit   skew, SS  limit   result
+============ ====== ============== ======= ========= ======= ========
+``clk_core`` 38,018 375.6 ps       350 ps  37.7 ps   80 ps   **fail**
+``rx0_clk``  8      129.3 ps       200 ps  4.2 ps    15 ps   pass
+``rx1_clk``  8      129.0 ps       200 ps  3.9 ps    15 ps   pass
+============ ====== ============== ======= ========= ======= ========
+
+At FF the figures were 255.1 ps and 36.1 ps for ``clk_core``, 69.7 ps and
+5.2 ps for ``rx0_clk``, and 69.4 ps and 5.0 ps for ``rx1_clk``. The
+``clk_core`` sinks are 37,999 registers and 19 clock pins of the 17 macros. The
+core tree misses its insertion limit by 25.6 ps at its latest register, while
+the SRAM pins arrive between 337.9 and 354.7 ps.
+
+The bad input moves the clock pin of ``u_lane_rx0.rise_data_q[0]`` onto the
+leaf net of another lane 0 register and keeps the wires as routed, so the pin is
+left with an open. Lane 0 then reached 217.3 ps of insertion and 92.5 ps of
+skew, and both failed.
+
+The check does not cover ``hclk``, the rest of the lane domains, the scan clock
+or the clock slew. The routed test counts nets without any wire, so an open on a
+routed net (as in the bad input) is not found here.
+
+Lane margins
+------------
+
+``make lane-margins`` extracts the routed wires and reads the functional
+constraints as the clock check does, with the derates of the constraints left
+on. For each lane, edge (the rising and falling capture flops) and corner it
+reports the worst setup and hold slack of the paths from the lane's data and
+frame pins to the capture flops' D pins. Every margin must be at least zero. The
+report must name the corner, the kind of check and a flop of the group, or the
+margin counts as not measured. The table is written to
+``build/checks/lane-margins/lane_margins.txt``.
+
+========= ====== ============ ============ ============ ============
+lane      edge   setup, SS    hold, SS     setup, FF    hold, FF
+========= ====== ============ ============ ============ ============
+lane 0    rise   239.9 ps     195.4 ps     234.7 ps     237.0 ps
+lane 0    fall   221.3 ps     180.9 ps     221.8 ps     233.3 ps
+lane 1    rise   244.3 ps     191.1 ps     236.2 ps     235.7 ps
+lane 1    fall   225.8 ps     177.1 ps     223.3 ps     231.9 ps
+========= ====== ============ ============ ============ ============
+
+All 16 margins are positive. The smallest is the hold margin of lane 1's
+falling flops at SS, 177.1 ps. The bad input gives
+lane 0 a maximum input delay of 2034.5 ps, a whole unit interval, in place of
+1734.5 ps. Its four setup margins fell to −60.1 to −78.7 ps, and the check
+failed.
+
+The check covers only the paths from the lane pins. It does not cover the shift
+mode, the lane's internal paths or the crossings into ``clk_core``.
+
+Uncertainty
+-----------
+
+``make uncertainty`` reads the routed design with each mode's constraints in a
+run of its own, without parasitics, since uncertainty does not depend on them.
+For every class it takes the worst path to each endpoint of the class and reads
+the uncertainty entry of that path. Every path must carry the target, and a path
+without an entry fails. The classes are ``clk_core`` to ``clk_core``, the lane
+pins to each lane's capture flops, each lane clock to its other registers,
+``hclk`` to ``hclk`` and, in shift mode, ``scan_clk`` to ``scan_clk``. The port
+paths of a clock fall in its class.
+
+============================== ========= ========== ========= ========== ========
+class                          endpoints setup      target    hold       target
+============================== ========= ========== ========= ========== ========
+``clk_core``                   77,824    25 ps      25 ps     8 ps       8 ps
+lane 0 capture                 8         85 ps      85 ps     8 ps       8 ps
+lane 0, other registers        1,078     122 ps     122 ps    8 ps       8 ps
+lane 1 capture                 8         85 ps      85 ps     8 ps       8 ps
+lane 1, other registers        1,078     122 ps     122 ps    8 ps       8 ps
+``hclk``                       203       75 ps      75 ps     8 ps       8 ps
+``scan_clk`` (shift mode)      80,245    300 ps     300 ps    8 ps       8 ps
+============================== ========= ========== ========= ========== ========
+
+Every class carried its target on every endpoint. The crossings between
+``clk_core`` and the lane clocks or ``hclk`` are listed but not judged. Their
+bounds are set with ``set_max_delay -ignore_clock_latency``, and the timer
+applies no uncertainty to them (no entry on any of their 213 paths). The bad
+input drops the capture flops' 85 ps from the functional constraints, so both
+lanes' capture paths carried the lane clock's 122 ps and failed.
+
+The check reads one path per endpoint, so an uncertainty that differs between
+paths to one endpoint would go unseen. Paths from unclocked inputs, such as the
+resets, have no class and are not read.
