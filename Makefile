@@ -7,7 +7,7 @@ LOGS := $(OUT)/logs
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan global place picture cts route eco final gds doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
+.PHONY: all synth floorplan global place picture cts route eco final gds handoff doc-picture function ci ci-flow check-modes check-floorplan check-floorplan-fails equivalence early clean-flow
 all: place
 
 # FLOW SETTINGS
@@ -173,6 +173,23 @@ $(OUT)/final.gds: $(OUT)/final.sum
 $(OUT)/final.png: $(OUT)/final.gds
 	FLOW_INPUT_DEF=$(OUT)/final.def FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
+# HAND-OFF VIEWS
+# The routed netlist and GDS, a LEF abstract, the functional constraints with their budgets resolved, and a Liberty
+# timing model and SPEF for SS and FF, each corner in a session of its own.
+.PHONY: handoff
+HANDOFF := $(OUT)/handoff
+
+handoff: gds
+	@mkdir -p $(HANDOFF)
+	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
+	for corner in SS FF; do \
+	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FLOW_INPUT_DEF=$(OUT)/final.def FLOW_SDC=constraints/func.sdc \
+	    $(PNR_RUN) $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	done
+	ls -l $(HANDOFF)
+
 # CHECKS
 # The floorplan check holds the placed design to the flow settings; its second run must fail on a pin moved to the
 # wrong edge.
@@ -202,10 +219,10 @@ early: $(OUT)/3_1_global.def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
 # FUNCTION
-# The bench on the RTL with its coverage, and the lock and design checks; each sign-off subset writes to its own
-# folder.
+# The bench on the RTL with its coverage and mutants, and the lock and design checks; each sign-off subset writes to
+# its own folder.
 function:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage --out $(BUILD)/signoff/function
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 # CI
 # Every step runs even after a failure; the last line counts them.

@@ -75,35 +75,31 @@ as the chain list predicts.
 
 Every SDFH and SDFL stage drives only QN, so a chain inverts once per stage. The
 input moves 2 ns after a rising edge, within the shift mode's input budget, so
-a falling-edge stage takes it in the same cycle. Each run of falling-edge stages
-that follows a rising stage (or the input) therefore shifts one cycle early.
-The lane chains hold their four falling-edge capture flops at positions 1, 201,
-531 and 532 (chain 8) and 1, 2, 3 and 7 (chain 10), not all at the head of the
-chain, so these chains shift in 543 and 544 cycles for 546 flops. A tester
-pattern must use these delays.
+a falling-edge stage takes it in the same cycle. The four falling-edge capture
+flops of each lane lead their chain, straight after ``scan_in``, so each lane
+chain shifts one cycle early, in 545 cycles for 546 flops. A tester pattern must
+use this delay.
 
 ================== ======= =============== ==================
 chains             flops   shift cycles    polarity
 ================== ======= =============== ==================
-0                  2,915   2,915           inverted
-1 (``hclk``)       84      84              true
-2 to 7, 9, 11-15   2,923   2,923           inverted
-8 (``rx0_clk``)    546     543             true
-10 (``rx1_clk``)   546     544             true
+0 (``hclk``)       84      84              true
+1                  2,915   2,915           inverted
+2 to 7, 10 to 15   2,923   2,923           inverted
+8 (``rx1_clk``)    546     545             true
+9 (``rx0_clk``)    546     545             true
 ================== ======= =============== ==================
 
-The netlist has 39,167 scan flops, all listed. The bad input is the same
+The figures come from the routed netlist of run r05 (``SCAN_NETLIST`` set to its
+``final.v``), which has 39,167 scan flops, all listed. The bad input is the same
 netlist with the scan input of flop 1000 of chain 3 left open.
 
 The bench matched every chain with no mismatch, and the measured delays equal
-the predicted ones. With the cut, chain 3 matched at no delay, and 133 of its bits
-came out wrong. A bench build took
-12 to 15 minutes alone and 23 minutes with the bad input's build beside it,
-almost all in Verilator's conversion on one thread. The shift itself ran in
-0.5 s.
+the predicted ones. With the cut, chain 3 failed. A bench build takes 12 to 15
+minutes, almost all in Verilator's conversion on one thread. The shift itself
+runs in under a second.
 
-The check covers shift only: no capture cycle, no timing, and no
-chain on the routed netlist yet.
+The check covers shift only: no capture cycle and no timing.
 
 Layout checks
 -------------
@@ -118,11 +114,9 @@ twins, each of which makes a bad copy of its input from ``tests/cases/`` and
 passes only when the check fails on the item that the bad input breaks. Logs,
 tables and bad copies go to ``build/checks/<name>/``.
 
-The figures below come from the routed database that the flow wrote from the
-working tree after commit ``5208f45`` (its own report: setup WNS −14.0 ps at SS,
-hold +12.4 ps at FF, no router markers). It was copied to
-``build/checks/routed/final.def`` (SHA-256 beginning ``6f51484c``) and every
-check and twin was run on that copy.
+The figures below come from the routed database of run r05 (``ROUTED_DEF`` set
+to its ``final.def``; the flow's own report: setup WNS +12.4 ps at SS, hold
++13.0 ps at FF, no router markers). Every check and twin was run on it.
 
 ================ ============================================ ========== =======================================
 check            items                                        result     twin, with its bad input
@@ -141,20 +135,20 @@ suffix of their master (``_SL``, ``_L``, ``_R``). Macros, taps and fill (filler
 and decap cells) are left out, and a master with any other suffix fails the
 check. SLVT cells must be at most 32% of the count.
 
-The routed design has 171,629 standard cells, after leaving out 17 macros,
-11,946 taps and 1,041,828 fill cells.
+The routed design has 169,363 standard cells, after leaving out 17 macros,
+11,940 taps and 1,033,571 fill cells.
 
 ========== ========= ========
 cells      count     share
 ========== ========= ========
-SLVT       12,740    7.4%
-LVT        13,362    7.8%
-RVT        145,527   84.8%
+SLVT       12,048    7.1%
+LVT        14,842    8.8%
+RVT        142,473   84.1%
 ========== ========= ========
 
 The bad input swaps every logic cell (all but flops, clock gates, taps and
 fill) to its SLVT twin, which has the same footprint. The share then came to
-77.2%, and the check failed.
+76.9%, and the check failed.
 
 The check counts cells, not area or leakage, and reads only the DEF's masters.
 
@@ -177,20 +171,20 @@ to ``sinks.txt``.
 ============ ====== ============== ======= ========= ======= ========
 clock        sinks  insertion, SS  limit   skew, SS  limit   result
 ============ ====== ============== ======= ========= ======= ========
-``clk_core`` 38,018 375.6 ps       350 ps  37.7 ps   80 ps   **fail**
+``clk_core`` 38,018 364.4 ps       350 ps  41.4 ps   80 ps   **fail**
 ``rx0_clk``  8      129.3 ps       200 ps  4.2 ps    15 ps   pass
-``rx1_clk``  8      129.0 ps       200 ps  3.9 ps    15 ps   pass
+``rx1_clk``  8      129.8 ps       200 ps  4.2 ps    15 ps   pass
 ============ ====== ============== ======= ========= ======= ========
 
-At FF the figures were 255.1 ps and 36.1 ps for ``clk_core``, 69.7 ps and
-5.2 ps for ``rx0_clk``, and 69.4 ps and 5.0 ps for ``rx1_clk``. The
+At FF the figures were 250.7 ps and 27.7 ps for ``clk_core``, 69.8 ps and
+5.3 ps for ``rx0_clk``, and 70.0 ps and 5.3 ps for ``rx1_clk``. The
 ``clk_core`` sinks are 37,999 registers and 19 clock pins of the 17 macros. The
-core tree misses its insertion limit by 25.6 ps at its latest register, while
-the SRAM pins arrive between 337.9 and 354.7 ps.
+core tree misses its insertion limit by 14.4 ps at its latest register, while
+the SRAM pins arrive between 325.0 and 349.6 ps.
 
 The bad input moves the clock pin of ``u_lane_rx0.rise_data_q[0]`` onto the
 leaf net of another lane 0 register and keeps the wires as routed, so the pin is
-left with an open. Lane 0 then reached 217.3 ps of insertion and 92.5 ps of
+left with an open. Lane 0 then reached 224.2 ps of insertion and 99.3 ps of
 skew, and both failed.
 
 The check does not cover ``hclk``, the rest of the lane domains, the scan clock
@@ -212,17 +206,17 @@ margin counts as not measured. The table is written to
 ========= ====== ============ ============ ============ ============
 lane      edge   setup, SS    hold, SS     setup, FF    hold, FF
 ========= ====== ============ ============ ============ ============
-lane 0    rise   239.9 ps     195.4 ps     234.7 ps     237.0 ps
-lane 0    fall   221.3 ps     180.9 ps     221.8 ps     233.3 ps
-lane 1    rise   244.3 ps     191.1 ps     236.2 ps     235.7 ps
-lane 1    fall   225.8 ps     177.1 ps     223.3 ps     231.9 ps
+lane 0    rise   233.3 ps     205.5 ps     230.8 ps     241.0 ps
+lane 0    fall   211.2 ps     187.6 ps     217.6 ps     237.0 ps
+lane 1    rise   233.5 ps     205.1 ps     231.1 ps     240.8 ps
+lane 1    fall   211.3 ps     187.3 ps     217.8 ps     236.9 ps
 ========= ====== ============ ============ ============ ============
 
 All 16 margins are positive. The smallest is the hold margin of lane 1's
-falling flops at SS, 177.1 ps. The bad input gives
+falling flops at SS, 187.3 ps. The bad input gives
 lane 0 a maximum input delay of 2034.5 ps, a whole unit interval, in place of
-1734.5 ps. Its four setup margins fell to −60.1 to −78.7 ps, and the check
-failed.
+1734.5 ps. Its setup margins became negative (−66.7 ps on the rising flops at
+SS), and the check failed.
 
 The check covers only the paths from the lane pins. It does not cover the shift
 mode, the lane's internal paths or the crossings into ``clk_core``.
