@@ -42,11 +42,9 @@ check-tools:
 	done
 
 # PROJECT CHECKS
-# The lane latency and four-state reset benches run in Poppy, with the kit's sequential cell models for the clock
-# gates; the scan shift on the netlist runs in Verilator, whose conversion runs on one thread.
+# The lane latency, four-state reset and scan shift benches run in Poppy; the reset bench takes the kit's
+# sequential cell models for the clock gates.
 KIT_SEQUENTIAL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LANE_SIM_RUN = $(SIM) sim --seed 1 --top lane_latency_tb
 RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top reset_x_tb
-SCAN_SIM_BUILD = verilator --binary --timing -j 1 --build-jobs $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-MULTIDRIVEN --x-initial unique --x-assign unique -CFLAGS -O1 --top-module scan_shift_tb
-SCAN_SIM_ARGS = +verilator+rand+reset+2 +verilator+seed+1
+SCAN_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --top scan_shift_tb
