@@ -304,30 +304,30 @@ $(CHECKS)/scan/cells.v:
 	@mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$(SCAN_LIBERTY),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
 
-# The chain list is held to the netlist, then the bench is built for it; a build takes about 13 minutes.
-$(CHECKS)/scan/%/obj/scan_shift: $(CHECKS)/scan/%/netlist.v $(OUT)/scan_chains.txt tests/scan_chains.tcl tests/scan_shift_tb.sv $(SCAN_MODELS)
-	tclsh tests/scan_chains.tcl $< $(OUT)/scan_chains.txt $(@D)/../scan_chains.svh > $(@D)/../chains.log || { cat $(@D)/../chains.log; exit 1; }
-	cat $(@D)/../chains.log
-	$(SCAN_SIM_BUILD) --Mdir $(@D) -I$(@D)/.. -o scan_shift tests/scan_shift_tb.sv $(SCAN_MODELS) $< \
-	  > $(@D)/../build.log 2>&1 || { tail -20 $(@D)/../build.log; exit 1; }
+# The chain list is held to the netlist, then the bench runs on it in four states, from unknown flop states.
+$(CHECKS)/scan/%/scan_chains.svh: $(CHECKS)/scan/%/netlist.v $(OUT)/scan_chains.txt tests/scan_chains.tcl
+	tclsh tests/scan_chains.tcl $< $(OUT)/scan_chains.txt $@ > $(@D)/chains.log || { cat $(@D)/chains.log; exit 1; }
+	cat $(@D)/chains.log
 
 .SECONDARY: $(CHECKS)/scan/good/netlist.v $(CHECKS)/scan/cut/netlist.v
 
 $(CHECKS)/scan/good/netlist.v: $(SCAN_NETLIST)
-	@mkdir -p $(@D)/obj
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(CHECKS)/scan/cut/netlist.v: $(SCAN_NETLIST) $(OUT)/scan_chains.txt tests/cases/scan_cut.tcl
-	@mkdir -p $(@D)/obj
+	@mkdir -p $(@D)
 	tclsh tests/cases/scan_cut.tcl $< $(OUT)/scan_chains.txt $@
 
-scan-shift: $(CHECKS)/scan/good/obj/scan_shift
-	$< $(SCAN_SIM_ARGS) > $(CHECKS)/scan/good/run.log 2>&1 || true
+scan-shift: $(CHECKS)/scan/good/scan_chains.svh tests/scan_shift_tb.sv $(SCAN_MODELS)
+	$(SCAN_SIM_RUN) -I$(CHECKS)/scan/good tests/scan_shift_tb.sv $(SCAN_MODELS) $(CHECKS)/scan/good/netlist.v \
+	  > $(CHECKS)/scan/good/run.log 2>&1 || true
 	cat $(CHECKS)/scan/good/run.log
 	@$(call expect_pass,$(CHECKS)/scan/good/run.log,SCAN SHIFT)
 
-scan-shift-fails: $(CHECKS)/scan/cut/obj/scan_shift
-	! $< $(SCAN_SIM_ARGS) > $(CHECKS)/scan/cut/run.log 2>&1
+scan-shift-fails: $(CHECKS)/scan/cut/scan_chains.svh tests/scan_shift_tb.sv $(SCAN_MODELS)
+	! $(SCAN_SIM_RUN) -I$(CHECKS)/scan/cut tests/scan_shift_tb.sv $(SCAN_MODELS) $(CHECKS)/scan/cut/netlist.v \
+	  > $(CHECKS)/scan/cut/run.log 2>&1
 	cat $(CHECKS)/scan/cut/run.log
 	@$(call expect_fail,$(CHECKS)/scan/cut/run.log,SCAN SHIFT)
 

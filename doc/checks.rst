@@ -64,10 +64,10 @@ Scan shift
 
 ``make scan-shift`` first holds the chain list written by the scan stitch to the
 netlist. Every listed flop must be a scan flop of the netlist with the same cell,
-listed once, and every scan flop of the netlist must be listed. It then builds
-a Verilator bench of the stitched netlist (``SCAN_NETLIST``, by default the
-netlist after global placement) with cell models made from the kit's typical
-Liberty. The clock gate's model is written in ``tests/models/`` because the
+listed once, and every scan flop of the netlist must be listed. It then runs
+a bench of the stitched netlist (``SCAN_NETLIST``, by default the netlist after
+global placement) in the simulator, in four states from unknown flop states,
+with cell models made from the kit's typical Liberty. The clock gate's model is written in ``tests/models/`` because the
 Liberty reading leaves it out. With ``test_mode`` and ``scan_en`` high, the
 bench shifts a random pattern through all 16 chains for 3,179 ``scan_clk``
 cycles and compares each ``scan_out`` with its ``scan_in`` delayed and inverted
@@ -95,9 +95,8 @@ The figures come from the routed netlist of run r05 (``SCAN_NETLIST`` set to its
 netlist with the scan input of flop 1000 of chain 3 left open.
 
 The bench matched every chain with no mismatch, and the measured delays equal
-the predicted ones. With the cut, chain 3 failed. A bench build takes 12 to 15
-minutes, almost all in Verilator's conversion on one thread. The shift itself
-runs in under a second.
+the predicted ones. With the cut, chain 3 came out wrong in 123 bits and the
+check failed. Each run, compilation included, takes about 3 s.
 
 The check covers shift only: no capture cycle and no timing.
 

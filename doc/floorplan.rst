@@ -52,14 +52,19 @@ derived in the same way from the first synthesis, with its cell area in place of
 the budget.
 
 =========================== ==================== ==========================================
-figure                      budget               first synthesis
+figure                      budget               frozen outline (run r05)
 =========================== ==================== ==========================================
-standard cells              60,200               to be filled from the run records
-flops                       25,000               to be filled from the run records
-standard cell area          11,500 µm²           to be filled from the run records
-core outline                275 × 183.3 µm       to be filled from the run records
-utilization                 56%                  to be filled from the run records
+standard cells              60,200               145,925 at synthesis
+flops                       25,000               39,187
+standard cell area          11,500 µm²           25,198 µm² with scan flops, at the floorplan
+core outline                275 × 183.3 µm       335.178 × 223.290 µm (aspect 1.501)
+die outline                 279.3 × 187.6 µm     339.498 × 227.610 µm (77,273 µm²)
+utilization                 56%                  56.00% at the floorplan
 =========================== ==================== ==========================================
+
+The design came out at 2.4 times the budgeted cell count (run r01), and the
+outline follows the synthesized area, so the die is wider and taller than the
+plan's. This outline is frozen with the RTL.
 
 Macro bands
 -----------
@@ -190,23 +195,26 @@ Clock trees
 ================ ===================== =========== ======== ===================================
 clock            sinks                 insertion   skew     measured
 ================ ===================== =========== ======== ===================================
-``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  to be filled from the run records
-``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  to be filled from the run records
-``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  to be filled from the run records
+``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  364.4 ps, 41.4 ps at SS (r05): miss
+``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.3 ps, 4.2 ps at SS (r05)
+``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.8 ps, 4.2 ps at SS (r05)
 ================ ===================== =========== ======== ===================================
 
 Power grid
 ----------
 
-* The standard-cell rails are on M1 and M2 under every row, and the mesh is of
-  M8 and M9 straps, 1.6 µm wide, one of each net every 20 µm. Via stacks join
-  M2 to M9, so M3 to M7 carry only the landings of those stacks and stay signal
-  layers. Signals use M1 to M7 only. The M9 straps are the block's supply pins.
-* Each macro has its supply as horizontal stripes on M4 across its width. Via
-  stacks from the M8 straps that pass over the macro land on the stripes of the
-  same net. The pitch between M8 straps of one net must stay under the 33.6 µm
-  height of the smallest macro, so that every macro has a ``VDD`` and a ``VSS``
-  strap over it, and 20 µm does.
+* The standard-cell rails are on M1 and M2 under every row, and vertical M9
+  straps, 1.6 µm wide, carry one ``VDD`` and one ``VSS`` strap every 8 µm. Via
+  stacks join M2 to M9, so M3 to M8 carry only the landings of those stacks and
+  M3 to M7 stay signal layers. Signals use M1 to M7 only. The M9 straps are the
+  block's supply pins.
+* Each macro has its supply as horizontal stripes on M4 across its width.
+  Horizontal M8 straps over each macro, a pair every 5.2 µm, meet the M9 straps
+  that cross it. Over the SRAMs, via stacks join the M8 straps to the M4 stripes
+  of the same net. The register files' stripes start 24 nm from their signal
+  pins, so they go up through vertical M5 straps at least 1.5 µm inside the pin
+  edge, and M5 is kept clear for 1 µm on either side of that edge, so that every
+  wire reaches the pins on M4.
 * Static IR drop is at most 2.5% on each rail, with every SRAM counted at its
   stated power and always active, 53.5 mW in all. The measured drop is to be
   filled from the run records.
@@ -250,13 +258,15 @@ path moves one picosecond from the hold margin to the setup margin. The clock
 path may therefore be up to about 110 ps longer than the data path, and never
 shorter, with at least about 180 ps left on each side.
 
-The margins of each lane at SS and FF are to be filled from the run records.
+The margins of each lane at SS and FF on the routed design of run r05, with
+extracted wires (``make lane-margins``), are the worst of the rising and the
+falling capture flops.
 
 ================ ============= ============ ============= ============
 lane             setup, SS     hold, SS     setup, FF     hold, FF
 ================ ============= ============ ============= ============
-lane 0           to be filled  to be filled to be filled  to be filled
-lane 1           to be filled  to be filled to be filled  to be filled
+lane 0           211.2 ps      187.6 ps     217.6 ps      237.0 ps
+lane 1           211.3 ps      187.3 ps     217.8 ps      236.9 ps
 ================ ============= ============ ============= ============
 
 Ports

@@ -140,7 +140,8 @@ The minimum delay is 0 on every port other than the lane inputs and, in
 the functional inputs no earlier than 2 ns after the ``scan_clk`` edge at the
 pin, because ``scan_clk`` reaches their registers through up to 1 ns of tree. The chip's
 side of each path must fit within the delays above. The block's mean clock
-insertion on ``clk_core`` and ``hclk`` is to be filled from the run records.
+insertion at SS is 322.8 to 364.3 ps on ``clk_core`` and 173.8 to 176.6 ps on
+``hclk`` (run r05, registers, derates off).
 
 Scan
 ----
@@ -151,15 +152,23 @@ root of each functional domain selects ``scan_clk`` and the reset synchronizers
 are bypassed. With ``scan_en`` also high the chains shift and every clock gate is
 open. Shift is timed at 100 MHz. Capture is not a timed mode. The reset
 synchronizer flops are not on any chain. In functional use ``test_mode`` and
-``scan_en`` must be held low. The length and domain of each chain are to be
-filled from the run records.
+``scan_en`` must be held low.
+
+Chain 0 holds the 84 ``hclk`` flops. Chains 1 to 7 and 10 to 15 hold the
+``clk_core`` flops, 2,915 in chain 1 and 2,923 in each of the others. Chain 8
+holds the 546 flops of ``rx1_clk`` and chain 9 the 546 of ``rx0_clk``. Each
+lane chain starts with the lane's four falling-edge capture flops and shifts in
+545 cycles. The stages drive inverted outputs, so the ``clk_core`` chains invert
+their data and the others do not (run r05, chain list checked against the
+routed netlist by ``make scan-shift``).
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on a mesh of M8 and M9
-straps. Its supply pins are the M9 straps, one of each net every 20 µm, and the
-chip's grid connects to them. Signals inside the block use M1 to M7, and the
+The block has one supply pair, ``VDD`` and ``VSS``, on vertical M9 straps
+over M1 and M2 rails, with M8 straps over the macros. Its supply pins are the M9
+straps, 1.6 µm wide, one of each net every 8 µm, and the chip's grid connects to
+them. Signals inside the block use M1 to M7, and the
 grid uses M1, M2, M8 and M9, so the chip must route nothing over the block.
 
 Static IR drop is shared between the levels, because the block's drop adds to

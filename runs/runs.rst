@@ -16,6 +16,16 @@ r02      ``0c7d33a``                  placement         -12.8       -37.1      -
 r03      ``9826e42``                  clock trees       +1.7        0          +10.3     n/a       n/a       not counted   not counted
 r03      ``9826e42``                  global route      -1.0        -1.0       +12.5     none hard n/a       not counted   not counted
 r03      ``9826e42``                  detailed route    -4.5        -9.7       +5.4      none      461       not counted   44,138 in use, 59%
+r04a     ``b580c6a`` in part          detailed route    -18.7       -105.3     +0.3      none      593       not counted   44,234 in use, 59%
+r04b     ``b580c6a`` in part          detailed route    -14.0       -32.5      +12.4     none      0         183,575       44,270 in use, 59%
+r04c     ``b580c6a`` in part          ECO               +5.7        0          +16.2     none      3         not counted   44,252 in use, 59%
+r05      ``b580c6a``                  synthesis         not timed   not timed  n/a       n/a       n/a       145,925       22,343 cells
+r05      ``b580c6a``                  floorplan         n/a         n/a        n/a       n/a       n/a       not counted   74,842 core, 56.0%
+r05      ``b580c6a``                  placement         +21.6       0          -6.2      n/a       n/a       not counted   43,133 in use, 58%
+r05      ``b580c6a``                  clock trees       +14.1       0          +10.1     n/a       n/a       not counted   43,532 in use, 58%
+r05      ``b580c6a``                  global route      +21.7       0          +13.4     none hard n/a       not counted   43,975 in use, 59%
+r05      ``b580c6a``                  detailed route    +12.5       0          +12.2     none      0         not counted   43,975 in use, 59%
+r05      ``b580c6a``                  ECO               +12.4       0          +13.0     none      0         181,303       44,238 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -23,3 +33,6 @@ Records:
 * :doc:`r01_first_synthesis`: the first count of the full design and the choice of ``CORR_LANES``.
 * :doc:`r02_first_placement`: the first placement on the designed floorplan.
 * :doc:`r03_first_route`: the first clock trees, routing and GDS.
+* :doc:`r04_closure`: port buffers, shift-mode hold, register file pin access, high-effort synthesis and the
+  routed ECO (runs r04a to r04c, and the layout of r05).
+* :doc:`r05_signoff`: the first whole sign-off run, on the layout of r05, and the RTL freeze.
