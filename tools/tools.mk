@@ -42,9 +42,9 @@ check-tools:
 	done
 
 # PROJECT CHECKS
-# The lane latency, four-state reset and scan shift benches run in Poppy; the reset bench takes the kit's
-# sequential cell models for the clock gates.
+# The project's benches run in Poppy; those with clock gates take the kit's sequential cell models.
 KIT_SEQUENTIAL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 LANE_SIM_RUN = $(SIM) sim --seed 1 --top lane_latency_tb
 RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top reset_x_tb
 SCAN_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --top scan_shift_tb
+UNIT_SIM_RUN = $(SIM) sim --seed 1
