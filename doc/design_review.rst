@@ -6,7 +6,8 @@ it: area and pin counts against the floorplan, timing budgets across boundaries
 and corners, the clock and power plans, and the design's own hazards. Only faults
 that could be shown with a failing case were kept. Every one was fixed in the plan
 before the specification was written. Pacing the sample periods by the lane FIFOs
-changed the architecture later, so that change was reviewed in the same way.
+changed the architecture later, so a second review worked that change and five
+further cases through the plan in the same way.
 
 The last column names the test or run that covers each fix. Testbench runs are
 named by their ``+test=`` argument.
@@ -175,8 +176,20 @@ Review of the plan
      - ``+test=stream``, AHB reads with ``STREAM_EN`` set and clear while the
        stream is stalled and while it drains.
 
-Review of sample period pacing
-------------------------------
+Second review
+-------------
+
+Two of the six cases held. The other four did not, and each was worked through
+the design with a test of its own. TRS taps and burst jobs never share an
+accumulator entry, because jobs use only entries 16 to 19, and a last short
+segment is closed by the symbol end rule (``tests/accumulator_share_tb.sv``).
+Host windows in search mode already give the 3.84 Msps stream without dropped
+prefixes to a PSS search at any start time (``tests/search_window_tb.sv``). An
+AHB write in the first two ``hclk`` cycles after ``hresetn`` rises ends with
+ERROR and has no effect (``tests/ahb_release_tb.sv``). A record that does not fit
+the measurement FIFO is dropped whole and counted, and the loops never wait for
+it (``tests/meas_overflow_tb.sv``). The acquisition steps and the FIFO rule were
+written into the specification and the interface notes.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +215,22 @@ Review of sample period pacing
        the dumps and the loop filters work on the sample time, never on cycle
        counts.
      - ``+test=pacing`` with the lane clocks fast and slow.
+   * - S2
+     - A partner domain's reset changed asynchronously at logic that keeps
+       running. The partner synchronizers' outputs fed the FIFO read sides'
+       synchronous resets and the AHB and handshake state machines directly. A
+       lane reset near a core clock edge could leave a lane's ready or live flop
+       metastable while it drives the period start, and so the 32-bit sample
+       time, which only a core reset clears. An ``hresetn`` assertion as the core
+       finished an access could leave ``hs_ack`` set with the core handshake
+       idle, and the next access then hung. A core reset could split the AHB
+       state and end a pending access OKAY. RTL simulation cannot show this.
+     - serious
+     - Only the first stage of a partner synchronizer is cleared
+       asynchronously, and two plain flops of the receiving clock follow it
+       (Ranging receiver specification, section "Clocks, resets and modes").
+       Release moves from the second to the third edge.
+     - ``make partner-reset``, a structural check of the elaborated RTL, which
+       failed on 12 direct loads before the fix and passes with it. With the
+       fix the bench's six runs, the four-state reset simulation and
+       ``make ahb-release`` pass.

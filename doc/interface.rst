@@ -104,9 +104,10 @@ An access ends with a two-cycle ERROR response when ``clk_core`` is in reset at
 its address phase or when a core reset arrives while it is pending. Registers are
 then unchanged, but a write that reached an SRAM before the core reset stays
 there. An address phase in the two ``hclk`` cycles after ``hresetn`` rises also ends
-with ERROR, because the slave is still leaving its own reset. The hclk side sees the core reset through a two-stage synchronizer, so an
-access whose address phase falls within three ``hclk`` cycles after ``core_rst_n``
-rises may end either way; later accesses complete normally.
+with ERROR, because the slave is still leaving its own reset. The hclk side sees
+the core reset through a synchronizer, so an access whose address phase falls
+within four ``hclk`` cycles after ``core_rst_n`` rises may end either way; later
+accesses complete normally.
 
 Address map
 ~~~~~~~~~~~
@@ -273,8 +274,10 @@ word  fields
 3     [63:48] PLL error, [47:32] FLL error, [31:16] DLL error, [15:0] prompt magnitude of the other antenna
 ===== ===============================================================================================
 
-The FIFO holds 16 words. A record that does not fit whole is dropped, and
-MEAS_COUNT counts its words.
+The FIFO holds 16 words, the word on the stream port among them. A record that
+does not fit whole is dropped, and MEAS_COUNT counts its words. The loop
+processor never waits for the FIFO, so a beam whose record is dropped is still
+updated, and its loop state can be read over AHB.
 
 Stream port
 ~~~~~~~~~~~

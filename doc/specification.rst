@@ -43,6 +43,14 @@ synchronizer flops are the only asynchronous-reset cells and stay out of the sca
 chains. A pair of domains that share a FIFO or a handshake also sees the partner's
 reset through a reset synchronizer in its own domain.
 
+A partner's reset must also be asserted on a clock edge of the receiving domain,
+because the logic behind it keeps running and takes it into its next state. Only
+the first stage of a partner synchronizer is cleared asynchronously, which still
+catches a pulse shorter than a clock period, and two plain flops of the
+receiving clock follow it. No other logic sees that stage. The partner reset is
+therefore asserted on the second or third edge after the pin falls and released
+on the third edge after it rises.
+
 Two modes are timed. In ``func`` the functional clocks run. In ``shift``
 (``test_mode = 1``, ``scan_en = 1``) the clock mux at each domain root selects
 ``scan_clk``, the reset synchronizers are bypassed so that every domain reset is
@@ -499,6 +507,13 @@ advance.
   is freed when the beam job ends.
 * A PSS search is started by the host with a search window and ``PSS_PASSES``.
   Its slot is reserved by the host and never allocated to an SSB.
+
+A cell whose timing is unknown is acquired with host windows in search mode,
+which take the 3.84 Msps stream without dropping any prefix. The host steps
+``SEARCH_T0`` across the SSB period by at most 14,352 sample periods (897
+outputs), so that neighbouring windows share 127 outputs and every 128-sample
+PSS lies whole in one of them. A search of 19 passes from ``PSS_START = 0``
+covers hypotheses 0 to 896, the ones whose 128 samples lie in the slot.
 
 Windows that fall due in the same cycle open in beam order, one per cycle, and
 ``LEAD`` leaves room for 16 beams.

@@ -243,21 +243,21 @@ module ranging_rx #(
     .rst_n_out (core_rst_n_sync)
   );
 
-  reset_sync u_reset_sync_h2c (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_h2c (
     .clk       (core_clock),
     .rst_n_in  (hresetn),
     .test_mode (test_mode),
     .rst_n_out (hclk_rst_in_core_n)
   );
 
-  reset_sync u_reset_sync_r02c (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_r02c (
     .clk       (core_clock),
     .rst_n_in  (rx0_rst_n),
     .test_mode (test_mode),
     .rst_n_out (rx0_rst_in_core_n)
   );
 
-  reset_sync u_reset_sync_r12c (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_r12c (
     .clk       (core_clock),
     .rst_n_in  (rx1_rst_n),
     .test_mode (test_mode),
@@ -271,7 +271,7 @@ module ranging_rx #(
     .rst_n_out (hclk_rst_n_sync)
   );
 
-  reset_sync u_reset_sync_c2h (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_c2h (
     .clk       (host_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -285,7 +285,7 @@ module ranging_rx #(
     .rst_n_out (rx0_rst_n_sync)
   );
 
-  reset_sync u_reset_sync_c2r0 (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_c2r0 (
     .clk       (rx0_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
@@ -299,7 +299,7 @@ module ranging_rx #(
     .rst_n_out (rx1_rst_n_sync)
   );
 
-  reset_sync u_reset_sync_c2r1 (
+  reset_sync #(.PARTNER(1'b1)) u_reset_sync_c2r1 (
     .clk       (rx1_clock),
     .rst_n_in  (core_rst_n),
     .test_mode (test_mode),
