@@ -90,9 +90,10 @@ picture: $(OUT)/3_2_place.png
 $(OUT)/3_2_place.png: $(OUT)/3_2_place.def flow/picture.tcl
 	FLOW_INPUT_DEF=$< FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/3_2_picture.log 2>&1
 
-# The small picture in the README and the run records is made from the full one (ImageMagick).
-doc-picture: $(OUT)/3_2_place.png
-	convert $< -resize 640x -colors 64 doc/images/placed.png
+# The small pictures in the README and the run records are made from the full ones (ImageMagick).
+doc-picture: $(OUT)/3_2_place.png $(OUT)/final.png
+	convert $(OUT)/3_2_place.png -resize 640x -colors 64 doc/images/placed.png
+	convert $(OUT)/final.png -resize 640x -colors 64 doc/images/routed.png
 
 # CLOCK TREE
 # The trees, the SRAM clock pins hung on them, then repair against the propagated clocks and detailed placement.
@@ -251,8 +252,9 @@ ci-flow: $(OUT)/3_1_global.def
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
-checks: lane-latency reset-x scan-shift
-checks-fail: lane-latency-fails reset-x-fails scan-shift-fails
+checks: lane-latency reset-x scan-shift partner-reset accumulator-share search-window ahb-release meas-overflow
+checks-fail: lane-latency-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
+  search-window-fails ahb-release-fails meas-overflow-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
@@ -290,6 +292,64 @@ reset-x-fails:
 	  > $(CHECKS)/reset/ctrl/run.log 2>&1
 	grep -m 3 '^FAIL' $(CHECKS)/reset/ctrl/run.log
 	@$(call expect_fail,$(CHECKS)/reset/ctrl/run.log,RESET X)
+
+# SECOND REVIEW
+# Each partner-reset synchronizer must feed only plain flops of its clock before logic (structure of the RTL); the
+# correlator lane's accumulator entries, the search window, an AHB access just after hresetn and a full measurement
+# FIFO each have a bench. Each bad input is a patch of one RTL file.
+.PHONY: partner-reset partner-reset-fails accumulator-share accumulator-share-fails search-window search-window-fails \
+  ahb-release ahb-release-fails meas-overflow meas-overflow-fails
+PARTNER_RUN = PARTNER_RTL="tests/models/ICGx2_ASAP7_75t_R.v $(1)" PARTNER_OUT=$(2) yosys -q -c tests/partner_reset.tcl
+
+partner-reset:
+	@mkdir -p $(CHECKS)/partner
+	$(call PARTNER_RUN,$(RTL_FILES),$(CHECKS)/partner) > $(CHECKS)/partner/run.log 2>&1 || true
+	cat $(CHECKS)/partner/run.log
+	@$(call expect_pass,$(CHECKS)/partner/run.log,PARTNER RESET)
+
+partner-reset-fails:
+	@mkdir -p $(CHECKS)/partner/bad
+	patch -s -o - rtl/reset_sync.sv tests/cases/partner_reset_fast_assert.patch > $(CHECKS)/partner/bad/reset_sync.sv
+	! $(call PARTNER_RUN,$(patsubst rtl/reset_sync.sv,$(CHECKS)/partner/bad/reset_sync.sv,$(RTL_FILES)),$(CHECKS)/partner/bad) \
+	  > $(CHECKS)/partner/bad/run.log 2>&1
+	@$(call expect_fail,$(CHECKS)/partner/bad/run.log,PARTNER RESET)
+
+# $(call unit_bench,NAME,TOP,FILES,LABEL) runs a bench in the simulator and needs its PASS line;
+# $(call unit_bench_fails,NAME,TOP,FILES,LABEL,RTL FILE,PATCH) runs it on a patched copy and needs its FAIL line.
+unit_bench = mkdir -p $(CHECKS)/$(1) && $(UNIT_SIM_RUN) --top $(2) $(3) > $(CHECKS)/$(1)/run.log 2>&1 || true; \
+  grep -v warning $(CHECKS)/$(1)/run.log | tail -5; $(call expect_pass,$(CHECKS)/$(1)/run.log,$(4))
+unit_bench_fails = mkdir -p $(CHECKS)/$(1)/bad && patch -s -o - $(5) $(6) > $(CHECKS)/$(1)/bad/$(notdir $(5)) && \
+  ! $(UNIT_SIM_RUN) --top $(2) $(patsubst $(5),$(CHECKS)/$(1)/bad/$(notdir $(5)),$(3)) > $(CHECKS)/$(1)/bad/run.log 2>&1; \
+  $(call expect_fail,$(CHECKS)/$(1)/bad/run.log,$(4))
+
+ACCUMULATOR_FILES = rtl/clock_gate.sv rtl/corr_lane.sv tests/accumulator_share_tb.sv
+SEARCH_FILES = rtl/window_channel.sv rtl/window_writer.sv tests/search_window_tb.sv
+AHB_RELEASE_FILES = $(RTL_FILES) tests/ahb_release_tb.sv
+MEAS_FILES = rtl/meas_stream.sv tests/meas_overflow_tb.sv
+
+accumulator-share:
+	@$(call unit_bench,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE)
+
+accumulator-share-fails:
+	@$(call unit_bench_fails,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE,rtl/corr_lane.sv,tests/cases/beam_job_in_trs_entry.patch)
+
+search-window:
+	@$(call unit_bench,search,search_window_tb,$(SEARCH_FILES),SEARCH WINDOW)
+
+search-window-fails:
+	@$(call unit_bench_fails,search,search_window_tb,$(SEARCH_FILES),SEARCH WINDOW,rtl/window_channel.sv,tests/cases/search_drops_prefix.patch)
+
+ahb-release:
+	@$(call unit_bench,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE)
+
+ahb-release-fails:
+	@$(call unit_bench_fails,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE,rtl/ahb_slave.sv,tests/cases/ahb_write_lost_in_reset.patch)
+
+meas-overflow:
+	@$(call unit_bench,meas,meas_overflow_tb,$(MEAS_FILES),MEAS OVERFLOW)
+
+meas-overflow-fails:
+	@$(call unit_bench_fails,meas,meas_overflow_tb,$(MEAS_FILES),MEAS OVERFLOW,rtl/meas_stream.sv,tests/cases/meas_record_split.patch)
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.
