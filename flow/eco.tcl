@@ -68,12 +68,62 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5-$::env(MAX_ROUTING_LAYER) 0.15
-global_route -congestion_iterations 100
-detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -bottom_routing_layer M2 \
-    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
-set drc_report [open $::env(FLOW_OUTPUT)_drc.rpt]
-set router_violations [regexp -all -line {^violation type:} [read $drc_report]]
-close $drc_report
+proc route_touched {} {
+    global_route -congestion_iterations 100
+    detailed_route -output_drc $::env(FLOW_OUTPUT)_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set drc_report [open $::env(FLOW_OUTPUT)_drc.rpt]
+    set text [read $drc_report]
+    close $drc_report
+    return $text
+}
+set markers [route_touched]
+
+# MARKERS
+# A marker between the pins of two abutting cells stays however often their nets are routed again. The cells of
+# each marker's nets within 2 um of it move one site east, the placement is legalized, and their nets are routed
+# again, for up to three rounds.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set reach [ord::microns_to_dbu 2.0]
+for {set round 1} {$round <= 3 && [regexp -all -line {^violation type:} $markers]} {incr round} {
+    set moved {}
+    foreach {match names x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([0-9.]+), ([0-9.]+)\)} $markers] {
+        set x [ord::microns_to_dbu $x1]
+        set y [ord::microns_to_dbu $y1]
+        foreach {name_match name} [regexp -all -inline {net:(\S+)} $names] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || $inst in $moved} continue
+                set box [$inst getBBox]
+                if {[$box xMin] - $reach > $x || [$box xMax] + $reach < $x} continue
+                if {[$box yMin] - $reach > $y || [$box yMax] + $reach < $y} continue
+                lassign [$inst getLocation] inst_x inst_y
+                $inst setLocation [expr {$inst_x + $site_width}] $inst_y
+                lappend moved $inst
+                break
+            }
+        }
+    }
+    set locations [dict create]
+    foreach inst [$block getInsts] {
+        dict set locations $inst [$inst getLocation]
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {$inst ni $moved && [dict exists $locations $inst] && [dict get $locations $inst] eq [$inst getLocation]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    puts "eco: marker round $round moved [llength $moved] cells"
+    set markers [route_touched]
+}
+set router_violations [regexp -all -line {^violation type:} $markers]
 
 # FILL
 set fillers [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
