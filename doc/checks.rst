@@ -77,21 +77,21 @@ Every SDFH and SDFL stage drives only QN, so a chain inverts once per stage. The
 input moves 2 ns after a rising edge, within the shift mode's input budget, so
 a falling-edge stage takes it in the same cycle. The four falling-edge capture
 flops of each lane lead their chain, straight after ``scan_in``, so each lane
-chain shifts one cycle early, in 545 cycles for 546 flops. A tester pattern must
+chain shifts one cycle early, in 547 cycles for 548 flops. A tester pattern must
 use this delay.
 
 ================== ======= =============== ==================
 chains             flops   shift cycles    polarity
 ================== ======= =============== ==================
-0 (``hclk``)       84      84              true
-1                  2,915   2,915           inverted
-2 to 7, 10 to 15   2,923   2,923           inverted
-8 (``rx1_clk``)    546     545             true
-9 (``rx0_clk``)    546     545             true
+0                  2,921   2,921           inverted
+1, 3 to 8, 11-15   2,923   2,923           inverted
+2 (``hclk``)       86      86              true
+9 (``rx0_clk``)    548     547             true
+10 (``rx1_clk``)   548     547             true
 ================== ======= =============== ==================
 
-The figures come from the routed netlist of run r05 (``SCAN_NETLIST`` set to its
-``final.v``), which has 39,167 scan flops, all listed. The bad input is the same
+The figures come from the routed netlist of run r06 (``SCAN_NETLIST`` set to its
+``final.v``), which has 39,179 scan flops, all listed. The bad input is the same
 netlist with the scan input of flop 1000 of chain 3 left open.
 
 The bench matched every chain with no mismatch, and the measured delays equal
@@ -113,9 +113,9 @@ twins, each of which makes a bad copy of its input from ``tests/cases/`` and
 passes only when the check fails on the item that the bad input breaks. Logs,
 tables and bad copies go to ``build/checks/<name>/``.
 
-The figures below come from the routed database of run r05 (``ROUTED_DEF`` set
-to its ``final.def``; the flow's own report: setup WNS +12.4 ps at SS, hold
-+13.0 ps at FF, no router markers). Every check and twin was run on it.
+The figures below come from the routed database of run r06 (``ROUTED_DEF`` set
+to its ``final.def``; the flow's own report: setup WNS +13.1 ps at SS, hold
++14.9 ps at FF, no router markers). Every check and twin was run on it.
 
 ================ ============================================ ========== =======================================
 check            items                                        result     twin, with its bad input
@@ -134,20 +134,20 @@ suffix of their master (``_SL``, ``_L``, ``_R``). Macros, taps and fill (filler
 and decap cells) are left out, and a master with any other suffix fails the
 check. SLVT cells must be at most 32% of the count.
 
-The routed design has 169,363 standard cells, after leaving out 17 macros,
-11,940 taps and 1,033,571 fill cells.
+The routed design has 167,628 standard cells, after leaving out 17 macros,
+11,940 taps and 1,033,333 fill cells.
 
 ========== ========= ========
 cells      count     share
 ========== ========= ========
-SLVT       12,048    7.1%
-LVT        14,842    8.8%
-RVT        142,473   84.1%
+SLVT       11,117    6.6%
+LVT        13,895    8.3%
+RVT        142,616   85.1%
 ========== ========= ========
 
 The bad input swaps every logic cell (all but flops, clock gates, taps and
 fill) to its SLVT twin, which has the same footprint. The share then came to
-76.9%, and the check failed.
+76.6%, and the check failed.
 
 The check counts cells, not area or leakage, and reads only the DEF's masters.
 
@@ -170,20 +170,20 @@ to ``sinks.txt``.
 ============ ====== ============== ======= ========= ======= ========
 clock        sinks  insertion, SS  limit   skew, SS  limit   result
 ============ ====== ============== ======= ========= ======= ========
-``clk_core`` 38,018 364.4 ps       350 ps  41.4 ps   80 ps   **fail**
-``rx0_clk``  8      129.3 ps       200 ps  4.2 ps    15 ps   pass
-``rx1_clk``  8      129.8 ps       200 ps  4.2 ps    15 ps   pass
+``clk_core`` 38,021 358.3 ps       350 ps  37.6 ps   80 ps   **fail**
+``rx0_clk``  8      128.9 ps       200 ps  3.9 ps    15 ps   pass
+``rx1_clk``  8      129.2 ps       200 ps  4.0 ps    15 ps   pass
 ============ ====== ============== ======= ========= ======= ========
 
-At FF the figures were 250.7 ps and 27.7 ps for ``clk_core``, 69.8 ps and
-5.3 ps for ``rx0_clk``, and 70.0 ps and 5.3 ps for ``rx1_clk``. The
-``clk_core`` sinks are 37,999 registers and 19 clock pins of the 17 macros. The
-core tree misses its insertion limit by 14.4 ps at its latest register, while
-the SRAM pins arrive between 325.0 and 349.6 ps.
+At FF the figures were 245.4 ps and 28.2 ps for ``clk_core``, 69.4 ps and
+5.0 ps for ``rx0_clk``, and 69.5 ps and 5.0 ps for ``rx1_clk``. The
+``clk_core`` sinks are 38,002 registers and 19 clock pins of the 17 macros. The
+core tree misses its insertion limit by 8.3 ps at its latest register, while
+the SRAM pins arrive between 334.5 and 347.2 ps.
 
 The bad input moves the clock pin of ``u_lane_rx0.rise_data_q[0]`` onto the
 leaf net of another lane 0 register and keeps the wires as routed, so the pin is
-left with an open. Lane 0 then reached 224.2 ps of insertion and 99.3 ps of
+left with an open. Lane 0 then reached 203.5 ps of insertion and 78.8 ps of
 skew, and both failed.
 
 The check does not cover ``hclk``, the rest of the lane domains, the scan clock
@@ -205,16 +205,16 @@ margin counts as not measured. The table is written to
 ========= ====== ============ ============ ============ ============
 lane      edge   setup, SS    hold, SS     setup, FF    hold, FF
 ========= ====== ============ ============ ============ ============
-lane 0    rise   233.3 ps     205.5 ps     230.8 ps     241.0 ps
-lane 0    fall   211.2 ps     187.6 ps     217.6 ps     237.0 ps
-lane 1    rise   233.5 ps     205.1 ps     231.1 ps     240.8 ps
-lane 1    fall   211.3 ps     187.3 ps     217.8 ps     236.9 ps
+lane 0    rise   255.0 ps     182.3 ps     239.7 ps     232.9 ps
+lane 0    fall   236.4 ps     168.3 ps     226.8 ps     229.2 ps
+lane 1    rise   254.6 ps     181.8 ps     239.5 ps     232.7 ps
+lane 1    fall   236.0 ps     167.9 ps     226.5 ps     229.0 ps
 ========= ====== ============ ============ ============ ============
 
 All 16 margins are positive. The smallest is the hold margin of lane 1's
-falling flops at SS, 187.3 ps. The bad input gives
+falling flops at SS, 167.9 ps. The bad input gives
 lane 0 a maximum input delay of 2034.5 ps, a whole unit interval, in place of
-1734.5 ps. Its setup margins became negative (−66.7 ps on the rising flops at
+1734.5 ps. Its setup margins became negative (−45.0 ps on the rising flops at
 SS), and the check failed.
 
 The check covers only the paths from the lane pins. It does not cover the shift
@@ -235,13 +235,13 @@ paths of a clock fall in its class.
 ============================== ========= ========== ========= ========== ========
 class                          endpoints setup      target    hold       target
 ============================== ========= ========== ========= ========== ========
-``clk_core``                   77,824    25 ps      25 ps     8 ps       8 ps
+``clk_core``                   77,833    25 ps      25 ps     8 ps       8 ps
 lane 0 capture                 8         85 ps      85 ps     8 ps       8 ps
-lane 0, other registers        1,078     122 ps     122 ps    8 ps       8 ps
+lane 0, other registers        1,081     122 ps     122 ps    8 ps       8 ps
 lane 1 capture                 8         85 ps      85 ps     8 ps       8 ps
-lane 1, other registers        1,078     122 ps     122 ps    8 ps       8 ps
-``hclk``                       203       75 ps      75 ps     8 ps       8 ps
-``scan_clk`` (shift mode)      80,245    300 ps     300 ps    8 ps       8 ps
+lane 1, other registers        1,081     122 ps     122 ps    8 ps       8 ps
+``hclk``                       206       75 ps      75 ps     8 ps       8 ps
+``scan_clk`` (shift mode)      80,263    300 ps     300 ps    8 ps       8 ps
 ============================== ========= ========== ========= ========== ========
 
 Every class carried its target on every endpoint. The crossings between

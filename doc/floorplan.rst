@@ -52,13 +52,13 @@ derived in the same way from the first synthesis, with its cell area in place of
 the budget.
 
 =========================== ==================== ==========================================
-figure                      budget               frozen outline (run r05)
+figure                      budget               frozen outline (run r06)
 =========================== ==================== ==========================================
-standard cells              60,200               145,925 at synthesis
-flops                       25,000               39,187
-standard cell area          11,500 µm²           25,198 µm² with scan flops, at the floorplan
-core outline                275 × 183.3 µm       335.178 × 223.290 µm (aspect 1.501)
-die outline                 279.3 × 187.6 µm     339.498 × 227.610 µm (77,273 µm²)
+standard cells              60,200               144,196 at synthesis
+flops                       25,000               39,193
+standard cell area          11,500 µm²           25,182 µm² with scan flops, at the floorplan
+core outline                275 × 183.3 µm       335.070 × 223.290 µm (aspect 1.501)
+die outline                 279.3 × 187.6 µm     339.390 × 227.610 µm (77,249 µm²)
 utilization                 56%                  56.00% at the floorplan
 =========================== ==================== ==========================================
 
@@ -195,9 +195,9 @@ Clock trees
 ================ ===================== =========== ======== ===================================
 clock            sinks                 insertion   skew     measured
 ================ ===================== =========== ======== ===================================
-``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  364.4 ps, 41.4 ps at SS (r05): miss
-``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.3 ps, 4.2 ps at SS (r05)
-``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.8 ps, 4.2 ps at SS (r05)
+``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  358.3 ps, 37.6 ps at SS (r06): miss
+``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  128.9 ps, 3.9 ps at SS (r06)
+``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.2 ps, 4.0 ps at SS (r06)
 ================ ===================== =========== ======== ===================================
 
 Power grid
@@ -258,15 +258,15 @@ path moves one picosecond from the hold margin to the setup margin. The clock
 path may therefore be up to about 110 ps longer than the data path, and never
 shorter, with at least about 180 ps left on each side.
 
-The margins of each lane at SS and FF on the routed design of run r05, with
+The margins of each lane at SS and FF on the routed design of run r06, with
 extracted wires (``make lane-margins``), are the worst of the rising and the
 falling capture flops.
 
 ================ ============= ============ ============= ============
 lane             setup, SS     hold, SS     setup, FF     hold, FF
 ================ ============= ============ ============= ============
-lane 0           211.2 ps      187.6 ps     217.6 ps      237.0 ps
-lane 1           211.3 ps      187.3 ps     217.8 ps      236.9 ps
+lane 0           236.4 ps      168.3 ps     226.8 ps      229.2 ps
+lane 1           236.0 ps      167.9 ps     226.5 ps      229.0 ps
 ================ ============= ============ ============= ============
 
 Ports

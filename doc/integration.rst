@@ -140,8 +140,8 @@ The minimum delay is 0 on every port other than the lane inputs and, in
 the functional inputs no earlier than 2 ns after the ``scan_clk`` edge at the
 pin, because ``scan_clk`` reaches their registers through up to 1 ns of tree. The chip's
 side of each path must fit within the delays above. The block's mean clock
-insertion at SS is 322.8 to 364.3 ps on ``clk_core`` and 173.8 to 176.6 ps on
-``hclk`` (run r05, registers, derates off).
+insertion at SS is 320.7 to 358.3 ps on ``clk_core`` and 179.2 to 181.7 ps on
+``hclk`` (run r06, registers, derates off).
 
 Scan
 ----
@@ -154,12 +154,12 @@ open. Shift is timed at 100 MHz. Capture is not a timed mode. The reset
 synchronizer flops are not on any chain. In functional use ``test_mode`` and
 ``scan_en`` must be held low.
 
-Chain 0 holds the 84 ``hclk`` flops. Chains 1 to 7 and 10 to 15 hold the
-``clk_core`` flops, 2,915 in chain 1 and 2,923 in each of the others. Chain 8
-holds the 546 flops of ``rx1_clk`` and chain 9 the 546 of ``rx0_clk``. Each
+Chain 2 holds the 86 ``hclk`` flops. Chains 0, 1, 3 to 8 and 11 to 15 hold the
+``clk_core`` flops, 2,921 in chain 0 and 2,923 in each of the others. Chain 9
+holds the 548 flops of ``rx0_clk`` and chain 10 the 548 of ``rx1_clk``. Each
 lane chain starts with the lane's four falling-edge capture flops and shifts in
-545 cycles. The stages drive inverted outputs, so the ``clk_core`` chains invert
-their data and the others do not (run r05, chain list checked against the
+547 cycles. The stages drive inverted outputs, so the ``clk_core`` chains invert
+their data and the others do not (run r06, chain list checked against the
 routed netlist by ``make scan-shift``).
 
 Power

@@ -3,7 +3,8 @@ r04: port buffers, shift hold, register file pins and a routed ECO
 
 Four layout runs that took the first routed design (r03) to a clean route with positive slack after both modes'
 repair. Each is ``make gds``, redone from the first stage whose inputs changed, at ``THREADS=8`` except r04b at
-``THREADS=6``. The last run, r05, is the layout that the first whole sign-off run judges (its own record).
+``THREADS=6``. r05 is the last layout before the RTL freeze, and r06, the first layout of the frozen RTL, is
+the one that the first whole sign-off run judges (its own record).
 
 Cause and fix
 -------------

@@ -26,6 +26,13 @@ r05      ``b580c6a``                  clock trees       +14.1       0          +
 r05      ``b580c6a``                  global route      +21.7       0          +13.4     none hard n/a       not counted   43,975 in use, 59%
 r05      ``b580c6a``                  detailed route    +12.5       0          +12.2     none      0         not counted   43,975 in use, 59%
 r05      ``b580c6a``                  ECO               +12.4       0          +13.0     none      0         181,303       44,238 in use, 59%
+r06      ``172f815``                  synthesis         not timed   not timed  n/a       n/a       n/a       144,196       22,326 cells
+r06      ``172f815``                  floorplan         n/a         n/a        n/a       n/a       n/a       not counted   74,818 core, 56.0%
+r06      ``172f815``                  placement         +17.8       0          -5.5      n/a       n/a       not counted   43,084 in use, 58%
+r06      ``172f815``                  clock trees       +14.5       0          +13.6     n/a       n/a       not counted   43,532 in use, 58%
+r06      ``172f815``                  global route      +14.5       0          +14.5     none hard n/a       not counted   43,976 in use, 59%
+r06      ``172f815``                  detailed route    +13.2       0          +7.8      none      0         not counted   43,976 in use, 59%
+r06      ``172f815``                  ECO               +13.1       0          +14.9     none      0         179,568       44,240 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -35,4 +42,4 @@ Records:
 * :doc:`r03_first_route`: the first clock trees, routing and GDS.
 * :doc:`r04_closure`: port buffers, shift-mode hold, register file pin access, high-effort synthesis and the
   routed ECO (runs r04a to r04c, and the layout of r05).
-* :doc:`r05_signoff`: the first whole sign-off run, on the layout of r05, and the RTL freeze.
+* :doc:`r06_signoff`: the RTL freeze, and the first whole sign-off run, on the layout of r06.
