@@ -113,7 +113,8 @@
       "+test=pacing",
       "+test=reset_core",
       "+test=reset_domains",
-      "+test=stream"
+      "+test=stream",
+      "+test=windows"
     ]
   },
   "spec": "doc/specification.rst",

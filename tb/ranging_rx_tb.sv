@@ -703,7 +703,7 @@ module ranging_rx_tb;
     check_reg(REG_SCHED_COUNTS, 0, "SCHED_COUNTS");
   endtask
 
-  task automatic check_counts_unchanged();
+  task automatic check_lane_counts_unchanged();
     logic [31:0] data;
     for (int lane = 0; lane < 2; lane++) begin
       read_reg(REG_LANE_COUNTS + 4 * lane, data);
@@ -712,6 +712,11 @@ module ranging_rx_tb;
       expect_equal($sformatf("LANE%0d_ERRORS (lost, mismatch, late) unchanged", lane), count_base[2 * lane + 1],
                    data);
     end
+  endtask
+
+  task automatic check_counts_unchanged();
+    logic [31:0] data;
+    check_lane_counts_unchanged();
     read_reg(REG_SCHED_COUNTS, data);
     expect_equal("SCHED_COUNTS unchanged", count_base[4], data);
     read_reg(REG_MEAS_COUNT, data);
@@ -735,6 +740,59 @@ module ranging_rx_tb;
       expect_equal($sformatf("burst buffer slot %0d word %0d, low half", slot, w),
                    board.model.burst_word(slot, w)[63:0], word[63:0]);
     end
+  endtask
+
+  // PSS replica word from the model's copy of the host writes
+  function automatic logic [31:0] pss_replica_word(int w);
+    logic [31:0] word;
+    for (int j = 0; j < 8; j++) begin
+      word[4 * j + 2 +: 2] = 2'(board.cfg.pss_rep_i[8 * w + j]);
+      word[4 * j +: 2] = 2'(board.cfg.pss_rep_q[8 * w + j]);
+    end
+    return word;
+  endfunction
+
+  // PSS replica, every beam job result and prompt copy, and the references of beams never enabled, against the
+  // model
+  task automatic check_host_memories(string when);
+    loop_state s;
+    feed_all();
+    for (int w = 0; w < 16; w++) begin
+      add_check(PSS_REPLICA_BASE + 4 * w, pss_replica_word(w), $sformatf("PSS replica word %0d %s", w, when));
+    end
+    for (int m = 0; m < beams; m++) begin
+      for (int q = 1; q <= 3; q++) begin
+        add_check(JOB_BASE + 16 * m + 4 * (q - 1), board.model.beam_job_result(m, q),
+                  $sformatf("beam job result, beam %0d symbol %0d %s", m, q, when));
+      end
+      s = board.model.get_loop_state(m);
+      for (int a = 0; a < 2; a++) begin
+        add_check(LOOP_BASE + 64 * m + 32 + 8 * a, s.p1_i[a], $sformatf("P1_%0d_I of beam %0d %s", a, m, when));
+        add_check(LOOP_BASE + 64 * m + 36 + 8 * a, s.p1_q[a], $sformatf("P1_%0d_Q of beam %0d %s", a, m, when));
+      end
+      if (!board.model.beam_on[m]) begin
+        add_check(BEAM_CFG_BASE + 64 * m + 4, 32'(board.cfg.r_trs[m]), $sformatf("R_TRS of beam %0d %s", m, when));
+        add_check(BEAM_CFG_BASE + 64 * m + 8, 32'(board.cfg.r_ssb[m]), $sformatf("R_SSB of beam %0d %s", m, when));
+      end
+    end
+    check_list();
+  endtask
+
+  // R_SSB of an enabled beam, which the scheduler has advanced past every window it opened
+  task automatic check_next_ssb_reference(int beam);
+    logic [31:0] data;
+    feed_all();
+    read_reg(BEAM_CFG_BASE + 64 * beam + 8, data);
+    expect_equal($sformatf("R_SSB of beam %0d after its window opened", beam), board.model.next_reference(beam, 1),
+                 data);
+  endtask
+
+  task automatic check_sched_counts(string when);
+    logic [31:0] data;
+    feed_all();
+    read_reg(REG_SCHED_COUNTS, data);
+    expect_equal($sformatf("SCHED_COUNTS (skipped, refused) %s", when),
+                 {16'(board.model.windows_skipped), 16'(board.model.opens_refused)}, data);
   endtask
 
   // STANDARD TRACKING SCENARIO PIECES
@@ -876,6 +934,7 @@ module ranging_rx_tb;
     check_burst_words(15, 120, 127);
     settle_words("workload");
     check_counts_unchanged();
+    check_host_memories("at the end");
 
     if (board.failures == 0) begin
       $display("FIGURE tracked_beams %0d", beams);
@@ -1071,6 +1130,14 @@ module ranging_rx_tb;
     end
     enable_beams(16'h0003);
 
+    // the PSS replica and the references of a disabled beam, all of which the core reset must clear
+    for (int word = 0; word < 16; word++) begin
+      write_reg(PSS_REPLICA_BASE + 4 * word, 32'h5AC3_96E1 ^ (32'h0101_1011 * word));
+    end
+    write_reg(BEAM_CFG_BASE + 64 * 4 + 4, 32'h00C0_FFEE);
+    write_reg(BEAM_CFG_BASE + 64 * 4 + 8, 32'h0BAD_CAFE);
+    check_host_memories("before the core reset");
+
     // first reset mid-burst, an odd number of accesses since reset, a read pending
     wait_time(w + 700);
     if (ahb.accesses % 2 == 0) begin
@@ -1080,6 +1147,7 @@ module ranging_rx_tb;
     access_after_core_reset(1);
     repeat (4) @(negedge hclk);
     check_reset_values_after_write();
+    check_host_memories("after the core reset");
     if (strm_valid !== 1'b0) begin
       fail("strm_valid high after the core reset");
     end
@@ -1517,6 +1585,122 @@ module ranging_rx_tb;
     check_counts_unchanged();
   endtask
 
+  // RUN: WINDOWS
+  // All four write channels open at once, the SSB windows of beams 10 and 15 in slots 4 and 10 behind the host
+  // reserve, and a fifth host window refused. Host window A holds a PSS at slot sample 60, and its search dumps
+  // while six TRS bursts end. The carrier integrator is limited to 0x400 with KI_C at 8, so every update with a
+  // carrier error of 9 or more in size clamps it.
+  task automatic run_windows();
+    beam_signal b;
+    longint window_a;
+    longint window_b;
+    longint ssb_reference[2];
+    longint w;
+    longint first_close;
+    longint search_start;
+    logic [31:0] status;
+    int ssb_list[2];
+    int list[$];
+    lane0.ppm = 0.0;
+    lane1.ppm = 0.0;
+    lane1.start_ns = 21.1;
+    sink.ready_percent = 80;
+    bring_up(1, 6);
+    check_host_memories("after reset");
+    snapshot_counts();
+
+    write_reg(REG_REQ_SHIFT, 3);
+    write_reg(REG_CP_LEN, 8);
+    write_trs_offsets(0, 2120, 4240, 6360);
+    write_loop_gains(0, 12, 2, 8, 3, 6, 32'h0000_0400, 32'h0000_2000, 32'h200, 0, 8);
+    write_reg(REG_SLOT_RESERVE, 16'h030F);
+    write_pss_replica();
+    check_host_memories("after the PSS replica write");
+
+    // host windows A (slot 9, PSS inside) and B (slot 1), channels 0 and 1
+    window_a = dut_time() + 150;
+    window_b = window_a + 16;
+    stim.pss_on = 1;
+    stim.pss_reference = window_a;
+    stim.pss_position = 8 + 60;
+    stim.pss_amplitude = 60.0;
+    write_reg(REG_SEARCH_T0, 32'(window_a));
+    write_reg(REG_SEARCH_CTRL, 32'h09);
+    write_reg(REG_SEARCH_T0, 32'(window_b));
+    write_reg(REG_SEARCH_CTRL, 32'h01);
+
+    // SSB beams 10 and 15 take channels 2 and 3, and the lowest free slots 4 and 10
+    ssb_list = '{10, beams - 1};
+    ssb_reference[0] = dut_time() + access_periods(2 * 110 + 10) + board.cfg.lead + 40;
+    ssb_reference[1] = ssb_reference[0] + 40;
+    for (int n = 0; n < 2; n++) begin
+      b = new_beam(ssb_list[n], 30.0, 100.0 * n - 50.0);
+      configure_beam(b, 0, n, 0, 1, ssb_reference[n], b.frequency);
+    end
+    enable_beams(16'((1 << ssb_list[0]) | (1 << ssb_list[1])));
+
+    // TRS beams 0 to 5; lane 0 closes in the period of the last tap sample, the others follow 4 periods apart
+    w = dut_time() + access_periods(6 * 139 + 20) + 320;
+    w += (64 - (w + 6360 + 2047 + 7) % 64) % 64;
+    first_close = w + 6360 + 2047 + 7;
+    for (int m = 0; m < 6; m++) begin
+      b = new_beam(m, 28.0 + 4.0 * m, 120.0 - 40.0 * m);
+      configure_beam(b, w, m % 2, 1, 0, 0, 0.0);
+      list.push_back(m);
+    end
+    if (dut_time() > w - 260) begin
+      fail($sformatf("bench: configuration ended at core time %0d, after the bursts due at %0d", dut_time(), w));
+    end
+    enable_beams(beam_mask(list));
+
+    // a fifth window while all four channels are busy is refused
+    wait_time(ssb_reference[1] - board.cfg.lead + 40);
+    read_reg(REG_STATUS, status);
+    expect_equal("STATUS write channels busy", 4'hF, status[5:2]);
+    feed_all();
+    write_reg(REG_SEARCH_T0, 32'(dut_time() + 100));
+    write_reg(REG_SEARCH_CTRL, 32'h02);
+    check_sched_counts("after a window with every channel busy");
+    foreach (ssb_list[n]) begin
+      check_next_ssb_reference(ssb_list[n]);
+    end
+
+    // PSS search over slot 9 whose second pass dumps while the TRS updates run
+    search_start = first_close - 175 - 127 - 4;
+    if (search_start < window_a + 4 * (8 + 256) * 8 + 40) begin
+      fail($sformatf("bench: search at %0d would start before window A is written", search_start));
+    end
+    wait_time(search_start);
+    write_reg(REG_PSS_START, 0);
+    write_reg(REG_PSS_CTRL, {16'd0, 8'd3, 8'h09});
+    check_burst_words(9, 0, 9);
+    check_burst_words(9, 124, 127);
+    check_burst_words(1, 0, 3);
+    check_burst_words(1, 124, 127);
+
+    // records of the TRS beams, then the jobs of the SSB beams
+    wait_stream_words(4 * list.size(), first_close + 64 + 400);
+    check_beams(list);
+    status = 1;
+    while (status[1:0] != 0 && dut_time() < ssb_reference[1] + 4 * (8 + 256) * 8 + 2 * 768 + 400) begin
+      read_reg(REG_STATUS, status);
+    end
+    expect_equal("STATUS search and beam job busy at the end", 0, status[1:0]);
+    feed_all();
+    if (board.model.pss_peak(1) >> 16 != 60) begin
+      fail($sformatf("bench: the model's PSS peak 0x%08h is not at hypothesis 60", board.model.pss_peak(1)));
+    end
+    check_reg(REG_PSS_PEAK, board.model.pss_peak(0), "PSS_PEAK_0");
+    check_reg(REG_PSS_PEAK + 4, board.model.pss_peak(1), "PSS_PEAK_1");
+    check_host_memories("after the beam jobs");
+    check_burst_words(4, 0, 3);
+    check_burst_words(4, 124, 127);
+    check_burst_words(10, 0, 3);
+    check_burst_words(10, 124, 127);
+    check_sched_counts("at the end");
+    check_lane_counts_unchanged();
+  endtask
+
   // WATCHDOG
   initial begin
     real limit_us;
@@ -1546,6 +1730,7 @@ module ranging_rx_tb;
       "reset_core": run_reset_core();
       "reset_domains": run_reset_domains();
       "stream": run_stream();
+      "windows": run_windows();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
