@@ -232,5 +232,5 @@ written into the specification and the interface notes.
        Release moves from the second to the third edge.
      - ``make partner-reset``, a structural check of the elaborated RTL, which
        failed on 12 direct loads before the fix and passes with it. With the
-       fix the bench's six runs, the four-state reset simulation and
+       fix every bench run, the four-state reset simulation and
        ``make ahb-release`` pass.
