@@ -88,3 +88,7 @@ reason = "each domain reset reaches only reset synchronizers, one in its own dom
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "SEQ and NONSEQ transfers are handled alike; htrans[1] alone marks an active transfer"
+
+# The workload run puts hclk on the core clock's grid at 2.44 ns; power runs it at its own 2.5 ns.
+[power]
+workload = "test=workload +hclk_ns=2.5"

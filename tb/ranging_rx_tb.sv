@@ -34,6 +34,7 @@ module ranging_rx_tb;
 
   initial begin
     real half_ns;
+    real hclk_ns;
     string name;
     name = "workload";
     void'($value$plusargs("test=%s", name));
@@ -41,6 +42,10 @@ module ranging_rx_tb;
     grid_ns = real'($rtoi(core_period_ns * 500.0 + 0.5)) / 1000.0;
     on_grid = grid_run(name);
     half_ns = on_grid ? 3.0 * grid_ns : 1.25;
+    // The power workload keeps hclk at its own 2.5 ns with +hclk_ns=2.5, because the grid's hclk is faster.
+    if ($value$plusargs("hclk_ns=%f", hclk_ns)) begin
+      half_ns = hclk_ns / 2.0;
+    end
     #(on_grid ? 3.0 * grid_ns : 0.9);
     forever begin
       #(half_ns) hclk = ~hclk;
