@@ -69,7 +69,7 @@ global: $(OUT)/3_1_global.def
 place: $(OUT)/3_2_place.def picture
 
 $(OUT)/3_1_global.sum: $(OUT)/2_floorplan.def FORCE
-	$(call stamp,$(OUT)/2_floorplan.def flow/place.tcl flow/scan_stitch.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+	$(call stamp,$(OUT)/2_floorplan.def flow/place.tcl flow/port_buffers.tcl flow/scan_stitch.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
 
 $(OUT)/3_1_global.def: $(OUT)/3_1_global.sum
 	FLOW_INPUT_DEF=$(OUT)/2_floorplan.def FLOW_SDC=constraints/func.sdc PLACE_STEP=global SCAN_CHAIN_FILE=$(OUT)/scan_chains.txt \
@@ -77,7 +77,7 @@ $(OUT)/3_1_global.def: $(OUT)/3_1_global.sum
 	$(PNR_CHECK_LOG) $(LOGS)/3_1_global.log
 
 $(OUT)/3_2_place.sum: $(OUT)/3_1_global.def FORCE
-	$(call stamp,$(OUT)/3_1_global.def flow/place.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+	$(call stamp,$(OUT)/3_1_global.def flow/place.tcl flow/port_buffers.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
 
 $(OUT)/3_2_place.def: $(OUT)/3_2_place.sum
 	FLOW_INPUT_DEF=$(OUT)/3_1_global.def FLOW_SDC=constraints/func.sdc PLACE_STEP=detailed \
@@ -108,9 +108,9 @@ $(OUT)/4_1_cts.def: $(OUT)/4_1_cts.sum
 	$(PNR_CHECK_LOG) $(LOGS)/4_1_cts.log
 	cat $(OUT)/4_1_cts_timing.txt $(OUT)/4_1_cts_clocks.txt
 
-# Hold repair of the shift mode on the built trees.
+# The scan clock buffered and balanced across the domains, and hold repair of the shift mode on the built trees.
 $(OUT)/4_cts.sum: $(OUT)/4_1_cts.def FORCE
-	$(call stamp,$(OUT)/4_1_cts.def flow/shift_hold.tcl constraints/shift.sdc constraints/common.sdc $(SETUP))
+	$(call stamp,$(OUT)/4_1_cts.def flow/shift_hold.tcl flow/clock_report.tcl constraints/shift.sdc constraints/common.sdc $(SETUP))
 
 $(OUT)/4_cts.def: $(OUT)/4_cts.sum
 	FLOW_INPUT_DEF=$(OUT)/4_1_cts.def FLOW_SDC=constraints/shift.sdc \
@@ -147,7 +147,7 @@ $(OUT)/5_2_route.def: $(OUT)/5_2_route.sum
 eco: $(OUT)/5_3_eco.def
 
 $(OUT)/5_3_eco.sum: $(OUT)/5_2_route.def FORCE
-	$(call stamp,$(OUT)/5_2_route.def $(OUT)/5_2_route_drc.rpt flow/eco.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+	$(call stamp,$(OUT)/5_2_route.def $(OUT)/5_2_route_drc.rpt flow/eco.tcl flow/clock_report.tcl flow/port_buffers.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
 
 $(OUT)/5_3_eco.def: $(OUT)/5_3_eco.sum
 	FLOW_INPUT_DEF=$(OUT)/5_2_route.def FLOW_INPUT_DRC=$(OUT)/5_2_route_drc.rpt FLOW_SDC=constraints/func.sdc \

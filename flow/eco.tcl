@@ -1,5 +1,6 @@
 source flow/setup.tcl
 source flow/clock_report.tcl
+source flow/port_buffers.tcl
 set block [ord::get_db_block]
 
 # The routed design on its extracted wires, with the built trees and the port budgets from their mean arrival.
@@ -31,6 +32,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 5
+
+# Repair can leave a port with logic at its pin, in place of its buffer.
+set port_buffers [buffer_bare_ports]
+puts "eco: [llength $port_buffers] port buffers added"
 detailed_placement
 check_placement -verbose
 

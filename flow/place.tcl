@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/port_buffers.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 
@@ -36,29 +37,9 @@ if {$::env(PLACE_STEP) eq "global"} {
 } else {
     # PORT BUFFERS
     # Every port meets a buffer at its pin. Port buffering leaves out clock inputs and the inputs that a mode holds
-    # by case analysis (scan and test ports), so each of those gets its own buffer beside its pin here, the clocks an
-    # SLVT clock buffer.
+    # by case analysis (scan and test ports), and those get their own buffers here.
     buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
-    set clock_ports {clk_core hclk rx0_clk rx1_clk scan_clk}
-    foreach bterm [$block getBTerms] {
-        set net [$bterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set port [$bterm getName]
-        set iterms [$net getITerms]
-        set cell [expr {$port in $clock_ports ? "BUFx12f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]
-        set box [[lindex [$bterm getBPins] 0] getBBox]
-        set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-                          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-        set name [string map {[ _ ] {}} $port]_port
-        if {[llength $iterms] == 0} continue
-        if {[llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} continue
-        if {[$bterm getIoType] eq "INPUT"} {
-            insert_buffer -buffer_cell $cell -load_pins [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"] \
-                -buffer_name $name -net_name $name -location $location
-        } else {
-            insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -buffer_name $name -net_name $name -location $location
-        }
-    }
+    buffer_bare_ports
 
     # REPAIR AND DETAILED PLACEMENT
     estimate_parasitics -placement
