@@ -129,16 +129,17 @@ the lane clock at its pin.
    * - ``scan_*``, ``test_mode``
      - 4.0 ns
      - 4.0 ns
-     - ``scan_clk``, mode ``shift``
+     - mean ``scan_clk`` arrival, mode ``shift``
    * - every other port
      - 4.0 ns, 2.0 ns minimum
      - 4.0 ns
-     - ``scan_clk``, mode ``shift``
+     - mean ``scan_clk`` arrival, mode ``shift``
 
 The minimum delay is 0 on every port other than the lane inputs and, in
 ``shift``, the functional inputs. While the chains shift, the tester must change
-the functional inputs no earlier than 2 ns after the ``scan_clk`` edge at the
-pin, because ``scan_clk`` reaches their registers through up to 1 ns of tree. The chip's
+the functional inputs no earlier than 2 ns after the ``scan_clk`` edge as the
+registers see it on average, because in shift those inputs meet only deselected
+D pins of scan flops. The chip's
 side of each path must fit within the delays above. The block's mean clock
 insertion at SS is 320.7 to 358.3 ps on ``clk_core`` and 179.2 to 181.7 ps on
 ``hclk`` (run r06, registers, derates off).
