@@ -33,6 +33,12 @@ r06      ``172f815``                  clock trees       +14.5       0          +
 r06      ``172f815``                  global route      +14.5       0          +14.5     none hard n/a       not counted   43,976 in use, 59%
 r06      ``172f815``                  detailed route    +13.2       0          +7.8      none      0         not counted   43,976 in use, 59%
 r06      ``172f815``                  ECO               +13.1       0          +14.9     none      0         179,568       44,240 in use, 59%
+r07      ``3d3b707``                  global route      +10.6       0          +11.5     none hard n/a       not counted   43,878 in use, 59%
+r07      ``3d3b707``                  detailed route    +7.9        0          +11.4     none      0         not counted   43,878 in use, 59%
+r07      ``3d3b707``                  ECO               +7.6        0          +9.8      none      0         178,406       44,125 in use, 59%
+r08      ``49970ef``                  global route      +9.3        0          +14.9     none hard n/a       not counted   43,980 in use, 59%
+r08      ``49970ef``                  detailed route    +9.7        0          +11.3     none      0         not counted   43,980 in use, 59%
+r08      ``49970ef``                  ECO               +8.9        0          +13.8     none      0         178,313       44,242 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -42,4 +48,5 @@ Records:
 * :doc:`r03_first_route`: the first clock trees, routing and GDS.
 * :doc:`r04_closure`: port buffers, shift-mode hold, register file pin access, high-effort synthesis and the
   routed ECO (runs r04a to r04c, and the layout of r05).
-* :doc:`r06_signoff`: the RTL freeze, and the first whole sign-off run, on the layout of r06.
+* :doc:`r06_signoff`: the RTL freeze, the first whole sign-off run on the layout of r06, and the fixes that
+  followed from it (r07, r08).
