@@ -5,8 +5,17 @@ The ranging receiver (``ranging_rx``) takes two antenna streams of 12-bit I/Q at
 61.44 Msps from an RF transceiver, tracks up to 16 gNB beams by their SSB and TRS
 bursts, and reports each beam's timing, carrier phase and frequency to the
 navigation engine. It is built flat in ASAP7 at 1228.8 MHz, so one sample period
-is nominally 20 core cycles. The block has about 50,000 standard cells and 17
-SRAM macros.
+is nominally 20 core cycles. The block has 17 SRAM macros and about 145,000
+standard cells at synthesis with ``CORR_LANES = 16`` (runs r01 and r06).
+
+The first estimate of about 50,000 cells assumed flops with an enable. ASAP7 has
+none, so each held register costs a multiplexer and usually an inverter as well,
+and the 39,000 flops alone take about 80,000 cells. The planned size in the
+limits is 290,000 cells, twice the synthesized count, which leaves room for scan,
+the clock trees, hold buffers and repair. ``CORR_LANES`` stays at 16 because the
+throughput goal needs it. Each lane gives 16 TRS MACs and 3 PSS hypotheses per
+sample period, and channel B one more, so ``L`` lanes give ``19 L + 1`` checked
+MACs against the goal's ``16 L + 48``, which holds only for ``L >= 16``.
 
 The only sizing parameter is ``CORR_LANES``, the number of correlator lanes (16,
 accepted range 12 to 24). Lane ``k`` tracks beam ``k``, so the number of beams is

@@ -25,8 +25,9 @@ about 2,000 cells a lane.
 ``CORR_LANES`` stays at 16. The count would call for the smallest lane count, 12, which still leaves about
 134,000 cells. But the specification's own throughput goal needs 16. Each lane gives 16 TRS MACs and 3 PSS
 hypotheses per sample period, and channel B one more, so ``L`` lanes give ``19 L + 1`` checked MACs against the
-goal's ``16 L + 48``. That holds only for ``L >= 16``. The limits' planned size of 100,000 cells allows 150,000
-synthesized, and the count is within it once buffers are left aside.
+goal's ``16 L + 48``. That holds only for ``L >= 16``. The limits' planned size was then 100,000 cells, from
+the first estimate. It is now 290,000, twice the count that this run and r06 give, and the specification says
+where it comes from.
 
 Open after this run: the flops' enable multiplexers. Clock gates on the per-beam loop state and the accumulator
 entries would remove most of them. One lane synthesized with inferred gates came to 2,546 cells, but its gate

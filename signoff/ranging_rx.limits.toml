@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 290000
 
 [limits]
 ir_drop_pct = 2.5
@@ -75,3 +75,7 @@ min = 12
 figure = "mac_rate_margin"
 value = "bench_macs_per_sample - 16 * bench_tracked_beams - 48"
 min = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 77250
