@@ -147,10 +147,10 @@ $(OUT)/5_2_route.def: $(OUT)/5_2_route.sum
 eco: $(OUT)/5_3_eco.def
 
 $(OUT)/5_3_eco.sum: $(OUT)/5_2_route.def FORCE
-	$(call stamp,$(OUT)/5_2_route.def $(OUT)/5_2_route_drc.rpt flow/eco.tcl flow/clock_report.tcl flow/port_buffers.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
+	$(call stamp,$(OUT)/5_2_route.def $(OUT)/5_2_route_drc.rpt flow/eco.tcl flow/clock_report.tcl flow/port_buffers.tcl constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(SETUP))
 
 $(OUT)/5_3_eco.def: $(OUT)/5_3_eco.sum
-	FLOW_INPUT_DEF=$(OUT)/5_2_route.def FLOW_INPUT_DRC=$(OUT)/5_2_route_drc.rpt FLOW_SDC=constraints/func.sdc \
+	FLOW_INPUT_DEF=$(OUT)/5_2_route.def FLOW_INPUT_DRC=$(OUT)/5_2_route_drc.rpt FLOW_SDC=constraints/shift.sdc FLOW_FUNC_SDC=constraints/func.sdc \
 	  FLOW_OUTPUT=$(OUT)/5_3_eco $(PNR_RUN) $(LOGS)/5_3_eco.log flow/eco.tcl > /dev/null
 	$(PNR_CHECK_LOG) $(LOGS)/5_3_eco.log
 	cat $(OUT)/5_3_eco_timing.txt
@@ -175,21 +175,30 @@ $(OUT)/final.png: $(OUT)/final.gds
 	FLOW_INPUT_DEF=$(OUT)/final.def FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(LOGS)/6_picture.log 2>&1
 
 # HAND-OFF VIEWS
-# The routed netlist and GDS, a LEF abstract, the functional constraints with their budgets resolved, and a Liberty
-# timing model and SPEF for SS and FF, each corner in a session of its own.
+# The routed database, netlist and GDS as built; from the routed database, a LEF abstract, a Liberty timing model
+# and SPEF for SS and FF, each corner in a session of its own, and each mode's constraints with their budgets
+# resolved. The hand-off constraints check ends the target.
 .PHONY: handoff
 HANDOFF := $(OUT)/handoff
+HANDOFF_MODES := func shift
 
-handoff: gds
-	@mkdir -p $(HANDOFF)
+handoff: $(OUT)/final.gds
+	@mkdir -p $(HANDOFF) $(LOGS)
+	cp $(OUT)/final.def $(HANDOFF)/$(DESIGN).def
 	cp $(OUT)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(OUT)/final.gds $(HANDOFF)/$(DESIGN).gds
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN)_shift.sdc
-	for corner in SS FF; do \
-	  HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) FLOW_INPUT_DEF=$(OUT)/final.def FLOW_SDC=constraints/func.sdc \
-	    $(PNR_RUN) $(LOGS)/7_handoff_$$corner.log flow/handoff.tcl > /dev/null || exit 1; \
+	for view in SS FF; do \
+	  HANDOFF_VIEW=$$view HANDOFF_DIR=$(HANDOFF) FLOW_INPUT_DEF=$(OUT)/final.def FLOW_SDC=constraints/func.sdc \
+	    $(PNR_RUN) $(LOGS)/7_handoff_$$view.log flow/handoff.tcl > /dev/null || exit 1; \
+	  $(PNR_CHECK_LOG) $(LOGS)/7_handoff_$$view.log || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_VIEW=sdc HANDOFF_DIR=$(HANDOFF) FLOW_INPUT_DEF=$(OUT)/final.def FLOW_SDC=constraints/$$mode.sdc \
+	    $(PNR_RUN) $(LOGS)/7_handoff_$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
+	  $(PNR_CHECK_LOG) $(LOGS)/7_handoff_$$mode.log || exit 1; \
 	done
 	ls -l $(HANDOFF)
+	$(MAKE) --no-print-directory handoff-sdc
 
 # CHECKS
 # The floorplan check holds the placed design to the flow settings; its second run must fail on a pin moved to the
@@ -398,6 +407,8 @@ include checks/checks.mk
 # netlist and layout, each with its bad input. Every step runs even after a failure; the last line counts them.
 SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail
 SIGNOFF_JOBS ?= 2
+# A whole run that should renew runs/signoff.csv takes SIGNOFF_FLAGS=--record.
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
 signoff: gds
@@ -409,7 +420,7 @@ signoff: gds
 	test $$failed -eq 0
 
 signoff-run:
-	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(DESIGN)
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)
 
 # CLEAN
 clean-flow:

@@ -21,6 +21,9 @@ PNR_CHECK_LOG = ! grep -n $(PNR_LOG_FAILURES)
 # PICTURES (OpenROAD, which can draw)
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
+# PLAIN TIMER (OpenSTA, which reads the hand-off views as an integrator would)
+STA_RUN = sta -no_splash -exit
+
 # SIMULATION (Poppy)
 SIM := poppy
 SIM_RUN = $(SIM) sim
@@ -34,7 +37,7 @@ SIGNOFF := signoff
 
 # TOOL CHECK
 # Every tool that the flow and the checks call must be on the path.
-REQUIRED_TOOLS := $(SIGNOFF) $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad verilator python3
+REQUIRED_TOOLS := $(SIGNOFF) $(SYNTH) $(PNR) $(EQUIV) $(SIM) openroad sta verilator python3
 .PHONY: check-tools
 check-tools:
 	@for tool in $(REQUIRED_TOOLS); do \
