@@ -94,6 +94,25 @@ if {$register_count > 0 && [llength $macro_pins] > 0} {
     judge clk_core clk_core $core_sinks 350 80
 }
 
+# The clock paths of the earliest and the latest register at SS, stage by stage, from the paths that they launch.
+set arrivals {}
+foreach sink [register_pins clk_core] {
+    lassign $sink pin edge
+    if {$edge eq "rise" && ![catch {clock_arrival $pin clk_core rise slow} time]} {
+        lappend arrivals [list $time $pin]
+    }
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set stage_report [open $::env(CHECK_DIR)/stages.txt w]
+foreach {label entry} [list earliest [lindex $arrivals 0] latest [lindex $arrivals end]] {
+    lassign $entry time pin
+    puts $stage_report [format "%s clk_core register at SS: %.1f ps, %s" $label $time [get_full_name $pin]]
+    with_output_to_variable path [list report_checks -from $pin -scenes slow -path_delay max \
+                                      -format full_clock_expanded -fields {cap slew fanout input_pin} -digits 1]
+    puts $stage_report $path
+}
+close $stage_report
+
 # LANE CAPTURE
 # The eight flops at each lane's pins, four on each edge, found by name among the lane clock's registers.
 foreach lane {rx0 rx1} {

@@ -182,7 +182,8 @@ foreach bterm [$block getBTerms] {
     switch -glob $name {
         rx0_* { dict set expected $name {west upper} }
         rx1_* { dict set expected $name {west lower} }
-        clk_core - core_rst_n { dict set expected $name {east middle} }
+        clk_core { dict set expected $name {south centre} }
+        core_rst_n { dict set expected $name {east middle} }
         h* { dict set expected $name {east upper} }
         strm_* { dict set expected $name {east lower} }
         scan_* - test_mode { dict set expected $name {south any} }
@@ -199,7 +200,9 @@ dict for {name place} $expected {
     }
     set y [expr {([lindex $box 1] + [lindex $box 3]) / 2}]
     set share [expr {$y / $die_height}]
+    set x_share [expr {([lindex $box 0] + [lindex $box 2]) / 2 / $die_width}]
     set band_ok [switch $band {
+        centre { expr {$x_share > 0.4 && $x_share < 0.6} }
         upper { expr {$share > 0.5} }
         lower { expr {$share < 0.5} }
         middle { expr {$share > 0.4 && $share < 0.6} }

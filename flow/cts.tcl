@@ -64,14 +64,24 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set clock_buffers [lmap size {4f 6f 8 12f 16f 24} { string cat BUFx${size}_ASAP7_75t_SL }]
 
 # CLOCK MUXES
-# The hclk mux stands beside its pin. The clk_core mux stands at the middle of the core, level with its pin, so
-# that the core tree starts from its centre: from the east edge it reached the far registers 10 ps later. The lane
-# muxes go just east of the capture fences.
+# The hclk mux stands beside its pin. The clk_core mux stands at the centre of the core, straight above its pin,
+# so that the core tree starts from its centre: from the east edge it reached the far registers 10 ps later. The
+# lane muxes go just east of the capture fences.
 set fence_depth 6.0
 lassign [pin_centre hclk] x y
 place_at [clock_mux_of hclk] [expr {$core_right - 2.0}] $y
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_top [ord::dbu_to_microns [$core yMax]]
 lassign [pin_centre clk_core] x y
-place_at [clock_mux_of clk_core] [expr {($core_left + $core_right) / 2}] $y
+place_at [clock_mux_of clk_core] $x [expr {($core_bottom + $core_top) / 2}]
+
+# The wire from the clk_core pin to its mux is about 112 um long. At the stock width its RC slowed the edge to
+# 93 ps at the mux and cost 29 ps on the wire and 8 ps more in the mux (r08, from the east edge). It is drawn
+# three times as wide on M5 to M7, an odd multiple of each layer's minimum width as the layers' width rules ask,
+# at twice the spacing.
+set trunk_net [port_net clk_core]
+create_ndr -name clock_trunk -width {M5:M7 *3} -spacing {M5:M7 *2}
+assign_ndr -ndr clock_trunk -net [$trunk_net getName]
 foreach port {rx0_clk rx1_clk} {
     lassign [pin_centre $port] x y
     place_at [clock_mux_of $port] [expr {$core_left + $fence_depth + 0.5}] $y
@@ -128,6 +138,16 @@ foreach port {clk_core hclk rx0_clk rx1_clk} {
     insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -load_pins $pins -buffer_name scan_clock_$port \
         -net_name scan_clock_$port -location [list $x [expr {$y + 0.27}]]
 }
+
+# STATIC SELECTS
+# test_mode selects every clock mux and scan_en every scan multiplexer. Each mode holds both by case analysis, so
+# repair passes their nets by, and the wire from the south edge to the clk_core mux at the centre of the core
+# reached 0.53 ns of slew at SS (r08). Their nets are repaired here with the case analysis lifted; the clock
+# nets through the muxes are not touched.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # SRAM CLOCK PINS
 # The macros' clock pins leave the core net before the tree is built, so that the tree balances registers only.

@@ -51,24 +51,23 @@ dict for {lane ports} $lane_ports {
     place_row $ports west $start $lane_pitch M4
 }
 
-# EAST: HOST, CORE CLOCK, STREAM
-# AHB in the upper 40% of the edge, clk_core and its reset at mid-height between the beam-state register files,
-# the stream in the lower 40%.
+# EAST: HOST, CORE RESET, STREAM
+# AHB in the upper 40% of the edge, the core reset at mid-height between the beam-state register files, the
+# stream in the lower 40%.
 set host_ports {hclk hresetn hsel haddr[15:0] htrans[1:0] hwrite hsize[2:0] hwdata[31:0] hready hrdata[31:0] hreadyout hresp}
 set host_top [expr {$core_top - 1.0}]
 set host_pitch [on_grid [expr {0.4 * $core_height / [count_bits $host_ports]}] $track_pitch down]
 place_row $host_ports east $host_top $host_pitch M4
 
-place_row {clk_core core_rst_n} east [expr {$middle + 0.48}] 0.96 M4
+place_row {core_rst_n} east [expr {$middle - 0.48}] 0.96 M4
 
 set stream_ports {strm_data[63:0] strm_valid strm_ready}
 set stream_top [expr {$core_bottom + 0.4 * $core_height}]
 set stream_pitch [on_grid [expr {0.4 * $core_height / [count_bits $stream_ports]}] $track_pitch down]
 place_row $stream_ports east $stream_top $stream_pitch M4
 
-# SOUTH: SCAN
-# Scan pins go into the free spans of the south band, outside the replica macros and their channels.
-set scan_ports {scan_clk scan_en test_mode scan_in[15:0] scan_out[15:0]}
+# SOUTH: CORE CLOCK AND SCAN
+# Pins go into the free spans of the south band, outside the replica macros and their channels.
 set taken {}
 foreach inst [macros_of fakeram_256x64] {
     set box [$inst getBBox]
@@ -80,18 +79,40 @@ foreach entry $channels {
         lappend taken [list $left $right]
     }
 }
-set spans {}
-set free_from [expr {$core_left + 1.0}]
-foreach interval [lsort -real -index 0 $taken] {
-    lassign $interval left right
-    if {$left - $free_from > 2.0} {
-        lappend spans [list $free_from [expr {$left - 1.0}]]
+
+proc free_spans {taken} {
+    global core_left core_right
+    set spans {}
+    set free_from [expr {$core_left + 1.0}]
+    foreach interval [lsort -real -index 0 $taken] {
+        lassign $interval left right
+        if {$left - $free_from > 2.0} {
+            lappend spans [list $free_from [expr {$left - 1.0}]]
+        }
+        set free_from [expr {max($free_from, $right + 1.0)}]
     }
-    set free_from [expr {max($free_from, $right + 1.0)}]
+    if {$core_right - 1.0 - $free_from > 2.0} {
+        lappend spans [list $free_from [expr {$core_right - 1.0}]]
+    }
+    return $spans
 }
-if {$core_right - 1.0 - $free_from > 2.0} {
-    lappend spans [list $free_from [expr {$core_right - 1.0}]]
+
+# clk_core enters at the free point nearest the middle of the south edge, the shortest way to its mux at the
+# centre of the core, where its tree starts: about 112 um against 168 um from the east edge.
+set centre [expr {($core_left + $core_right) / 2}]
+set clock_x ""
+foreach span [free_spans $taken] {
+    lassign $span left right
+    set x [on_grid [expr {min(max($centre, $left + 1.0), $right - 1.0)}] $track_pitch down]
+    if {$clock_x eq "" || abs($x - $centre) < abs($clock_x - $centre)} {
+        set clock_x $x
+    }
 }
+place_row {clk_core} south $clock_x 1.0 M5
+lappend taken [list [expr {$clock_x - 1.0}] [expr {$clock_x + 1.0}]]
+
+set scan_ports {scan_clk scan_en test_mode scan_in[15:0] scan_out[15:0]}
+set spans [free_spans $taken]
 set free_length 0.0
 foreach span $spans {
     set free_length [expr {$free_length + [lindex $span 1] - [lindex $span 0]}]
