@@ -51,6 +51,7 @@ lane-margins:
 	  || { $(call verdicts,$(LAYOUT_CHECKS)/lane-margins); exit 1; }
 	@$(call verdicts,$(LAYOUT_CHECKS)/lane-margins)
 	cat $(LAYOUT_CHECKS)/lane-margins/lane_margins.txt
+	test $$(grep -c '^rx[01],' $(LAYOUT_CHECKS)/lane-margins/lane_margins.csv) -eq 64
 
 # The bad constraints sit beside a copy of common.sdc, which func.sdc reads from its own folder.
 lane-margins-fails:
@@ -59,7 +60,7 @@ lane-margins-fails:
 	cp constraints/common.sdc $(LAYOUT_CHECKS)/lane-margins/bad/
 	! $(call layout_check,lane_margins.tcl,$(LAYOUT_CHECKS)/lane-margins/bad,$(ROUTED_DEF),$(LAYOUT_CHECKS)/lane-margins/bad/func.sdc)
 	@$(call verdicts,$(LAYOUT_CHECKS)/lane-margins/bad)
-	@$(call expect_item_fail,$(LAYOUT_CHECKS)/lane-margins/bad,rx0:rise:setup:slow)
+	@$(call expect_item_fail,$(LAYOUT_CHECKS)/lane-margins/bad,rx0:rise:data0:setup:slow)
 
 # UNCERTAINTY
 # One run for each mode's constraints.
@@ -79,3 +80,41 @@ uncertainty-fails:
 	! $(call layout_check,uncertainty.tcl,$(LAYOUT_CHECKS)/uncertainty/bad,$(ROUTED_DEF),$(LAYOUT_CHECKS)/uncertainty/bad/func.sdc)
 	@$(call verdicts,$(LAYOUT_CHECKS)/uncertainty/bad)
 	@$(call expect_item_fail,$(LAYOUT_CHECKS)/uncertainty/bad,setup:rx0_capture)
+
+# HAND-OFF CONSTRAINTS
+# The flow tool writes each mode's constraints as it reads them on the routed design, and the plain timer reads the
+# handed-off SDC of that mode on the handed-off netlist and SS SPEF. Clocks, port delays and case analysis must be
+# equal, and the handed-off file must hold constraints only. It needs the views of make handoff, which runs it.
+.PHONY: handoff-sdc handoff-sdc-fails
+HANDOFF_CHECKS := $(LAYOUT_CHECKS)/handoff-sdc
+
+# $(call project_sdc,FOLDER,MODE) writes FOLDER/project/project.sdc;
+# $(call handoff_read,FOLDER,MODE,SDC) reads SDC in the plain timer and compares it with that file.
+project_sdc = mkdir -p $(1)/project && CHECK_STEP=project $(call layout_check,handoff_sdc.tcl,$(1)/project,$(ROUTED_DEF),constraints/$(2).sdc)
+handoff_read = CHECK_STEP=handoff CHECK_DIR=$(1) FLOW_SDC=constraints/$(2).sdc HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(3) \
+  PROJECT_SDC=$(1)/project/project.sdc $(STA_RUN) checks/handoff_sdc.tcl > $(1)/run.log 2>&1
+
+handoff-sdc:
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call project_sdc,$(HANDOFF_CHECKS)/$$mode,$$mode) || { $(call verdicts,$(HANDOFF_CHECKS)/$$mode/project); exit 1; }; \
+	  $(call verdicts,$(HANDOFF_CHECKS)/$$mode/project); \
+	  $(call handoff_read,$(HANDOFF_CHECKS)/$$mode,$$mode,$(HANDOFF)/$(DESIGN)_$$mode.sdc) \
+	    || { $(call verdicts,$(HANDOFF_CHECKS)/$$mode); exit 1; }; \
+	  $(call verdicts,$(HANDOFF_CHECKS)/$$mode); \
+	  grep -q '^handoff-sdc check: 0 failed$$' $(HANDOFF_CHECKS)/$$mode/run.log || exit 1; \
+	done
+
+# Two bad inputs: the functional SDC with one budget raised by hand, and the project's shift constraints copied as
+# they stand, which source files from elsewhere.
+handoff-sdc-fails:
+	@mkdir -p $(HANDOFF_CHECKS)/bad/edited $(HANDOFF_CHECKS)/bad/copied
+	tclsh tests/cases/handoff_budget_raised.tcl $(HANDOFF)/$(DESIGN)_func.sdc $(HANDOFF_CHECKS)/bad/edited/$(DESIGN)_func.sdc
+	$(call project_sdc,$(HANDOFF_CHECKS)/bad/edited,func)
+	! $(call handoff_read,$(HANDOFF_CHECKS)/bad/edited,func,$(HANDOFF_CHECKS)/bad/edited/$(DESIGN)_func.sdc)
+	@$(call verdicts,$(HANDOFF_CHECKS)/bad/edited)
+	@$(call expect_item_fail,$(HANDOFF_CHECKS)/bad/edited,func:input_delays)
+	cp constraints/shift.sdc $(HANDOFF_CHECKS)/bad/copied/$(DESIGN)_shift.sdc
+	$(call project_sdc,$(HANDOFF_CHECKS)/bad/copied,shift)
+	! $(call handoff_read,$(HANDOFF_CHECKS)/bad/copied,shift,$(HANDOFF_CHECKS)/bad/copied/$(DESIGN)_shift.sdc)
+	@$(call verdicts,$(HANDOFF_CHECKS)/bad/copied)
+	@$(call expect_item_fail,$(HANDOFF_CHECKS)/bad/copied,shift:self_contained)

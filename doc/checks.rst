@@ -122,7 +122,7 @@ check            items                                        result     twin, w
 ================ ============================================ ========== =======================================
 ``slvt-share``   SLVT share of standard cells                 pass       fails: logic swapped to SLVT
 ``clock-tree``   ``clk_core`` and lane capture trees          **fail**   fails: a capture flop on a domain leaf
-``lane-margins`` capture setup and hold, both lanes and edges pass       fails: lane 0 input window closed
+``lane-margins`` capture setup and hold of every capture flop pass       fails: lane 0 input window closed
 ``uncertainty``  uncertainty of each path class, both modes   pass       fails: capture uncertainty dropped
 ================ ============================================ ========== =======================================
 
@@ -194,31 +194,59 @@ Lane margins
 ------------
 
 ``make lane-margins`` extracts the routed wires and reads the functional
-constraints as the clock check does, with the derates of the constraints left
-on. For each lane, edge (the rising and falling capture flops) and corner it
-reports the worst setup and hold slack of the paths from the lane's data and
-frame pins to the capture flops' D pins. Every margin must be at least zero. The
-report must name the corner, the kind of check and a flop of the group, or the
-margin counts as not measured. The table is written to
-``build/checks/lane-margins/lane_margins.txt``.
+constraints as the clock check does, with their derates and uncertainty left
+on (5% early and late, and 85 ps of setup and 8 ps of hold uncertainty at the
+capture flops). For each of the 16 capture flops it reports the worst setup and
+hold slack of the paths from the lane's data and frame pins to the flop's D pin,
+at SS and at FF. These are the three data bits and the frame strobe of each
+lane, on the rising and on the falling edge. Every margin must be at least
+zero.
 
-========= ====== ============ ============ ============ ============
-lane      edge   setup, SS    hold, SS     setup, FF    hold, FF
-========= ====== ============ ============ ============ ============
-lane 0    rise   255.0 ps     182.3 ps     239.7 ps     232.9 ps
-lane 0    fall   236.4 ps     168.3 ps     226.8 ps     229.2 ps
-lane 1    rise   254.6 ps     181.8 ps     239.5 ps     232.7 ps
-lane 1    fall   236.0 ps     167.9 ps     226.5 ps     229.0 ps
-========= ====== ============ ============ ============ ============
+Each report is read line by line. A line of any other form, a second path, or a
+missing header, clock uncertainty, arrival time, required time or slack leaves
+the margin not measured, which fails. So does a report that names another flop,
+corner or kind of check, or whose slack is not the required time less the
+arrival. Two tables go to ``build/checks/lane-margins/``. ``lane_margins.txt``
+has one row per flop, as below, and ``lane_margins.csv`` has one row per flop,
+check and corner, with the launching pin and clock edge, the input delay and the
+uncertainty entry of the path.
 
-All 16 margins are positive. The smallest is the hold margin of lane 1's
-falling flops at SS, 167.9 ps. The bad input gives
-lane 0 a maximum input delay of 2034.5 ps, a whole unit interval, in place of
-1734.5 ps. Its setup margins became negative (−45.0 ps on the rising flops at
-SS), and the check failed.
+The figures come from the routed database of run r08 (``ROUTED_DEF`` set to its
+``final.def``).
+
+========= ====== ======= ============ ============ ============ ============
+lane      edge   flop    setup, SS    hold, SS     setup, FF    hold, FF
+========= ====== ======= ============ ============ ============ ============
+lane 0    rise   data 0  255.5 ps     182.4 ps     240.0 ps     233.0 ps
+lane 0    rise   data 1  255.5 ps     182.4 ps     240.0 ps     233.0 ps
+lane 0    rise   data 2  255.0 ps     182.8 ps     239.7 ps     233.2 ps
+lane 0    rise   frame   255.6 ps     182.3 ps     240.0 ps     232.9 ps
+lane 0    fall   data 0  236.8 ps     168.4 ps     227.1 ps     229.2 ps
+lane 0    fall   data 1  236.8 ps     168.4 ps     227.0 ps     229.3 ps
+lane 0    fall   data 2  236.4 ps     168.8 ps     226.8 ps     229.5 ps
+lane 0    fall   frame   245.0 ps     168.3 ps     230.1 ps     229.4 ps
+lane 1    rise   data 0  256.1 ps     181.9 ps     240.2 ps     232.8 ps
+lane 1    rise   data 1  255.8 ps     182.1 ps     240.1 ps     232.9 ps
+lane 1    rise   data 2  255.0 ps     182.8 ps     239.6 ps     233.3 ps
+lane 1    rise   frame   255.8 ps     182.1 ps     240.1 ps     232.9 ps
+lane 1    fall   data 0  237.3 ps     168.0 ps     227.3 ps     229.0 ps
+lane 1    fall   data 1  237.1 ps     168.2 ps     227.2 ps     229.1 ps
+lane 1    fall   data 2  236.3 ps     168.9 ps     226.7 ps     229.5 ps
+lane 1    fall   frame   245.1 ps     168.2 ps     230.2 ps     229.3 ps
+========= ====== ======= ============ ============ ============ ============
+
+All 64 margins are positive. The smallest setup margin is that of lane 1's
+falling data bit 2 at SS, 236.3 ps, and the smallest hold margin that of lane
+1's falling data bit 0 at SS, 168.0 ps. The bad input gives lane 0 a maximum
+input delay of 2034.5 ps, a whole unit interval, in place of 1734.5 ps. All 16
+setup margins of lane 0 then became negative, from −44.4 ps (rising frame, SS)
+to −73.2 ps (falling data bit 2, FF), and the check failed. Its hold margins and
+lane 1 did not change.
 
 The check covers only the paths from the lane pins. It does not cover the shift
-mode, the lane's internal paths or the crossings into ``clk_core``.
+mode, the lane's internal paths or the crossings into ``clk_core``. The parser
+was tried by hand on edited reports (a line removed, a line added, a slack
+changed), each of which it refused, but no twin target keeps such a report.
 
 Uncertainty
 -----------

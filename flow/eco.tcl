@@ -5,9 +5,6 @@ set block [ord::get_db_block]
 
 # The routed design on its extracted wires, with the built trees and the port budgets from their mean arrival.
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M5-M6
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-set_propagated_clock [all_clocks]
 set rc_rules $platform_dir/rcx_patterns.rules
 
 proc slack_line {} {
@@ -17,19 +14,35 @@ proc slack_line {} {
     return "[string trim $setup], [string trim $tns], [string trim $hold]"
 }
 
-extract_parasitics -ext_model_file $rc_rules -for_timing
-set before [slack_line]
-
 # CELLS BEFORE
 set placed [dict create]
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# REPAIR
-# Setup and hold on the extracted wires. Fill comes out first so that resized and new cells find room; each cell
-# that changes or moves loses the wires of its nets, and only those nets are routed again.
+# SHIFT MODE
+# The tester's budgets count from the scan clock's mean arrival, which moves once the wires are extracted: r08
+# missed hold by 7 ps from scan_in[7] to its first SI pin after a placed margin of 14 ps. Hold in shift is
+# repaired first, on the extracted wires; with scan_en held at 1 only the scan paths are seen, so no functional
+# path gets slower. The session starts in shift and then turns to the functional mode, whose constraints replace
+# those of shift.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rc_rules -for_timing
+with_output_to_variable shift_before {report_worst_slack -min}
 remove_fillers
+repair_timing -hold -hold_margin 10
+with_output_to_variable shift_after {report_worst_slack -min}
+
+set_mode func
+read_sdc $::env(FLOW_FUNC_SDC)
+set_propagated_clock [all_clocks]
+set before [slack_line]
+
+# REPAIR
+# Setup and hold on the extracted wires. Fill came out first so that resized and new cells find room; each cell
+# that changes or moves loses the wires of its nets, and only those nets are routed again.
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 5
 
@@ -142,6 +155,8 @@ write_verilog -remove_cells [concat $fillers TAPCELL_ASAP7_75t_R] $::env(FLOW_OU
 extract_parasitics -ext_model_file $rc_rules -for_timing
 set report [open $::env(FLOW_OUTPUT)_timing.txt w]
 puts $report "stage eco"
+puts $report "shift hold before: [string trim $shift_before]"
+puts $report "shift hold after repair, before routing: [string trim $shift_after]"
 puts $report "before (setup, tns, hold): $before"
 puts $report "after (setup, tns, hold): [slack_line]"
 puts $report "nets routed again: [dict size $touched]"
