@@ -6,12 +6,81 @@ I/Q at 61.44 Msps from the RF transceiver, tracks up to 16 gNB beams by their SS
 and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
-valid/ready stream. The core runs at 1228.8 MHz. The block holds about 50,000
-standard cells and 17 SRAM macros, and it is delivered as one hard macro.
+valid/ready stream. The core runs at 1228.8 MHz. The block has 17 SRAM macros and
+144,196 standard cells at synthesis (r06), 166,373 after routing (r08), and it is
+delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
-in Ranging receiver interface. The outline, pin plan, clock trees and power grid
-are given in Ranging receiver floorplan.
+in Ranging receiver interface. The outline, clock trees and power grid are
+derived in Ranging receiver floorplan. These notes give what the chip must
+provide and may rely on.
+
+Pins
+----
+
+Every signal pin sits on the die edge, on the side of the unit it serves, and
+``flow/pins.tcl`` places them from the core outline. The die extends 2.16 µm
+beyond the core on every side. North has no pins. Positions are the pin centres
+in die coordinates, with the origin at the south-west corner, as they lie in the
+layout of r08 where the current pin script keeps them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 44 36
+
+   * - side
+     - layer
+     - ports, in order
+     - position (r08)
+   * - west, upper
+     - M4
+     - ``rx0_data[0]``, ``rx0_data[1]``, ``rx0_clk``, ``rx0_data[2]``,
+       ``rx0_frame``, ``rx0_rst_n``, north to south
+     - y = 172.044 to 167.244 µm, 0.96 µm apart, centred at three quarters of
+       the core height
+   * - west, lower
+     - M4
+     - ``rx1_data[0]``, ``rx1_data[1]``, ``rx1_clk``, ``rx1_data[2]``,
+       ``rx1_frame``, ``rx1_rst_n``, north to south
+     - y = 60.396 to 55.596 µm, 0.96 µm apart, centred at one quarter of the
+       core height
+   * - east, upper
+     - M4
+     - ``hclk``, ``hresetn``, ``hsel``, ``haddr[15:0]``, ``htrans[1:0]``,
+       ``hwrite``, ``hsize[2:0]``, ``hwdata[31:0]``, ``hready``,
+       ``hrdata[31:0]``, ``hreadyout``, ``hresp``, north to south, buses MSB
+       first (92 pins)
+     - y = 224.460 to 137.100 µm, 0.96 µm apart, in the upper 40% of the edge
+       beside the AHB slave
+   * - east, middle
+     - M4
+     - ``core_rst_n``
+     - 0.48 µm below mid-height, between the two beam-state register files
+   * - east, lower
+     - M4
+     - ``strm_data[63:0]``, ``strm_valid``, ``strm_ready``, north to south
+       (66 pins)
+     - y = 91.500 to 4.140 µm, 1.344 µm apart, in the lower 40% of the edge
+       beside the stream output register
+   * - south, middle
+     - M5
+     - ``clk_core``
+     - the free point of the edge nearest its middle, the shortest way to the
+       core clock mux at the centre of the core
+   * - south
+     - M5
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``, west to east (35 pins)
+     - evenly, at most 2 µm apart on the track grid, in the free spans outside
+       the replica memories, their channels and ``clk_core``
+
+The pitches are on the 0.048 µm track grid. Each lane's clock pin sits between
+its data pins, and the lane's capture flops are fenced beside them.
+
+The layout of r08 was made before ``clk_core`` moved to the south edge. It still
+has ``clk_core`` and ``core_rst_n`` on the east edge at y = 114.300 and
+113.340 µm, and the scan pins 1.968 µm apart at x = 4.140 to 49.404 µm (up to
+``scan_out[11]``) and 99.612 to 119.292 µm.
 
 Clocks
 ------
@@ -19,7 +88,7 @@ Clocks
 =============== ============ ===================== ====== =====================================================
 clock           frequency    source                side   notes
 =============== ============ ===================== ====== =====================================================
-``clk_core``    1228.8 MHz   chip PLL              east   20 times the nominal sample rate
+``clk_core``    1228.8 MHz   chip PLL              south  20 times the nominal sample rate
 ``rx0_clk``     245.76 MHz   RF transceiver        west   forwarded with lane 0, both edges used
 ``rx1_clk``     245.76 MHz   RF transceiver        west   forwarded with lane 1, both edges used
 ``hclk``        400 MHz      fabric                east   AHB-Lite clock
@@ -39,42 +108,48 @@ Resets
 Each domain has an active-low reset: ``core_rst_n``, ``hresetn``, ``rx0_rst_n``
 and ``rx1_rst_n``. A reset is asserted asynchronously and released through a
 reset synchronizer inside the block in its own domain, so the chip may assert
-and release it at any time without a synchronizer of its own. Every register
-behind the synchronizer resets synchronously, so the domain's clock must run
-while its reset is asserted.
+and release it at any time without a synchronizer of its own. The core and each
+lane, and the core and ``hclk``, also see each other's reset through a reset
+synchronizer in their own clock. The reset ports have no clock budget. Inside the
+block each reaches its synchronizers within one core period.
 
-Each reset may be asserted alone, with the effects below. No port accepts a
-transfer while the logic behind it is in reset.
+Every register behind a synchronizer resets synchronously, so a clock must run
+while its own reset or a partner's reset is asserted. In particular both lane
+clocks must run during a core reset and ``clk_core`` during a lane reset. A lane
+clock that stops through a core reset takes the core reset only when it starts
+again, after the core side of its FIFO has left reset, and the two sides of that
+FIFO are then out of step.
+
+Each reset may be asserted alone. The outcomes at the ports, and the first AHB
+accesses after each release, are given in Ranging receiver interface, section
+"Resets of one domain". In short:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 55 30
+   :widths: 18 52 30
 
    * - reset alone
      - effect
      - unaffected
    * - ``core_rst_n``
-     - Every core register returns to reset. The sample time restarts at 0,
-       beams are disabled, the measurement FIFO is empty and ``strm_valid`` is
-       low. Both lane FIFOs are held in reset, and each lane resynchronizes at
-       its next sync sample. An access pending when the reset arrives ends with
-       ERROR.
-     - Both lane counts, and the AHB slave, which ends every access to the
-       core during the reset with ERROR.
+     - Every core register returns to reset. The sample time restarts, beams
+       and lanes are disabled, the measurement FIFO is empty and ``strm_valid``
+       is low. Both lane FIFOs are held in reset, and each lane resynchronizes
+       at its next sync sample once it is enabled again. An AHB access during
+       the reset, or pending when it arrives, ends with ERROR.
+     - The lanes' sample counts, the SRAM contents, and the AHB slave, which
+       answers every access to the core during the reset with ERROR.
    * - ``hresetn``
      - The AHB slave returns to idle and the core side clears its half of the
-       handshake. A write that had reached the core is carried out and its
-       response is lost.
+       handshake. An access that the core had already taken is carried out and
+       its response is lost. The first accesses after the release end with
+       ERROR.
      - Core state, beams, the stream and the lanes.
    * - ``rx0_rst_n`` or ``rx1_rst_n``
      - That lane's count restarts at 0 and both sides of its FIFO are held in
-       reset. Its antenna reads as zero until the next sync sample after the
-       reset.
-     - The other lane, the sample time and every beam.
-
-An access whose address phase falls within three ``hclk`` cycles after
-``core_rst_n`` is released may end with either response. Later accesses complete
-normally.
+       reset. Its antenna reads as zero until the lane relearns its offset at
+       its next sync sample after the reset.
+     - The other lane, the sample time, the AHB slave and every beam.
 
 Lane interface
 --------------
@@ -93,118 +168,222 @@ The block relies on these properties of the lanes:
   and frame are valid 300 ps either side of every clock edge at those pins. Any
   skew in the chip's routing from the package to these pins must therefore come
   out of the transceiver's own window.
-* Each lane's clock pin sits between its data pins. The chip routes each lane's
-  clock, data and frame as one matched group, with no buffer on one of them that
-  the others do not have.
+* The chip routes each lane's clock, data and frame as one matched group, with no
+  buffer on one of them that the others do not have.
 
 Port budgets
 ------------
 
-The AHB and stream budgets count from the mean clock arrival at the block's
-registers, and the chip's tree must clock the far end of each of these paths at
-that same latency. The block keeps every register on a port path within 5% of the
-period of that mean, which is 40 ps on ``clk_core``. The lane budgets count from
-the lane clock at its pin.
+The constraints give each port an input or output delay, which is the chip's
+share of the path outside the block. The AHB, stream and scan budgets count from
+the mean clock arrival at the block's registers, and the chip's tree must clock
+the far end of each of these paths at that same latency. The block keeps every
+register on a port path within 5% of the period of that mean, which is 40 ps on
+``clk_core``. The lane budgets count from the lane clock at its pin. Every input
+is taken as driven by ``BUFx4_ASAP7_75t_R`` and every port carries 5 fF, in both
+modes.
 
 .. list-table::
    :header-rows: 1
-   :widths: 35 20 15 30
+   :widths: 10 34 18 18 20
 
-   * - ports
-     - input delay
-     - output delay
+   * - mode
+     - ports
+     - input delay, min to max
+     - output delay, min to max
      - counted from
-   * - ``h*``
-     - 1.0 ns
-     - 1.1 ns
+   * - ``func``
+     - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``, ``hrdata``, ``hreadyout``, ``hresp``
+     - 0 to 1.0 ns
+     - 0 to 1.1 ns
      - mean ``hclk`` arrival
-   * - ``strm_*``
-     - 330 ps
-     - 360 ps
+   * - ``func``
+     - ``strm_ready``, ``strm_data``, ``strm_valid``
+     - 0 to 330 ps
+     - 0 to 360 ps
      - mean ``clk_core`` arrival
-   * - ``rx0_data``, ``rx0_frame``, ``rx1_data``, ``rx1_frame``
-     - 300 ps minimum, 1734.5 ps maximum, on both edges
+   * - ``func``
+     - ``rx0_data``, ``rx0_frame``, ``rx1_data``, ``rx1_frame``
+     - 300 to 1734.5 ps, on both edges
      - none
      - lane clock at its pin
-   * - ``scan_*``, ``test_mode``
-     - 4.0 ns
-     - 4.0 ns
-     - mean ``scan_clk`` arrival, mode ``shift``
-   * - every other port
-     - 4.0 ns, 2.0 ns minimum
-     - 4.0 ns
-     - mean ``scan_clk`` arrival, mode ``shift``
+   * - ``shift``
+     - ``scan_in``, ``scan_en``, ``test_mode``, ``scan_out``
+     - 0 to 4.0 ns
+     - 0 to 4.0 ns
+     - mean ``scan_clk`` arrival
+   * - ``shift``
+     - lane data and frame, the AHB inputs and outputs, ``strm_ready``,
+       ``strm_data``, ``strm_valid``
+     - 2.0 to 4.0 ns
+     - 0 to 4.0 ns
+     - mean ``scan_clk`` arrival
 
-The minimum delay is 0 on every port other than the lane inputs and, in
-``shift``, the functional inputs. While the chains shift, the tester must change
-the functional inputs no earlier than 2 ns after the ``scan_clk`` edge as the
-registers see it on average, because in shift those inputs meet only deselected
-D pins of scan flops. The chip's
-side of each path must fit within the delays above. The block's mean clock
-insertion at SS is 320.7 to 358.3 ps on ``clk_core`` and 179.2 to 181.7 ps on
-``hclk`` (run r06, registers, derates off).
+In ``func``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0
+and have no budget. The chip's side of each path must fit within the delays
+above. The block's clock insertion at its registers at SS is 320.7 to 358.3 ps on
+``clk_core`` and 179.2 to 181.7 ps on ``hclk`` (r06, derates off).
 
-Scan
-----
+Scan and tester timing
+----------------------
 
 The block has full scan in 16 chains. Each chain stays within one clock domain
 and is stitched in placement order. With ``test_mode`` high, the clock mux at the
 root of each functional domain selects ``scan_clk`` and the reset synchronizers
-are bypassed. With ``scan_en`` also high the chains shift and every clock gate is
-open. Shift is timed at 100 MHz. Capture is not a timed mode. The reset
-synchronizer flops are not on any chain. In functional use ``test_mode`` and
-``scan_en`` must be held low.
+are bypassed, so every domain is out of reset. With ``scan_en`` also high the
+chains shift and every clock gate is open. Shift is timed at 100 MHz. Capture is
+not a timed mode. The reset synchronizer flops are not on any chain.
 
 Chain 2 holds the 86 ``hclk`` flops. Chains 0, 1, 3 to 8 and 11 to 15 hold the
 ``clk_core`` flops, 2,921 in chain 0 and 2,923 in each of the others. Chain 9
-holds the 548 flops of ``rx0_clk`` and chain 10 the 548 of ``rx1_clk``. Each
-lane chain starts with the lane's four falling-edge capture flops and shifts in
-547 cycles. The stages drive inverted outputs, so the ``clk_core`` chains invert
-their data and the others do not (run r06, chain list checked against the
-routed netlist by ``make scan-shift``).
+holds the 548 flops of ``rx0_clk`` and chain 10 the 548 of ``rx1_clk``. The
+stages drive inverted outputs, so the ``clk_core`` chains invert their data and
+the others do not (r06, chain list checked against the routed netlist by
+``make scan-shift``).
+
+The shift constraints assume this of the tester:
+
+* The functional clocks (``clk_core``, ``hclk``, ``rx0_clk``, ``rx1_clk``) are
+  held low while the chains shift.
+* ``scan_in``, ``scan_en`` and ``test_mode`` change between 0 and 4.0 ns after the
+  rising edge of ``scan_clk``. ``scan_out`` is valid from 4.0 ns before the next
+  rising edge and holds until that edge. Both are counted from the edge as the
+  registers see it on average.
+* The tester strobes the functional outputs on ``scan_clk`` with the same budget,
+  and changes the functional inputs no earlier than 2 ns and no later than 4 ns
+  after that edge. In shift those inputs reach only the deselected functional D
+  pins of scan flops, whose hold checks have no enable condition, so the 2 ns
+  keeps them from being timed as hold violations.
+* Each lane chain starts with the lane's four falling-edge capture flops. A bit
+  that enters within 4.0 ns of the rising edge is taken by the first of them at
+  the falling edge of the same cycle, so each lane chain shifts one cycle early,
+  in 547 cycles for its 548 flops. The tester's patterns use this delay.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, on vertical M9 straps
-over M1 and M2 rails, with M8 straps over the macros. Its supply pins are the M9
-straps, 1.6 µm wide, one of each net every 8 µm, and the chip's grid connects to
-them. Signals inside the block use M1 to M7, and the
-grid uses M1, M2, M8 and M9, so the chip must route nothing over the block.
+The block has one supply pair, ``VDD`` and ``VSS``. Standard cells take it from
+M1 and M2 rails under every row, which via stacks join to vertical M9 straps.
+Over each macro, horizontal M8 straps meet the M9 straps that cross it and
+vertical M5 straps that carry the supply down to the macro's M4 stripes. Signals
+inside the block use M1 to M7, and the grid uses M1, M2, M5 over the macros, M8
+and M9, so the chip must route nothing over the block.
+
+Supply pins
+~~~~~~~~~~~
+
+The M9 straps are the block's supply pins, and the chip's grid connects to them
+and to nothing else. ``flow/pdn.tcl`` draws them 1.6 µm wide, one ``VDD`` and one
+``VSS`` strap every 8.0 µm, with 2.4 µm between neighbours and the first strap
+2.0 µm from the core's west edge. There are 42 straps of each net, running the
+core height (y = 2.151 to 225.490 µm), with ``VSS`` centred at x = 4.16 + 8k µm
+and ``VDD`` at x = 8.16 + 8k µm (k = 0 to 41), as read from the layout of r08;
+the grid's rework for r10 changed its via stacks, not its straps. The M8
+straps over the macros, 1.6 µm wide with a pair every 5.2 µm, stay inside the
+block and are not pins.
+
+Figures
+~~~~~~~
 
 Static IR drop is shared between the levels, because the block's drop adds to
 that of the chip's grid. The block keeps its own share at or under the
-specification's 2.5% on each rail, with every SRAM counted at its stated power
-and always active, and the chip must budget its grid for the rest.
+specification's 2.5%, with every SRAM counted at its stated power and always
+active, and the chip must budget its grid for the rest.
 
-=================================== ============================================
-figure                              value
-=================================== ============================================
-SRAM power, always active           53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW),
-                                    estimated
-logic power under the workload      to be filled from the run records
-static IR drop, ``VDD``             to be filled from the run records
-static IR drop, ``VSS``             to be filled from the run records
-=================================== ============================================
+=================================== ================================================== ======
+figure                              value                                              run
+=================================== ================================================== ======
+power at TT, under the workload     195.65 mW                                          r06
+SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
+static IR drop                      1.352% (9.464 mV), limit 2.5%                      r06
+SLVT share of standard cells        6.8% of 166,373, limit 32%                         r08
+=================================== ================================================== ======
+
+The workload is the testbench's sustained peak (``+test=workload``) with
+``hclk`` at its own 2.5 ns. All 16 beams open their TRS bursts in one sample
+period, with comb phases 0 to 3, while a PSS search and a beam job run through
+the last TRS symbol. The lane clocks are 12 ppm off nominal and the stream sink
+is ready 70% of the time. The power and IR figures come from the sign-off
+command's power and IR checks on the layout of r06. The IR check gives one
+figure, and we have not split it between ``VDD`` and ``VSS``. The SRAM and
+register file views are typical-only, so the power and IR figures are
+estimates. LVT cells are not limited.
 
 Hand-off views
 --------------
 
-The Makefile builds these views from the routed database:
+``make handoff`` writes the views into ``build/ranging_rx/handoff``. It first
+makes the routed design and its GDS, rerunning only the flow stages whose inputs
+have changed, and copies the routed database, netlist and GDS. It then writes
+the other views from that routed database. Each corner's views are written in a
+session of their own, because a session with both corners loaded would give the
+fast view the slow clock-to-output. Last, ``make handoff-sdc`` reads each
+hand-off SDC on its own and compares it with the mode's constraints as the flow
+reads them, and the target fails if they differ or if a file needs anything
+outside itself.
 
-=============== ==============================================================================
-view            contents
-=============== ==============================================================================
-GDS             the full layout, with standard cells and macros merged
-LEF             outline, pins with their layers, obstructions and the supply mesh
-Liberty         the block's port timing at the slow and fast corners, with its clock insertion
-netlist         the routed Verilog netlist, with the scan chains stitched
-SPEF            the parasitics extracted from the routed block
-SDC             the constraints of mode ``func`` and of mode ``shift``
-=============== ==============================================================================
+=============================== ============================================================================
+view                            contents
+=============================== ============================================================================
+GDS (``ranging_rx.gds``)        the full layout, standard cells merged, the SRAM and register file masters
+                                left as their LEF pins
+LEF (``ranging_rx.lef``)        abstract of the outline, the pins with their layers, the obstructions and
+                                the supply straps
+Liberty (``ranging_rx_SS.lib``, a timing model of the ports with the clock insertion, written from the
+``ranging_rx_FF.lib``)          extracted routed design and the ``func`` constraints with propagated clocks
+netlist (``ranging_rx.v``)      the routed Verilog netlist, with the scan chains stitched
+SPEF (``ranging_rx_SS.spef``,   the parasitics extracted from the routed block at each corner
+``ranging_rx_FF.spef``)
+DEF (``ranging_rx.def``)        the routed database
+SDC (``ranging_rx_func.sdc``,   the constraints of each mode as the routing stage reads them, with the port
+``ranging_rx_shift.sdc``)       budgets resolved to the reference pin of the mean clock arrival
+=============================== ============================================================================
 
 The SRAM timing rests on typical-only models with a 10% derate, so every figure
 that the views give for paths through an SRAM is an estimate.
+
+Known misses
+------------
+
+The block is not signed off. These misses stand, each with its figure and the
+run that made it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 18 12
+
+   * - check
+     - figure
+     - limit
+     - run
+   * - DRC on the power grid's via stacks
+     - 7,796 markers in 157 of the die's 782 windows: 7,775 M7.W.2, 3 M6.W.2
+       and 18 M5.W.3
+     - no marker
+     - r06
+   * - hold in ``shift`` at FF
+     - -7.3 ps on 1 endpoint, ``scan_in[7]`` to the scan input of a chain's
+       first stage
+     - no negative slack
+     - r08
+   * - slew at SS
+     - up to 0.53 ns on 11 pins at the ``clk_core`` mux's select and inner net,
+       in the middle of the core
+     - 0.32 ns
+     - r08
+   * - ``clk_core`` insertion at SS
+     - 353.2 ps
+     - 350 ps
+     - r08
+   * - whole sign-off run
+     - r08 has run only the timing, routing, placement and equivalence checks.
+       DRC, LVS, power and IR last ran on r06, and no whole run is recorded.
+     - one recorded pass
+     - r06, r08
+
+Until the hold miss is closed, ``scan_in[7]`` must hold its value for 7.3 ps
+after the rising edge of ``scan_clk`` at FF, counted as the other scan budgets.
 
 What must not change
 --------------------
@@ -212,8 +391,9 @@ What must not change
 * The pin positions, sides and layers of the LEF view.
 * The port budgets of the SDC views, which the block is closed against.
 * The clock latency contract above. The chip's tree balances the far ends of the
-  AHB and stream paths to the block's mean insertion.
+  AHB, stream and scan paths to the block's mean insertion.
 * ``test_mode`` and ``scan_en`` held low in functional use.
 * The lane routing as one matched group per lane, with the window met at the
   block's pins.
+* Every clock running while a reset that reaches its domain is asserted.
 * No routing over the block, and the block's share of the IR budget.
