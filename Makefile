@@ -258,22 +258,27 @@ ci-flow: $(OUT)/3_1_global.def
 # Lane latency, four-state reset and scan shift, which the sign-off command does not run. Each has a twin target that
 # must fail on a bad input from tests/cases/: it passes only when the run ends with the check's FAIL line.
 .PHONY: checks checks-fail lane-latency lane-latency-fails reset-x reset-x-fails scan-shift scan-shift-fails
+.PHONY: lane-latency-netlist lane-latency-netlist-fails
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
-checks: lane-latency reset-x scan-shift partner-reset accumulator-share search-window ahb-release meas-overflow
-checks-fail: lane-latency-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
+checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release meas-overflow
+checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
   search-window-fails ahb-release-fails meas-overflow-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
 expect_fail = grep -q '^$(2) FAIL' $(1) || { tail -20 $(1); echo "$(2): bad input not caught, see $(1)"; exit 1; }
 
+# The write side alone at three FIFO depths, then the whole receiver from the lane pins to the core's sample time.
 lane-latency:
-	@mkdir -p $(CHECKS)/lane
+	@mkdir -p $(CHECKS)/lane/timestamp
 	$(LANE_SIM_RUN) rtl/sync_2ff.sv rtl/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/run.log 2>&1 || true
 	grep -v warning $(CHECKS)/lane/run.log
+	$(TIMESTAMP_SIM_RUN) $(RTL_FILES) tests/timestamp_latency_tb.sv > $(CHECKS)/lane/timestamp/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/lane/timestamp/run.log
 	@$(call expect_pass,$(CHECKS)/lane/run.log,LANE LATENCY)
+	@$(call expect_pass,$(CHECKS)/lane/timestamp/run.log,TIMESTAMP LATENCY)
 
 lane-latency-fails:
 	@mkdir -p $(CHECKS)/lane/late
@@ -281,6 +286,31 @@ lane-latency-fails:
 	! $(LANE_SIM_RUN) rtl/sync_2ff.sv $(CHECKS)/lane/late/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/late/run.log 2>&1
 	grep -m 3 '^FAIL' $(CHECKS)/lane/late/run.log
 	@$(call expect_fail,$(CHECKS)/lane/late/run.log,LANE LATENCY)
+	! $(TIMESTAMP_SIM_RUN) $(patsubst rtl/lane_rx.sv,$(CHECKS)/lane/late/lane_rx.sv,$(RTL_FILES)) tests/timestamp_latency_tb.sv \
+	  > $(CHECKS)/lane/late/timestamp.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/lane/late/timestamp.log
+	@$(call expect_fail,$(CHECKS)/lane/late/timestamp.log,TIMESTAMP LATENCY)
+
+# The receiver bench on a routed netlist (LANE_NETLIST), with the scan check's cell models. The register bits that
+# it observes are found in the netlist by name. The bad input swaps two bits of lane 0's write pointer at the core.
+LANE_NETLIST ?= $(OUT)/final.v
+
+lane-latency-netlist: $(LANE_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl $(CHECKS)/scan/cells.v
+	@mkdir -p $(CHECKS)/lane/netlist
+	tclsh tests/timestamp_probes.tcl $(LANE_NETLIST) $(CHECKS)/lane/netlist/timestamp_probes.svh
+	$(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane/netlist) tests/timestamp_latency_tb.sv $(SCAN_MODELS) $(LANE_NETLIST) \
+	  > $(CHECKS)/lane/netlist/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/lane/netlist/run.log
+	@$(call expect_pass,$(CHECKS)/lane/netlist/run.log,TIMESTAMP LATENCY)
+
+lane-latency-netlist-fails: $(LANE_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl $(CHECKS)/scan/cells.v
+	@mkdir -p $(CHECKS)/lane/swap
+	tclsh tests/cases/wptr_bits_swapped.tcl $(LANE_NETLIST) $(CHECKS)/lane/swap/netlist.v
+	tclsh tests/timestamp_probes.tcl $(CHECKS)/lane/swap/netlist.v $(CHECKS)/lane/swap/timestamp_probes.svh
+	! $(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane/swap) tests/timestamp_latency_tb.sv $(SCAN_MODELS) \
+	  $(CHECKS)/lane/swap/netlist.v > $(CHECKS)/lane/swap/run.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/lane/swap/run.log
+	@$(call expect_fail,$(CHECKS)/lane/swap/run.log,TIMESTAMP LATENCY)
 
 reset-x:
 	@mkdir -p $(CHECKS)/reset

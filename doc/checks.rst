@@ -12,22 +12,127 @@ placement that its flow builds (chain list and netlist from one run).
 Lane latency
 ------------
 
-``make lane-latency`` drives one lane receiver with a DDR lane whose clock is
-100 ppm fast, at four phases of ``clk_core`` (0, 204, 407 and 610 ps) and three
-FIFO depths held by a simple reader in ``clk_core`` (0, 2 and 4 entries waiting
-before a pop). It probes the FIFO write and reads each entry back from its slot.
-Every sample after the first written must be written exactly once, in order,
-with its timestamp and sync flag, at the second rising edge after the edge that
-took unit interval 6 (specification, Lane receiver), and at most 4 lane cycles
-after its last bit.
-
+``make lane-latency`` runs two benches on the RTL. The first drives one lane
+receiver alone with a DDR lane whose clock is 100 ppm fast, at four phases of
+``clk_core`` (0, 204, 407 and 610 ps) and three FIFO depths held by a simple
+reader in ``clk_core`` (0, 2 and 4 entries waiting before a pop). It probes the
+FIFO write and reads each entry back from its slot. Every sample after the first
+written must be written exactly once, in order, with its timestamp and sync
+flag, at the second rising edge after the edge that took unit interval 6
+(specification, Lane receiver), and at most 4 lane cycles after its last bit.
 All 12 runs wrote 395 of 400 samples, into all 8 slots, with up to 5 entries
-waiting. Every sample was written 2 rising edges after unit interval 6, which is
-1.50 lane cycles after its last bit. The bad input delays the write and the
-entry by one edge, and every sample then fails at 3 edges (2.50 cycles).
+waiting, and every sample was written 1.50 lane cycles after its last bit.
 
-The check does not cover the core read side (``fifo_read``), a full FIFO, a
-lane reset in traffic, or the netlist.
+The second bench (``tests/timestamp_latency_tb.sv``) drives the whole receiver
+at its lane pins and follows each sample to the core's sample time. Both lanes
+carry the same samples, lane 1 1.3 ns behind lane 0, with a sync sample every
+37. Each of 16 runs resets the receiver, enables both lanes through CTRL over
+the bus, releases the lane resets as sample 12 starts and sends 640 samples.
+The runs differ in the lane rate, the phase of ``clk_core`` at the start, and
+the delay of the core reset release, which moves the period boundaries against
+the samples.
+
+============== ====== ============================ ====================== ===============
+lane rate      runs   ``clk_core`` phase (cycles)  core reset delay       phase walk
+============== ====== ============================ ====================== ===============
++100 ppm       4      0, 0.25, 0.5, 0.75           0, 7, 14, 1 cycles     1.2 cycles
+-100 ppm       4      0, 0.25, 0.5, 0.75           8, 15, 2, 9 cycles     1.2 cycles
++1000 ppm      2      0.125, 0.625                 16, 3 cycles           12 cycles
+-1000 ppm      2      0.125, 0.625                 10, 17 cycles          12 cycles
++10000 ppm     2      0.375, 0.875                 4, 11 cycles           120 cycles
+-10000 ppm     2      0.375, 0.875                 18, 5 cycles           120 cycles
+============== ====== ============================ ====================== ===============
+
+The bench reads the lane's write pointer and FIFO entries, and each read side's
+read pointer, head word, offset, ready and synced flags, the pacer's sample time
+and the two samples taken at each period start. It requires:
+
+* every write in order, with its sync flag, at the second rising edge after the
+  edge that took unit interval 6;
+* the core time to advance by one at each period start, and every period to be
+  19 to 24 cycles long;
+* every word taken by a live, ready lane to be the next sample, with timestamp
+  equal to the core time plus the lane's offset and equal to the timestamp
+  written, and both lanes to take the same sample in a period;
+* for every write and every word taken, the last bit of the sample with
+  timestamp ``ts`` at ``4 ts + 7.75`` lane cycles after the lane reset release
+  at the pin, to within 1e-6 lane cycle;
+* every pair of FIFO slot and eighth of a ``clk_core`` cycle (the phase of the
+  write edge) written on each lane, for each sign of the rate offset, and all
+  8 slots written and read in each run;
+* the lane counters (COUNTS, ERRORS) read over the bus near the end to show
+  nothing but the periods missed at learning (below).
+
+The constant follows from the reset synchronizer, which lets the lane go at the
+second rising edge after the release, the one that takes unit interval 2 of
+sample 12. The first frame start seen is then that of sample 13, which gets
+timestamp 0, and its last bit comes 0.25 + 4 + 3.5 = 7.75 lane cycles after the
+release (38.75 ``clk_core`` cycles at the nominal rate). The sample is written
+1.50 lane cycles after its last bit, and the core time of the period that takes
+it is ``ts`` less the offset.
+
+All 16 runs passed, on the RTL and on the routed netlist of run r08 (frozen RTL, commit ``1de33ce``)
+(``LANE_NETLIST`` set to its ``final.v``), whose printed results are identical.
+The constant was 7.75 lane cycles in every run, and all 20,032 writes came 2
+rising edges after unit interval 6. Every slot and phase pair was written (64 of
+64 for each lane and sign).
+
+============ ================ ================= ====== ==================== ==========================
+lane rate    written, taken   periods of 19,    most   last bit to period   periods missed at learning
+             per lane         20, 21 to 24      words  start (core cycles)  (lane 1)
+============ ================ ================= ====== ==================== ==========================
++-100 ppm    626, 601 to 602  0, 5,020, 2       2      17.06 to 29.36       1 in 2 of 8 runs
++-1000 ppm   626, 601 to 602  0, 2,499, 10      2      14.31 to 37.06       none
++-10000 ppm  626, 600 to 602  174, 2,159, 175   3      12.58 to 51.03       1 in 1 of 4 runs
+============ ================ ================= ====== ==================== ==========================
+
+The period that takes a sample starts 12.6 to 51.0 core cycles after its last
+bit, depending on the pacing and the FIFO depth, while the timestamp does not
+move, so the timestamp latency is the same at every FIFO pointer phase.
+
+A weakness was found. In 3 runs (+100 ppm with the core reset 14 cycles late,
+-100 ppm with 15, +10000 ppm with 4), the sync sample reached the read sides
+late in a period. Lane 0 learned its offset at ``c`` = 16 to 19 and was ready
+only at ``c = 24``. Lane 1, whose decisions are held for 3 cycles after the
+other lane's learning, learned from lane 0 at ``c`` = 20 to 23, and the period
+was then forced at ``c = 24``. Lane 1's sync word had the time of that period,
+so by the specification's rules it was ready, but the read side holds its
+decisions for 3 cycles after its own learning as well, and the period started
+without it. Lane 1 was zero for that period, its sync word was dropped in the
+next, and LANE1_COUNTS read missing 1 and dropped 1, and LANE1_ERRORS late 1.
+The bench accepts such periods only between a lane's learning and its first
+ready word, prints them, and requires the counters to show exactly them.
+
+There are two bad inputs. The patch that delays the write and the entry by one
+edge fails both benches: the first at 3 edges (2.50 cycles) for every sample,
+and the second with all 1,252 writes of every run at 3 edges. Its timestamps and
+core times stayed right, since a late write does not change the count, so only
+the write check sees it. For the netlist, ``tests/cases/wptr_bits_swapped.tcl``
+swaps the D nets of the first synchronizer stage of bits 0 and 1 of lane 0's
+Gray write pointer at the core. After the first write the read side took three
+words for one and read entries not yet written. The unknown values spread
+through the read pointer, the core time and lane 1's read side to both lanes'
+write pointers, and every run failed (first failure: lane 0 slot 2 holds no
+sample that was sent, at 288.5 ns).
+
+With 4 threads, ``make lane-latency`` and its twin took about 5 s each, and
+``make lane-latency-netlist`` and its twin 84 to 111 s each over four runs,
+compilation included.
+
+The benches do not cover:
+
+* timing. The netlist runs without delays (no SDF), and metastability is not
+  modelled, so each synchronizer passes a clean value after 2 or 3 edges.
+* a full FIFO (at most 3 words were seen at the core), a lane or core reset in
+  traffic, a lane disabled or enabled in traffic, or a sync mismatch.
+* the rate of 20 ppm itself, a lane skew other than 1.3 ns, lane 1 ahead of
+  lane 0, or another release point of the lane reset (the constant depends on
+  it).
+* the broadcast and decimators after the samples taken.
+
+The netlist bench reads register bits inside the netlist by name and takes each
+bit as the inverse of its flop's QN, which holds because synthesis keeps every
+register's polarity.
 
 Four-state reset
 ----------------

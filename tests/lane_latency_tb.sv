@@ -1,5 +1,5 @@
 // Lane receiver write latency at several lane-to-core phases, with the lane clock 100 ppm fast and a reader in clk_core.
-`timescale 1ns / 1ps
+`timescale 1ns / 1fs
 module lane_latency_tb;
 
   localparam real CORE_NS = 0.8138;
