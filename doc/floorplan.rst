@@ -103,7 +103,7 @@ channel mouths, through which all of a channel's nets pass.
   the ``h*`` pins and the stream near the ``strm_*`` pins. The two beam-state
   regfiles stand on the east core edge in R0, so that their pins face west into
   the accumulate logic, one above and one below a 6 µm gap at mid-height through
-  which ``clk_core`` and ``core_rst_n`` enter. In front of their pins a strip 4 µm
+  which ``core_rst_n`` enters. In front of their pins a strip 4 µm
   wide takes cells up to half its area, to leave room for their wires and hold
   buffers.
 
@@ -156,29 +156,39 @@ for the pins' wiring.
      - 92
      - the upper 40% of the edge, beside the AHB slave
    * - east, middle
-     - ``clk_core``, ``core_rst_n``
-     - 2
-     - mid-height, between the two regfiles, the root of the core tree
+     - ``core_rst_n``
+     - 1
+     - mid-height, between the two regfiles
    * - east, lower
      - ``strm_data[63:0]``, ``strm_valid``, ``strm_ready``
      - 66
      - the lower 40% of the edge, beside the stream output register
+   * - south, centre
+     - ``clk_core``
+     - 1
+     - the free point nearest the middle of the edge, straight below the core
+       clock mux at the centre of the core
    * - south
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``
      - 35
-     - in the free spans outside the replica memories and their channels
+     - in the free spans outside the replica memories, their channels and
+       ``clk_core``
 
-The AHB pins are about 0.77 µm apart and the stream pins about 1.1 µm, both on
-the M4 track grid of 0.048 µm.
+The AHB pins are 0.96 µm apart and the stream pins 1.344 µm, both on the M4
+track grid of 0.048 µm (r08 and r10).
 
 Clock trees
 -----------
 
-* ``clk_core`` enters at the middle of the east edge and passes its clock mux
-  at the root. The tree is routed on M5 and M6 with strong buffers, for at
-  most 350 ps of insertion and 80 ps of skew at the registers. Its farthest
-  sinks are the FIFO read sides in the west region, about 275 µm from the root.
+* ``clk_core`` enters at the middle of the south edge, and a trunk of about
+  112 µm, drawn three times the minimum width on M5 to M7 at twice the spacing,
+  takes it to its clock mux at the centre of the core, which is the root of the
+  tree. From the east edge the trunk was 168 µm at the stock width, and its RC
+  alone cost 29 ps and left a 93 ps edge at the mux (r08). The tree is routed on
+  M5 and M6 with strong buffers, for at most 350 ps of insertion and 80 ps of
+  skew at the registers. Its farthest sinks lie in the core corners, up to
+  280 µm from the root along the routing directions.
 * The SRAM clock pins are left out of tree synthesis and are connected after it
   to the branch that clocks their port flops, so that the tree balances registers
   only.
@@ -195,9 +205,9 @@ Clock trees
 ================ ===================== =========== ======== ===================================
 clock            sinks                 insertion   skew     measured
 ================ ===================== =========== ======== ===================================
-``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  358.3 ps, 37.6 ps at SS (r06): miss
-``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  128.9 ps, 3.9 ps at SS (r06)
-``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.2 ps, 4.0 ps at SS (r06)
+``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  333.3 ps, 39.1 ps at SS (r10)
+``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.5 ps, 4.2 ps at SS (r10)
+``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  128.8 ps, 4.1 ps at SS (r10)
 ================ ===================== =========== ======== ===================================
 
 Power grid
@@ -208,13 +218,24 @@ Power grid
   stacks join M2 to M9, so M3 to M8 carry only the landings of those stacks and
   M3 to M7 stay signal layers. Signals use M1 to M7 only. The M9 straps are the
   block's supply pins.
+* Each stack keeps four cuts a layer at a 0.114 µm pitch, so its landings are
+  374 nm wide on M7 and 366 nm on M5. A stack as wide as the strap landed
+  1.5 µm wide on M7, against the layer's 640 nm limit, and broke the deck's
+  width rules at 7,775 places (r06). No landing is an even multiple of its
+  layer's minimum width, which the deck also forbids. Each stack carries one
+  rail's current over half a strap pitch, about 20 µA, so the fewer cuts add
+  little drop.
 * Each macro has its supply as horizontal stripes on M4 across its width.
-  Horizontal M8 straps over each macro, a pair every 5.2 µm, meet the M9 straps
-  that cross it. Over the SRAMs, via stacks join the M8 straps to the M4 stripes
-  of the same net. The register files' stripes start 24 nm from their signal
-  pins, so they go up through vertical M5 straps at least 1.5 µm inside the pin
-  edge, and M5 is kept clear for 1 µm on either side of that edge, so that every
-  wire reaches the pins on M4.
+  Vertical M5 straps, 0.216 µm wide with a pair every 3 µm, cross the stripes
+  with one cut at each crossing, and horizontal M8 straps over the macro, a pair
+  every 5.2 µm, meet both the M5 straps and the M9 straps that cross the macro.
+  The M5 to M8 stacks keep six rows of cuts, so that their M6 landings are
+  444 nm tall against the 640 nm limit. A stack from the M4 stripes straight to
+  the parallel M8 straps, as in r06, landed on M7 as long as their overlap. The
+  M5 straps stand at least 1.5 µm inside either macro edge, because the stripes
+  start 24 nm from the signal pins, and on the register files M5 is kept clear
+  for 1 µm on either side of the pin edge, so that every wire reaches the pins
+  on M4.
 * Static IR drop is at most 2.5% on each rail, with every SRAM counted at its
   stated power and always active, 53.5 mW in all. The measured drop is to be
   filled from the run records.
