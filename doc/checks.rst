@@ -387,3 +387,62 @@ lanes' capture paths carried the lane clock's 122 ps and failed.
 The check reads one path per endpoint, so an uncertainty that differs between
 paths to one endpoint would go unseen. Paths from unclocked inputs, such as the
 resets, have no class and are not read.
+
+Testbench mutants
+-----------------
+
+The sign-off command also judges the testbench. It draws 30 mutants of the RTL
+and 20 more in control logic, and a mutant is caught when some bench run fails
+or hangs on it. On the frozen RTL three of the 30 survived. One showed a gap in
+the bench, and ``+test=lane_timing`` now catches it. For the other two we found
+no input that brings the change to a port in traffic without lane errors, so
+they are left as survivors.
+
+====================== ============================================= =========================
+mutant                 change                                        result
+====================== ============================================= =========================
+``lane_rx.sv:120``     bit 3 of lane 0's binary write pointer read   caught by
+                       inverted, on its hold path too                ``+test=lane_timing``
+``loop_proc.sv:169``   loop state granted to the update engine in    survives
+                       the cycle after a record was accepted
+``corr_lane.sv:345``   lane 6 accumulates in its PSS slots while     survives
+                       the chain carries no tag
+====================== ============================================= =========================
+
+With the write pointer mutant the inverted bit changes on every lane clock
+without a write. The Gray pointer is then 8 ahead when the writes fall on one
+parity of lane clock cycles, counted from the FIFO reset release, and right on
+the other. Every run released the lane resets after unit interval 2, which gives
+the right parity. The lane timing run now releases its four lane resets after
+unit intervals 0, 6, 4 and 0, so each lane starts its FIFO write side on both
+parities. On the mutant, lane 0 loses samples after the release after unit
+interval 0, and LANE0_ERRORS reads 0xFFFF0000 at the end of the run.
+
+The update engine asks for the loop state 29 cycles after the last record of a
+burst, which is 9 to 11 cycles into a period of 19 to 21 cycles. Lanes close
+their segments 4 periods apart, so no TRS record can arrive then, and PSS and
+beam job dumps left the dump arbiter 2 to 5 cycles into a period in the workload
+and windows runs. Periods of 22 to 24 cycles, which come only while a lane is
+short of words, move the request down to cycle 6. A dump that late in such a
+period is what the mutant needs, and we have not found a way to make one from
+the ports.
+
+Every PSS pass restarts a job entry at its first tag and dumps it only at its
+last, so sums that lane 6 adds between passes never leave the lane. They would
+reach an output only through a gap in the tags within a pass. Channel P has its
+next sample ready 6 cycles after a step, and only burst-buffer writes to the same
+macro, one cycle each and at most 4 in 64 periods, can delay that read. Every
+strobe in a pass therefore finds the step ready.
+
+Four of the 20 control mutants survive too. Three change a register only in
+cycles where nothing reads it (``front_end.sv:152``, ``loop_update.sv:595``, and
+``loop_update.sv:412`` unless an update waits in the queue when the one before
+it ends, which 4 periods between lanes rule out). The fourth
+(``job_engine.sv:260``) lets channel B read the DMRS replica again while it
+waits, and the read before each step still lands last with the right word, so
+only the wait states of host reads of that replica can change.
+
+A run of the bench, coverage and mutants checks alone on this bench caught 28 of
+30 mutants and 16 of 20 control mutants, and the bench and coverage checks
+passed. Before the lane timing change the same draw caught 27 of 30 on the
+frozen RTL (the 28 of 30 of commit ``b13b0b2`` was on the RTL before the freeze).

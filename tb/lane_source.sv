@@ -16,6 +16,7 @@ module lane_source #(
   real start_ns = 20.0;            // time of the first rising edge
   real grid_ns = 0.0;              // nonzero: edges on this grid, five steps a unit interval, no rate offset
   real phase_step_ns = 0.0;        // delay added once at the next sample
+  int release_unit = 2;            // unit interval (0, 2, 4 or 6) whose rising edge the reset release follows
   longint sample_index = 0;        // ADC instant being sent
   bit release_due = 0;
   bit running = 0;
@@ -31,7 +32,9 @@ module lane_source #(
     rx_rst_n = 1'b0;
   endtask
 
-  // release just after the rising edge of unit interval 2, so sample index + 1 is the first one counted
+  // Release just after the rising edge of release_unit. The reset synchronizer takes two edges and the
+  // deserializer needs one low frame pair before a frame start, so sample index + 1 is the first one counted
+  // after units 0 and 2, and sample index + 2 after units 4 and 6.
   task automatic release_reset();
     release_due = 1;
     wait (release_due == 0);
@@ -75,10 +78,10 @@ module lane_source #(
         wait_until(edge_ns);
         rx_clk = (u % 2 == 0);
 
-        if (u == 2 && release_due) begin
+        if (u == release_unit && release_due) begin
           #0.3;
           rx_rst_n = 1'b1;
-          stim.k_first[LANE] = sample_index + 1;
+          stim.k_first[LANE] = sample_index + (u < 4 ? 1 : 2);
           release_due = 0;
         end
         edge_ns += unit_ns;

@@ -978,10 +978,13 @@ module ranging_rx_tb;
   // Two windows, one per antenna (SSB mode and search mode), fill while each lane in turn is reset alone and resynchronized with a new
   // phase and a new count. The lanes run 200 ppm fast, so over the 5,200 periods of the run their phase
   // against clk_core, and with it the FIFO pointer phase, slides through more than a whole sample period.
+  // Bring-up releases both lane resets after unit interval 2. The resets here are released after units 0, 6, 4
+  // and 0, so each lane's FIFO write side starts on both parities of lane clock cycles against the sample.
   task automatic run_lane_timing();
     longint host_t0;
     longint k;
     real shift[4] = '{1.37, 2.91, 0.55, 3.73};
+    int release_unit[4] = '{0, 6, 4, 0};
     stim.sync_spacing = 256;
     stim.sync_phase = 100;
     lane0.ppm = 200.0;
@@ -1017,12 +1020,15 @@ module ranging_rx_tb;
       wait_samples(lane, k + 24 + 20 + 7 * step);
       if (lane == 0) begin
         lane0.phase_step_ns = shift[step];
+        lane0.release_unit = release_unit[step];
       end else begin
         lane1.phase_step_ns = shift[step];
+        lane1.release_unit = release_unit[step];
       end
       release_lane(lane);
       resync_lane(lane);
-      note($sformatf("lane %0d resynchronized with its phase moved %0.2f ns", lane, shift[step]));
+      note($sformatf("lane %0d resynchronized with its phase moved %0.2f ns, reset released after unit interval %0d",
+                     lane, shift[step], release_unit[step]));
     end
 
     wait_time_reading(NEVER);
