@@ -46,6 +46,15 @@ set before [slack_line]
 repair_timing -setup -skip_pin_swap -setup_margin 5
 repair_timing -hold -hold_margin 5
 
+# STATIC NETS
+# test_mode and scan_en are held by case analysis in both modes, so the repairs above pass their nets by. On the
+# extracted wires of r10 nine scan enable pins had 0.35 ns of slew at SS against the 0.32 ns limit, after the
+# clock tree stage had repaired these nets on placement estimates. They are repaired again here with the case
+# analysis lifted, with a margin for the difference between this extraction and sign-off's.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+
 # Repair can leave a port with logic at its pin, in place of its buffer.
 set port_buffers [buffer_bare_ports]
 puts "eco: [llength $port_buffers] port buffers added"
