@@ -72,7 +72,8 @@ release (38.75 ``clk_core`` cycles at the nominal rate). The sample is written
 it is ``ts`` less the offset.
 
 All 16 runs passed, on the RTL and on the routed netlist of run r08 (frozen RTL, commit ``1de33ce``)
-(``LANE_NETLIST`` set to its ``final.v``), whose printed results are identical.
+(``LANE_NETLIST`` set to its ``final.v``), whose printed results are identical. On the routed netlist of r10
+they passed again, and the netlist's bad input failed (3.9 minutes for both with 4 threads).
 The constant was 7.75 lane cycles in every run, and all 20,032 writes came 2
 rising edges after unit interval 6. Every slot and phase pair was written (64 of
 64 for each lane and sign).

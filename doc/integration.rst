@@ -7,7 +7,7 @@ and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
 valid/ready stream. The core runs at 1228.8 MHz. The block has 17 SRAM macros and
-144,196 standard cells at synthesis (r06), 166,373 after routing (r08), and it is
+144,196 standard cells at synthesis (r06), 165,493 after routing (r10), and it is
 delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
@@ -22,7 +22,7 @@ Every signal pin sits on the die edge, on the side of the unit it serves, and
 ``flow/pins.tcl`` places them from the core outline. The die extends 2.16 µm
 beyond the core on every side. North has no pins. Positions are the pin centres
 in die coordinates, with the origin at the south-west corner, as they lie in the
-layout of r08 where the current pin script keeps them.
+layout of r10.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +31,7 @@ layout of r08 where the current pin script keeps them.
    * - side
      - layer
      - ports, in order
-     - position (r08)
+     - position (r10)
    * - west, upper
      - M4
      - ``rx0_data[0]``, ``rx0_data[1]``, ``rx0_clk``, ``rx0_data[2]``,
@@ -55,7 +55,8 @@ layout of r08 where the current pin script keeps them.
    * - east, middle
      - M4
      - ``core_rst_n``
-     - 0.48 µm below mid-height, between the two beam-state register files
+     - y = 113.340 µm, 0.48 µm below mid-height, between the two beam-state
+       register files
    * - east, lower
      - M4
      - ``strm_data[63:0]``, ``strm_valid``, ``strm_ready``, north to south
@@ -65,22 +66,18 @@ layout of r08 where the current pin script keeps them.
    * - south, middle
      - M5
      - ``clk_core``
-     - the free point of the edge nearest its middle, the shortest way to the
-       core clock mux at the centre of the core
+     - x = 171.756 µm, the free point of the edge nearest its middle, the
+       shortest way to the core clock mux at the centre of the core
    * - south
      - M5
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[15:0]``,
        ``scan_out[15:0]``, west to east (35 pins)
-     - evenly, at most 2 µm apart on the track grid, in the free spans outside
-       the replica memories, their channels and ``clk_core``
+     - 1.968 µm apart in the free spans outside the replica memories, their
+       channels and ``clk_core``: x = 4.140 to 49.404 µm (``scan_clk`` to
+       ``scan_out[11]``) and 99.612 to 119.292 µm
 
 The pitches are on the 0.048 µm track grid. Each lane's clock pin sits between
 its data pins, and the lane's capture flops are fenced beside them.
-
-The layout of r08 was made before ``clk_core`` moved to the south edge. It still
-has ``clk_core`` and ``core_rst_n`` on the east edge at y = 114.300 and
-113.340 µm, and the scan pins 1.968 µm apart at x = 4.140 to 49.404 µm (up to
-``scan_out[11]``) and 99.612 to 119.292 µm.
 
 Clocks
 ------
@@ -170,6 +167,40 @@ The block relies on these properties of the lanes:
   out of the transceiver's own window.
 * The chip routes each lane's clock, data and frame as one matched group, with no
   buffer on one of them that the others do not have.
+
+Lane capture margins
+--------------------
+
+The table gives the slack of each capture flop at the lane pins, on the routed
+layout of r10 with extracted wires, the constraints' 5% derates, and 85 ps of
+setup and 8 ps of hold uncertainty. The lane budgets are the specification's:
+data and frame valid 300 ps either side of every clock edge at the pins. Every
+margin is positive, and the smallest are 221.5 ps of setup and 177.3 ps of hold,
+both at SS on falling-edge flops. ``make lane-margins`` rebuilds the table
+(``lane_margins.txt`` and ``.csv`` in ``build/checks/lane-margins``). Its bad
+input raises lane 0's maximum input delay by 300 ps, which closes the valid
+window before each edge, and every lane 0 setup item then fails.
+
+===== ====== ======= =========== ========== =========== ==========
+lane  edge   flop    setup SS    hold SS    setup FF    hold FF
+===== ====== ======= =========== ========== =========== ==========
+rx0   rise   data0     241.52 ps  194.91 ps   235.35 ps  236.95 ps
+rx0   rise   data1     240.99 ps  195.34 ps   235.12 ps  237.17 ps
+rx0   rise   data2     240.12 ps  195.91 ps   234.83 ps  237.30 ps
+rx0   rise   frame     240.81 ps  195.34 ps   235.16 ps  236.96 ps
+rx0   fall   data0     222.60 ps  180.30 ps   222.42 ps  233.11 ps
+rx0   fall   data1     222.15 ps  180.80 ps   222.19 ps  233.34 ps
+rx0   fall   data2     221.50 ps  181.43 ps   221.97 ps  233.43 ps
+rx0   fall   frame     230.11 ps  180.82 ps   225.30 ps  233.30 ps
+rx1   rise   data0     244.89 ps  191.45 ps   236.68 ps  235.76 ps
+rx1   rise   data1     245.23 ps  191.18 ps   236.84 ps  235.63 ps
+rx1   rise   data2     244.15 ps  192.11 ps   236.19 ps  236.26 ps
+rx1   rise   frame     244.21 ps  192.05 ps   236.28 ps  236.16 ps
+rx1   fall   data0     226.31 ps  177.61 ps   223.70 ps  232.12 ps
+rx1   fall   data1     226.66 ps  177.25 ps   223.93 ps  231.90 ps
+rx1   fall   data2     225.72 ps  178.24 ps   223.30 ps  232.52 ps
+rx1   fall   frame     233.86 ps  178.19 ps   226.35 ps  232.71 ps
+===== ====== ======= =========== ========== =========== ==========
 
 Port budgets
 ------------
@@ -294,10 +325,10 @@ active, and the chip must budget its grid for the rest.
 =================================== ================================================== ======
 figure                              value                                              run
 =================================== ================================================== ======
-power at TT, under the workload     195.65 mW                                          r06
+power at TT, under the workload     193.16 mW                                          r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
-static IR drop                      1.352% (9.464 mV), limit 2.5%                      r06
-SLVT share of standard cells        6.8% of 166,373, limit 32%                         r08
+static IR drop, VDD and VSS         1.774% (12.4 mV), 1.894% (13.3 mV), limit 2.5%    r11
+SLVT share of standard cells        7.1% of 165,493, limit 32%                         r10
 =================================== ================================================== ======
 
 The workload is the testbench's sustained peak (``+test=workload``) with
@@ -305,8 +336,9 @@ The workload is the testbench's sustained peak (``+test=workload``) with
 period, with comb phases 0 to 3, while a PSS search and a beam job run through
 the last TRS symbol. The lane clocks are 12 ppm off nominal and the stream sink
 is ready 70% of the time. The power and IR figures come from the sign-off
-command's power and IR checks on the layout of r06. The IR check gives one
-figure, and we have not split it between ``VDD`` and ``VSS``. The SRAM and
+command's power and IR checks in r11, which feed each rail at its 42 M9 straps
+as ideal supplies. The worst drop on ``VDD`` is at a macro clock buffer on the
+east side and on ``VSS`` at a clock leaf near the north edge. The SRAM and
 register file views are typical-only, so the power and IR figures are
 estimates. LVT cells are not limited.
 
@@ -341,13 +373,21 @@ SDC (``ranging_rx_func.sdc``,   the constraints of each mode as the routing stag
 =============================== ============================================================================
 
 The SRAM timing rests on typical-only models with a 10% derate, so every figure
-that the views give for paths through an SRAM is an estimate.
+that the views give for paths through an SRAM is an estimate. The timing models
+leave out the exceptions that end at a register (``set_max_delay -to`` on the
+clock crossings), as the flow's model writer warns, so paths that cross clock
+domains inside the block are not in them. ASAP7 has one set of extraction
+rules, so the SS and FF SPEF files hold the same parasitics. On r10 the views
+were built in 2.4 minutes with 4 threads, and ``make handoff-sdc`` passed for
+both modes (func: 32 clock, 292 input delay, 396 output delay and 19 case
+analysis items equal; shift: 4, 332, 460 and 6), while its two bad inputs, a
+raised budget and the project's shift constraints copied as they stand, failed.
 
 Known misses
 ------------
 
-The block is not signed off. These misses stand, each with its figure and the
-run that made it:
+The block is not signed off. The whole sign-off run r11, from a clean checkout at ``149f2bd``, passed every
+check but one:
 
 .. list-table::
    :header-rows: 1
@@ -357,33 +397,16 @@ run that made it:
      - figure
      - limit
      - run
-   * - DRC on the power grid's via stacks
-     - 7,796 markers in 157 of the die's 782 windows: 7,775 M7.W.2, 3 M6.W.2
-       and 18 M5.W.3
-     - no marker
-     - r06
-   * - hold in ``shift`` at FF
-     - -7.3 ps on 1 endpoint, ``scan_in[7]`` to the scan input of a chain's
-       first stage
-     - no negative slack
-     - r08
    * - slew at SS
-     - up to 0.53 ns on 11 pins at the ``clk_core`` mux's select and inner net,
-       in the middle of the core
+     - 0.350 ns on 9 scan enable pins behind one repair buffer in correlator
+       lanes 0 and 1, in both modes; the ECO of r12 repairs the net again on
+       extracted wires, and the flow's timer then gives 0.174 ns
      - 0.32 ns
-     - r08
-   * - ``clk_core`` insertion at SS
-     - 353.2 ps
-     - 350 ps
-     - r08
-   * - whole sign-off run
-     - r08 has run only the timing, routing, placement and equivalence checks.
-       DRC, LVS, power and IR last ran on r06, and no whole run is recorded.
-     - one recorded pass
-     - r06, r08
+     - r11
 
-Until the hold miss is closed, ``scan_in[7]`` must hold its value for 7.3 ps
-after the rising edge of ``scan_clk`` at FF, counted as the other scan budgets.
+The scan enable is static in functional use, so this slew changes no
+functional timing. In shift it slows the enable's edge at those pins, whose
+setup in shift has over 0.5 ns to spare.
 
 What must not change
 --------------------

@@ -39,6 +39,17 @@ r07      ``3d3b707``                  ECO               +7.6        0          +
 r08      ``49970ef``                  global route      +9.3        0          +14.9     none hard n/a       not counted   43,980 in use, 59%
 r08      ``49970ef``                  detailed route    +9.7        0          +11.3     none      0         not counted   43,980 in use, 59%
 r08      ``49970ef``                  ECO               +8.9        0          +13.8     none      0         178,313       44,242 in use, 59%
+r09      ``91bb4ed`` working tree     placement         +16.8       0          -6.0      n/a       n/a       not counted   43,067 in use, 58%
+r09      ``91bb4ed`` working tree     clock trees       +12.7       0          +11.5     n/a       n/a       not counted   43,519 in use, 58%
+r09      ``91bb4ed`` working tree     global route      +19.2       0          +15.1     none hard n/a       not counted   43,843 in use, 59%
+r09      ``91bb4ed`` working tree     detailed route    +21.4       0          +6.7      none      0         not counted   43,843 in use, 59%
+r09      ``91bb4ed`` working tree     ECO               +21.4       0          +17.2     none      0         177,388       44,037 in use, 59%
+r10      ``aa4b06c``                  clock trees       +13.6       0          +11.5     n/a       n/a       not counted   43,504 in use, 58%
+r10      ``aa4b06c``                  global route      +11.3       0          +15.2     none hard n/a       not counted   43,935 in use, 59%
+r10      ``aa4b06c``                  detailed route    +15.3       0          +4.6      none      0         not counted   43,935 in use, 59%
+r10      ``aa4b06c``                  ECO               +15.7       0          +16.2     none      0         177,433       44,125 in use, 59%
+r11      ``149f2bd`` clean clone      sign-off          +18.8       0          +16.5     none      0 judged  177,433       44,125 in use, 59%
+r12      ``4fc7ce5``                  ECO               +15.7       0          +16.2     none      0         177,434       44,125 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -50,3 +61,5 @@ Records:
   routed ECO (runs r04a to r04c, and the layout of r05).
 * :doc:`r06_signoff`: the RTL freeze, the first whole sign-off run on the layout of r06, and the fixes that
   followed from it (r07, r08).
+* :doc:`r10_closure`: the closure of DRC, shift hold, select slew and ``clk_core`` insertion (r09, r10), and the
+  recorded whole run from a clean checkout (r11).
