@@ -327,7 +327,7 @@ figure                              value                                       
 =================================== ================================================== ======
 power at TT, under the workload     193.16 mW                                          r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
-static IR drop, VDD and VSS         1.774% (12.4 mV), 1.894% (13.3 mV), limit 2.5%    r11
+static IR drop, VDD and VSS         1.774% (12.4 mV), 1.894% (13.3 mV), limit 2.5%     r11
 SLVT share of standard cells        7.1% of 165,493, limit 32%                         r10
 =================================== ================================================== ======
 
