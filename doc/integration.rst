@@ -400,7 +400,8 @@ check but one:
    * - slew at SS
      - 0.350 ns on 9 scan enable pins behind one repair buffer in correlator
        lanes 0 and 1, in both modes; the ECO of r12 repairs the net again on
-       extracted wires, and the flow's timer then gives 0.174 ns
+       extracted wires, and the electrical check alone then passed on r12 with
+       0.274 ns at worst
      - 0.32 ns
      - r11
 

@@ -211,3 +211,27 @@ since case analysis holds it in both modes. The flow's own timer on the extracte
 the same pins. The ECO now lifts the case analysis and repairs the static nets once more on the extracted wires,
 with a 10% slew margin (``4fc7ce5``). In r12, built from r10's routed database by that ECO, it found the one net
 and added one buffer, and the flow's timer gives 0.174 ns on those pins with no slew violator left.
+
+r12 on the sign-off command
+---------------------------
+
+``signoff run signoff/ranging_rx.toml -D layout=<copy of r12> --only electrical,slack,routing -j 3`` at
+``4fc7ce5``::
+
+    PASS  electrical   13 of 13 items passed, 3040 s
+    PASS  slack        42 of 42 items passed, 3044 s
+    PASS  routing      5 of 5 items passed, 3762 s
+    figures: wire_length_um=1.2144e+06 period_ns=0.8138 setup_slack_ns=0.018783 hold_slack_ns=0.016511
+
+The worst slew at SS is now 0.274 ns, on another clock gate's scan enable pin (lane 14), in both modes. Setup
+at SS (+18.8 ps) and hold at FF (+16.5 ps) are r11's to the tenth of a picosecond, and routing is clean. r12 has
+not had a whole run, so ``ranging_rx:electrical`` stays in ``signoff/pending`` with r11's figure until one
+passes.
+
+======================= ==================== ====================
+slew at SS              r11                  r12
+======================= ==================== ====================
+pins over 0.32 ns       9                    0
+worst                   0.350 ns             0.274 ns
+======================= ==================== ====================
+
