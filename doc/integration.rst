@@ -7,7 +7,7 @@ and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
 valid/ready stream. The core runs at 1228.8 MHz. The block has 17 SRAM macros and
-144,196 standard cells at synthesis (r06), 165,493 after routing (r10), and it is
+144,196 standard cells at synthesis (r06), 165,494 after routing (r13), and it is
 delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
@@ -383,31 +383,19 @@ both modes (func: 32 clock, 292 input delay, 396 output delay and 19 case
 analysis items equal; shift: 4, 332, 460 and 6), while its two bad inputs, a
 raised budget and the project's shift constraints copied as they stand, failed.
 
-Known misses
-------------
+Sign-off state
+--------------
 
-The block is not signed off. The whole sign-off run r11, from a clean checkout at ``149f2bd``, passed every
-check but one:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 48 18 12
-
-   * - check
-     - figure
-     - limit
-     - run
-   * - slew at SS
-     - 0.350 ns on 9 scan enable pins behind one repair buffer in correlator
-       lanes 0 and 1, in both modes; the ECO of r12 repairs the net again on
-       extracted wires, and the electrical check alone then passed on r12 with
-       0.274 ns at worst
-     - 0.32 ns
-     - r11
-
-The scan enable is static in functional use, so this slew changes no
-functional timing. In shift it slows the enable's edge at those pins, whose
-setup in shift has over 0.5 ns to spare.
+The hand-off is release 1.0, commit ``c98d0a0``. Its whole sign-off run from a
+clean checkout (r13, with the release bars) gave SIGNOFF PASS, and the
+project's own checks passed. Nothing stands in the pending list. The slew miss
+of r11 (0.350 ns on nine scan enable pins) is repaired by the ECO. In r13 the
+worst slew at SS is 0.274 ns against 0.32 ns, on a clock gate's scan enable
+pin. The figures in these notes come from r10, r11 and r13, which have the same
+floorplan, trees and routing; r13 has one more buffer, on the scan enable net.
+The limits of the release are listed in the README under "Open items": two
+mutants survive, two weaknesses of the frozen RTL are known, and DRC ran on
+the command's draw of windows.
 
 What must not change
 --------------------

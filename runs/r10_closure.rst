@@ -226,7 +226,8 @@ r12 on the sign-off command
 The worst slew at SS is now 0.274 ns, on another clock gate's scan enable pin (lane 14), in both modes. Setup
 at SS (+18.8 ps) and hold at FF (+16.5 ps) are r11's to the tenth of a picosecond, and routing is clean. r12 has
 not had a whole run, so ``ranging_rx:electrical`` stays in ``signoff/pending`` with r11's figure until one
-passes.
+passes. That run is r13 (:doc:`r13_release`): the same layout rebuilt from a clean checkout at ``c98d0a0``, whose
+whole run gave SIGNOFF PASS with the release bars and 0.274 ns of slew at worst. The row was removed for it.
 
 ======================= ==================== ====================
 slew at SS              r11                  r12

@@ -50,6 +50,8 @@ r10      ``aa4b06c``                  detailed route    +15.3       0          +
 r10      ``aa4b06c``                  ECO               +15.7       0          +16.2     none      0         177,433       44,125 in use, 59%
 r11      ``149f2bd`` clean clone      sign-off          +18.8       0          +16.5     none      0 judged  177,433       44,125 in use, 59%
 r12      ``4fc7ce5``                  ECO               +15.7       0          +16.2     none      0         177,434       44,125 in use, 59%
+r13      ``c98d0a0`` clean clone      sign-off, release +18.8       0          +16.5     none      0 judged  177,434       44,125 in use, 59%
+r13b     ``c98d0a0`` clean clone      sign-off, stopped n/a         n/a        n/a       n/a       n/a       177,434       44,125 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -63,3 +65,5 @@ Records:
   followed from it (r07, r08).
 * :doc:`r10_closure`: the closure of DRC, shift hold, select slew and ``clk_core`` insertion (r09, r10), and the
   recorded whole run from a clean checkout (r11).
+* :doc:`r13_release`: release 1.0, the whole run with the release bars from a clean checkout at ``c98d0a0``
+  that gave SIGNOFF PASS (r13), and a recorded run beside it that was stopped for memory (r13b).
