@@ -262,9 +262,10 @@ ci-flow: $(OUT)/3_1_global.def
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
-checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release meas-overflow
+checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
+  core-reset-pulse meas-overflow
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
-  search-window-fails ahb-release-fails meas-overflow-fails
+  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
@@ -334,10 +335,11 @@ reset-x-fails:
 
 # SECOND REVIEW
 # Each partner-reset synchronizer must feed only plain flops of its clock before logic (structure of the RTL); the
-# correlator lane's accumulator entries, the search window, an AHB access just after hresetn and a full measurement
-# FIFO each have a bench. Each bad input is a patch of one RTL file.
+# correlator lane's accumulator entries, the search window, an AHB access just after hresetn, an AHB write against a
+# short core reset and a full measurement FIFO each have a bench. Each bad input is a patch of one RTL file, or a
+# plusarg.
 .PHONY: partner-reset partner-reset-fails accumulator-share accumulator-share-fails search-window search-window-fails \
-  ahb-release ahb-release-fails meas-overflow meas-overflow-fails
+  ahb-release ahb-release-fails core-reset-pulse core-reset-pulse-fails meas-overflow meas-overflow-fails
 PARTNER_RUN = PARTNER_RTL="tests/models/ICGx2_ASAP7_75t_R.v $(1)" PARTNER_OUT=$(2) yosys -q -c tests/partner_reset.tcl
 
 partner-reset:
@@ -360,10 +362,17 @@ unit_bench = mkdir -p $(CHECKS)/$(1) && $(UNIT_SIM_RUN) --top $(2) $(3) > $(CHEC
 unit_bench_fails = mkdir -p $(CHECKS)/$(1)/bad && patch -s -o - $(5) $(6) > $(CHECKS)/$(1)/bad/$(notdir $(5)) && \
   ! $(UNIT_SIM_RUN) --top $(2) $(patsubst $(5),$(CHECKS)/$(1)/bad/$(notdir $(5)),$(3)) > $(CHECKS)/$(1)/bad/run.log 2>&1; \
   $(call expect_fail,$(CHECKS)/$(1)/bad/run.log,$(4))
+# $(call unit_bench_arg_fails,NAME,TOP,FILES,LABEL,PLUSARG,ITEM) runs it with a bad plusarg and needs its FAIL line
+# and the count line of ITEM.
+unit_bench_arg_fails = mkdir -p $(CHECKS)/$(1)/bad && \
+  ! $(UNIT_SIM_RUN) --top $(2) $(3) $(5) > $(CHECKS)/$(1)/bad/run.log 2>&1; \
+  grep '^FAIL: [0-9]' $(CHECKS)/$(1)/bad/run.log; $(call expect_fail,$(CHECKS)/$(1)/bad/run.log,$(4)); \
+  grep -q '^FAIL: [0-9]* $(6)$$' $(CHECKS)/$(1)/bad/run.log || { echo "$(4): $(6) not caught, see $(CHECKS)/$(1)/bad/run.log"; exit 1; }
 
 ACCUMULATOR_FILES = rtl/clock_gate.sv rtl/corr_lane.sv tests/accumulator_share_tb.sv
 SEARCH_FILES = rtl/window_channel.sv rtl/window_writer.sv tests/search_window_tb.sv
 AHB_RELEASE_FILES = $(RTL_FILES) tests/ahb_release_tb.sv
+CORE_RESET_FILES = $(RTL_FILES) tests/core_reset_pulse_tb.sv
 MEAS_FILES = rtl/meas_stream.sv tests/meas_overflow_tb.sv
 
 accumulator-share:
@@ -383,6 +392,13 @@ ahb-release:
 
 ahb-release-fails:
 	@$(call unit_bench_fails,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE,rtl/ahb_slave.sv,tests/cases/ahb_write_lost_in_reset.patch)
+
+# The bad input is a replay bound below the widest pulse that replays.
+core-reset-pulse:
+	@$(call unit_bench,core_reset,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE)
+
+core-reset-pulse-fails:
+	@$(call unit_bench_arg_fails,core_reset,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE,+bound_ns=2.0,replays at or above the bound)
 
 meas-overflow:
 	@$(call unit_bench,meas,meas_overflow_tb,$(MEAS_FILES),MEAS OVERFLOW)

@@ -206,6 +206,100 @@ check failed. Each run, compilation included, takes about 3 s.
 
 The check covers shift only: no capture cycle and no timing.
 
+Core reset pulse
+----------------
+
+``make core-reset-pulse`` runs the whole receiver in the simulator with the
+clocks of the AHB release bench and ``hresetn`` held high. Each trial makes one
+AHB write, pulses ``core_rst_n`` once, waits 40 ``hclk`` cycles and reads the
+word back. Half of the writes go to CP_LEN, which the core reset sets to 18, so
+a written value found there was written after the reset. We call such a write
+a replay. The other half go to word 0 of ``u_dmrs_rep_0``, which the reset keeps,
+and show whether the write was carried out at all. That word gets a fresh value
+before each trial, and its other half must not change.
+
+There are 15 pulse widths from 0.4 to 12 ns, with 240 trials for each target at
+each width and a fixed seed. The address phase is taken at a fixed ``hclk``
+edge. Half of the trials draw the pin fall from 10 ns before it to 15 ns after
+it. The other half draw it within 0.25 ns after an ``hclk`` edge, from one edge
+before the address phase to two after, where the AHB side sees the reset
+latest. The bench fails on a replay at or above a bound (``+bound_ns``, 4.5 ns
+by default) and on any outcome that the interface notes rule out:
+
+* an address phase from the pin fall to the third ``hclk`` edge after the rise
+  that ends OKAY or has an effect;
+* a pending write that ends OKAY and is found in CP_LEN after the reset, or is
+  missing from the memory word;
+* at the fourth edge after the rise a response that does not match the effect,
+  and from the fifth edge on anything but OKAY with the write done.
+
+We ran it on the frozen RTL at commit ``02be275``. The CP_LEN trials gave:
+
+======== ====== ======= ========= =================== ============ ============
+pulse    OKAY   ERROR   replays   of these, address   OKAY, reset  OKAY, found
+                        (ERROR)   phase after fall    later        after reset
+======== ====== ======= ========= =================== ============ ============
+0.4 ns   45     195     169       40                  30           4
+0.8 ns   41     199     168       43                  31           2
+1.2 ns   44     196     165       37                  35           0
+1.6 ns   38     202     156       43                  32           0
+2.0 ns   41     199     154       28                  36           0
+2.5 ns   35     205     144       41                  35           0
+3.0 ns   36     204     132       25                  36           0
+3.5 ns   38     202     98        25                  38           0
+4.0 ns   35     205     12        2                   35           0
+4.25 ns  37     203     0         0                   37           0
+4.5 ns   34     206     0         0                   34           0
+5.0 ns   39     201     0         0                   39           0
+6.0 ns   35     205     0         0                   35           0
+8.0 ns   40     200     0         0                   40           0
+12.0 ns  39     201     0         0                   39           0
+======== ====== ======= ========= =================== ============ ============
+
+The widest pulse with a replay was 4.0 ns, and no pulse of 4.25 ns or more gave
+one, so the default bound is 4.5 ns. This matches the edge counts. The core side
+takes a request again from the fifth ``clk_core`` edge after the rise (more
+than 3.25 ns later), and the AHB side drops it at the third ``hclk`` edge after
+the fall (at most 7.5 ns later), so replays end at 4.24 ns. No memory write that
+ended OKAY was lost, and every address phase from the fourth edge after the rise
+behaved as the interface notes give it.
+
+The run fails, and both of its failures are listed misses of the frozen RTL:
+
+* 284 CP_LEN writes and 311 memory writes whose address phase came at the first
+  ``hclk`` edge after the pin fell (up to 2.499 ns after it, during the pulse or
+  after a short one) ended with ERROR and were carried out after the reset. The
+  interface notes give such an access ERROR with no effect.
+* 6 CP_LEN writes at 0.4 and 0.8 ns, with the pin falling 7.52 to 8.40 ns after
+  the address phase, ended OKAY and were found after the reset, where the notes
+  have them take effect before it and CP_LEN read 18.
+
+Both have one cause. The core side takes requests again from its fourth cycle
+after the release, which assumes that the AHB side drops its request within one
+``hclk`` period of the fall. It drops it only at the third ``hclk`` edge after
+the fall, or at the acknowledge that it sees first.
+
+The twin, ``make core-reset-pulse-fails``, runs with ``+bound_ns=2.0`` and must
+fail with the bound's count line, since the plain run fails on the misses too.
+It found 540 replays from 2.0 to 4.0 ns. Each target took about 18 s,
+compilation included.
+
+A copy of the bench with only the six widths from 4.25 ns up, which is not
+committed, passed every rule in 2,880 trials. The integration notes therefore
+ask for pulses of at least 10 ns, which also covers the later synchronizer edge
+at both sides.
+
+The bench does not cover:
+
+* reads, such as MEAS_LO, whose replay would pop a word, or the command
+  registers, whose replay would open a window or start a search;
+* ``hresetn``, and both resets together;
+* metastability. Each synchronizer takes the earlier of its two edges. If the AHB
+  side takes its later edge it drops the request one ``hclk`` period later, and
+  the edge counts then allow replays up to about 6.7 ns;
+* the TRS replicas, the burst buffers, the other units' registers and the
+  netlist.
+
 Layout checks
 -------------
 

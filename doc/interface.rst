@@ -578,12 +578,17 @@ While a domain is in reset its ports accept no transfer.
   it took effect before the reset. A write that reached an SRAM before the reset
   stays there.
 * A pending access can also be carried out once after the reset and still end
-  with ERROR. This follows from the RTL when the pulse is so short that the core
-  side samples the request again (about five ``clk_core`` cycles after the pin
-  rises) before the AHB side has seen the reset and dropped its request (third
-  or fourth ``hclk`` edge after the pin falls), which pulses shorter than about
-  6 ns allow. The host treats an access that ended with ERROR at a core reset as
-  possibly done.
+  with ERROR. The core side samples the request again from about five
+  ``clk_core`` cycles after the pin rises, and the AHB side drops it at the
+  third or fourth ``hclk`` edge after the pin falls. In
+  ``make core-reset-pulse``, where each synchronizer takes the earlier of its
+  edges, writes were carried out again after pulses of up to 4.0 ns and never
+  after 4.25 ns or longer. By the same edge counts, the later edge at the AHB
+  side adds one ``hclk`` period and allows pulses up to about 6.7 ns. The bench
+  also found writes carried out after the reset whose address phase was at the
+  first ``hclk`` edge after the pin fell, and a few that had ended OKAY, which
+  the bullet above rules out (Project checks, section "Core reset pulse"). The
+  host treats an access that ended with ERROR at a core reset as possibly done.
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~

@@ -114,6 +114,21 @@ Open after the release
   * in 3 of 16 start-ups, the second lane misses one period after it learns its offset;
   * a core reset shorter than about 6 ns can let a pending AHB access run after the reset.
 
-  The RTL is frozen, and no bench confirms the second.
+  The RTL is frozen, and at the release no bench confirmed the second.
 * DRC ran on 157 of the 782 windows that the command draws. The other windows were not checked in this run.
 * The SRAM and register-file views are typical-only, so figures on their paths, power and IR drop are estimates.
+
+Found after the release
+-----------------------
+
+A bench written after the release, ``make core-reset-pulse``, pulses ``core_rst_n`` against one AHB write at 15
+widths from 0.4 to 12 ns. On the frozen RTL it fails. After pulses of up to 4.0 ns, writes were carried out after
+the reset, and the interface notes rule out two kinds of them:
+
+* 595 writes whose address phase came at the first ``hclk`` edge after the pin fell;
+* 6 writes that had ended OKAY.
+
+No pulse of 4.25 ns or longer gave either. Release 1.0's figures and verdict are unchanged, since its checks did
+not include this bench. The miss stands in ``signoff/pending`` under ``core-reset-pulse``. The integration notes
+now ask for ``core_rst_n`` pulses of at least 10 ns. The bench and its results are in ``doc/checks.rst``,
+section "Core reset pulse".
