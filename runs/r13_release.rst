@@ -116,6 +116,10 @@ Open after the release
 
   The RTL is frozen, and at the release no bench confirmed the second.
 * DRC ran on 157 of the 782 windows that the command draws. The other windows were not checked in this run.
+  After the release, four further draws on the same GDS passed with 0 judged markers, 157 windows each
+  (``signoff run ... --only drc --seed N`` for N = 2 to 5, about 31 minutes each, 141,855 to 146,092 stock
+  markers in 17 or 18 stock rules). Draws can overlap, and we did not count how many windows they cover
+  together.
 * The SRAM and register-file views are typical-only, so figures on their paths, power and IR drop are estimates.
 
 Found after the release
