@@ -21,6 +21,12 @@ module ahb_master (
   int accesses = 0;                // completed non-idle transfers since the last count reset
   int wait_cycles_max = 0;
   int protocol_errors = 0;         // ERROR responses not of two cycles
+  int held_data_errors = 0;        // OKAY writes that did not leave hrdata at the last read data
+  string held_data_first;
+
+  // last read data, which hrdata holds outside the completion of a read
+  logic [31:0] last_read_data = '0;
+  bit          last_read_known = 0;
 
   initial begin
     hsel = 1'b0;
@@ -99,6 +105,19 @@ module ahb_master (
       end else begin
         reply_data = hrdata;
         reply_outcome = hresp ? AHB_ERROR : AHB_OKAY;
+        // An ERROR can come from a core reset in the middle of an access, so it leaves the held data unchecked.
+        if (hresp) begin
+          last_read_known = 0;
+        end else if (!request_write) begin
+          last_read_data = hrdata;
+          last_read_known = 1;
+        end else if (last_read_known && request_trans[1] && hrdata !== last_read_data) begin
+          if (held_data_errors == 0) begin
+            held_data_first = $sformatf("hrdata 0x%08h after a write to 0x%04h, last read data 0x%08h", hrdata,
+                                        request_address, last_read_data);
+          end
+          held_data_errors++;
+        end
         if (hresp && !first_error_cycle) begin
           protocol_errors++;
         end
@@ -114,6 +133,8 @@ module ahb_master (
   always @(negedge hresetn) begin
     hsel = 1'b0;
     htrans = 2'b00;
+    last_read_data = '0;
+    last_read_known = 1;
   end
 
 endmodule

@@ -783,6 +783,39 @@ module ranging_rx_tb;
     check_list();
   endtask
 
+  // the first words of a beam's TRS replicas, and the first word of its DMRS replicas, read back as written
+  task automatic check_trs_replica(int beam, int symbols, int words);
+    logic [63:0] word;
+    for (int q = 0; q < symbols; q++) begin
+      for (int u = 0; u < words; u++) begin
+        for (int j = 0; j < 32; j++) begin
+          word[2 * j + 1] = board.cfg.trs_rep_i[q][beam][32 * u + j];
+          word[2 * j] = board.cfg.trs_rep_q[q][beam][32 * u + j];
+        end
+        for (int half = 0; half < 2; half++) begin
+          add_check(TRS_REPLICA_BASE + 16'h0800 * q + 8 * (16 * beam + u) + 4 * half, word[32 * half +: 32],
+                    $sformatf("TRS replica %0d of beam %0d, word %0d half %0d", q, beam, u, half));
+        end
+      end
+    end
+    check_list();
+  endtask
+
+  task automatic check_dmrs_replica(int beam);
+    logic [63:0] word;
+    for (int q = 0; q < 3; q++) begin
+      for (int j = 0; j < 16; j++) begin
+        word[4 * j + 2 +: 2] = 2'(board.cfg.dmrs_rep_i[q][beam][j]);
+        word[4 * j +: 2] = 2'(board.cfg.dmrs_rep_q[q][beam][j]);
+      end
+      for (int half = 0; half < 2; half++) begin
+        add_check(DMRS_REPLICA_BASE + 16'h0800 * q + 8 * (16 * beam) + 4 * half, word[32 * half +: 32],
+                  $sformatf("DMRS replica %0d of beam %0d, word 0 half %0d", q, beam, half));
+      end
+    end
+    check_list();
+  endtask
+
   // R_SSB of an enabled beam, which the scheduler has advanced past every window it opened
   task automatic check_next_ssb_reference(int beam);
     logic [31:0] data;
@@ -1597,10 +1630,12 @@ module ranging_rx_tb;
   endtask
 
   // RUN: WINDOWS
-  // All four write channels open at once, the SSB windows of beams 10 and 15 in slots 4 and 10 behind the host
-  // reserve, and a fifth host window refused. Host window A holds a PSS at slot sample 60, and its search dumps
-  // while six TRS bursts end. The carrier integrator is limited to 0x400 with KI_C at 8, so every update with a
-  // carrier error of 9 or more in size clamps it.
+  // All four write channels open at once, the SSB windows of beams 10 and 15 in slots 7 and 10 behind the host
+  // reserve, and a fifth host window refused. Host window A holds a PSS at slot sample 55, a hypothesis of lane 2,
+  // and its search dumps while six TRS bursts end. The carrier integrator is limited to 0x400 with KI_C at 8, so
+  // every update with a carrier error of 9 or more in size clamps it. Replica words written during the bursts and
+  // at configuration read back, a third SSB beam takes slot 7 again once beam 10's job has freed it, a fourth takes
+  // slot 4 once the reserve frees it, and a last search runs over slot 1.
   task automatic run_windows();
     beam_signal b;
     longint window_a;
@@ -1624,23 +1659,29 @@ module ranging_rx_tb;
     write_reg(REG_CP_LEN, 8);
     write_trs_offsets(0, 2120, 4240, 6360);
     write_loop_gains(0, 12, 2, 8, 3, 6, 32'h0000_0400, 32'h0000_2000, 32'h200, 0, 8);
-    write_reg(REG_SLOT_RESERVE, 16'h030F);
+    write_reg(REG_SLOT_RESERVE, 16'h037F);
     write_pss_replica();
     check_host_memories("after the PSS replica write");
 
-    // host windows A (slot 9, PSS inside) and B (slot 1), channels 0 and 1
+    // host windows A (slot 9, PSS inside) and B (slot 1), channels 0 and 1; the start of window B sees a full-scale
+    // square wave, so every halfband stage saturates at both ends
     window_a = dut_time() + 150;
     window_b = window_a + 16;
+    stim.square_antenna = 0;
+    stim.square_from = window_b - 64;
+    stim.square_to = window_b + 640;
+    stim.square_half = 65;
+    stim.square_amplitude = 2000.0;
     stim.pss_on = 1;
     stim.pss_reference = window_a;
-    stim.pss_position = 8 + 60;
+    stim.pss_position = 8 + 55;
     stim.pss_amplitude = 60.0;
     write_reg(REG_SEARCH_T0, 32'(window_a));
     write_reg(REG_SEARCH_CTRL, 32'h09);
     write_reg(REG_SEARCH_T0, 32'(window_b));
     write_reg(REG_SEARCH_CTRL, 32'h01);
 
-    // SSB beams 10 and 15 take channels 2 and 3, and the lowest free slots 4 and 10
+    // SSB beams 10 and 15 take channels 2 and 3, and the lowest free slots 7 (the only one of antenna 0) and 10
     ssb_list = '{10, beams - 1};
     ssb_reference[0] = dut_time() + access_periods(2 * 110 + 10) + board.cfg.lead + 40;
     ssb_reference[1] = ssb_reference[0] + 40;
@@ -1681,6 +1722,15 @@ module ranging_rx_tb;
     if (search_start < window_a + 4 * (8 + 256) * 8 + 40) begin
       fail($sformatf("bench: search at %0d would start before window A is written", search_start));
     end
+    // TRS replica words of beam 12, which is never enabled, written while the lanes read the same macro, so each
+    // write waits for a free cycle
+    wait_time(w + 64);
+    for (int u = 0; u < 8; u++) begin
+      write_reg(TRS_REPLICA_BASE + 8 * (16 * 12 + u), stim.rng.next());
+      write_reg(TRS_REPLICA_BASE + 8 * (16 * 12 + u) + 4, stim.rng.next());
+    end
+    check_trs_replica(12, 1, 8);
+
     wait_time(search_start);
     write_reg(REG_PSS_START, 0);
     write_reg(REG_PSS_CTRL, {16'd0, 8'd3, 8'h09});
@@ -1698,16 +1748,63 @@ module ranging_rx_tb;
     end
     expect_equal("STATUS search and beam job busy at the end", 0, status[1:0]);
     feed_all();
-    if (board.model.pss_peak(1) >> 16 != 60) begin
-      fail($sformatf("bench: the model's PSS peak 0x%08h is not at hypothesis 60", board.model.pss_peak(1)));
+    if (board.model.pss_peak(1) >> 16 != 55) begin
+      fail($sformatf("bench: the model's PSS peak 0x%08h is not at hypothesis 55", board.model.pss_peak(1)));
     end
     check_reg(REG_PSS_PEAK, board.model.pss_peak(0), "PSS_PEAK_0");
     check_reg(REG_PSS_PEAK + 4, board.model.pss_peak(1), "PSS_PEAK_1");
     check_host_memories("after the beam jobs");
-    check_burst_words(4, 0, 3);
-    check_burst_words(4, 124, 127);
+    check_trs_replica(0, 4, 2);
+    check_dmrs_replica(ssb_list[0]);
+    check_burst_words(7, 0, 3);
+    check_burst_words(7, 124, 127);
     check_burst_words(10, 0, 3);
     check_burst_words(10, 124, 127);
+    check_sched_counts("after the beam jobs");
+
+    // beam 11 on antenna 0 takes slot 7 again, which the end of beam 10's job freed
+    b = new_beam(11, 30.0, 20.0);
+    ssb_reference[0] = dut_time() + access_periods(120) + board.cfg.lead + 40;
+    configure_beam(b, 0, 0, 0, 1, ssb_reference[0], b.frequency);
+    enable_beams(16'(1 << 11));
+    wait_time(ssb_reference[0] + 4 * (8 + 256) * 8);
+    status = 1;
+    while (status[1:0] != 0 && dut_time() < ssb_reference[0] + 4 * (8 + 256) * 8 + 768 + 400) begin
+      read_reg(REG_STATUS, status);
+    end
+    expect_equal("STATUS beam job busy after the job of beam 11", 0, status[1:0]);
+    check_host_memories("after the job of beam 11");
+    check_burst_words(7, 0, 3);
+    check_burst_words(7, 124, 127);
+
+    // with slot 4 out of the reserve, beam 12 on antenna 0 takes it, and its job reads macro 2
+    write_reg(REG_SLOT_RESERVE, 16'h036F);
+    b = new_beam(12, 30.0, -20.0);
+    ssb_reference[0] = dut_time() + access_periods(120) + board.cfg.lead + 40;
+    configure_beam(b, 0, 0, 0, 1, ssb_reference[0], b.frequency);
+    enable_beams(16'(1 << 12));
+    wait_time(ssb_reference[0] + 4 * (8 + 256) * 8);
+    status = 1;
+    while (status[1:0] != 0 && dut_time() < ssb_reference[0] + 4 * (8 + 256) * 8 + 768 + 400) begin
+      read_reg(REG_STATUS, status);
+    end
+    expect_equal("STATUS beam job busy after the job of beam 12", 0, status[1:0]);
+    check_host_memories("after the job of beam 12");
+    check_burst_words(4, 0, 3);
+    check_burst_words(4, 124, 127);
+
+    // a one-pass search over slot 1, in another burst buffer macro than the first search
+    write_reg(REG_PSS_START, 0);
+    write_reg(REG_PSS_CTRL, {16'd0, 8'd1, 8'h01});
+    status = 1;
+    search_start = dut_time();
+    while (status[0] != 0 && dut_time() < search_start + 175 + 48 + 400) begin
+      read_reg(REG_STATUS, status);
+    end
+    expect_equal("STATUS search busy after the search of slot 1", 0, status[0]);
+    feed_all();
+    check_reg(REG_PSS_PEAK, board.model.pss_peak(0), "PSS_PEAK_0 of slot 1");
+    check_reg(REG_PSS_PEAK + 4, board.model.pss_peak(1), "PSS_PEAK_1 of slot 1");
     check_sched_counts("at the end");
     check_lane_counts_unchanged();
   endtask
@@ -1763,6 +1860,9 @@ module ranging_rx_tb;
     end
     if (ahb.protocol_errors != 0) begin
       fail($sformatf("%0d ERROR responses were not two cycles long", ahb.protocol_errors));
+    end
+    if (ahb.held_data_errors != 0) begin
+      fail($sformatf("%0d writes changed the held read data, first: %s", ahb.held_data_errors, ahb.held_data_first));
     end
     $display("NOTE run %s: %0d measurement records checked, core time %0d, AHB wait at most %0d cycles",
              test_name, board.records_checked, dut_time(), ahb.wait_cycles_max);

@@ -132,6 +132,13 @@ package ranging_tb_pkg;
     int pss_i[128];
     int pss_q[128];
 
+    // full-scale square wave on one antenna, whose edges drive the halfband stages past their range
+    int square_antenna;
+    longint square_from;
+    longint square_to;
+    longint square_half;
+    real square_amplitude;
+
     // sync samples at sync_phase + n * sync_spacing
     longint sync_spacing;
     longint sync_phase;
@@ -159,6 +166,11 @@ package ranging_tb_pkg;
       trs_offset = '{0, 2120, 4240, 6360};
       cp_len = 18;
       pss_on = 0;
+      square_antenna = 0;
+      square_from = 0;
+      square_to = 0;
+      square_half = 1;
+      square_amplitude = 0.0;
       sync_spacing = 512;
       sync_phase = 200;
       mapped = 0;
@@ -362,6 +374,10 @@ package ranging_tb_pkg;
       pss_chip(t, chip_re, chip_im);
       re += pss_amplitude * chip_re;
       im += pss_amplitude * chip_im;
+      if (antenna == square_antenna && t >= square_from && t < square_to) begin
+        re += ((t - square_from) / square_half) % 2 == 0 ? square_amplitude : -square_amplitude;
+        im -= ((t - square_from) / square_half) % 2 == 0 ? square_amplitude : -square_amplitude;
+      end
       vi = int'(re);
       vq = int'(im);
       vi = vi > 2047 ? 2047 : (vi < -2048 ? -2048 : vi);
