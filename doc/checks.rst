@@ -541,3 +541,65 @@ A run of the bench, coverage and mutants checks alone on this bench caught 28 of
 30 mutants and 16 of 20 control mutants, and the bench and coverage checks
 passed. Before the lane timing change the same draw caught 27 of 30 on the
 frozen RTL (the 28 of 30 of commit ``b13b0b2`` was on the RTL before the freeze).
+
+Another draw of mutants (``--seed 2``) showed gaps that the default draw
+misses. On the bench of release 1.0 it caught 23 of 30 and 12 of 20 control
+mutants, under both bars (85% and 70%). The windows run now does more:
+
+* a full-scale square wave saturates every halfband stage at both ends;
+* slot 7 is the only free slot of antenna 0, and slot 4 opens later;
+* replica words are written during the TRS bursts, and are read back;
+* a beam reuses a slot that a finished job freed;
+* a second search runs over slot 1, and the PSS sits on a hypothesis of lane 2.
+
+Every OKAY write must also leave ``hrdata`` at the last read data, as the
+interface notes give it. With these changes the second draw caught 26 of 30 and
+15 of 20, and the default draw still caught 28 of 30 and 16 of 20. The bench and
+coverage checks passed. All three runs are sign-off command runs with
+``--only``, at commit ``2d83664``.
+
+=============================== ================================================
+second-draw survivor            status
+=============================== ================================================
+``halfband.sv:98``              caught (windows, saturation)
+``host_port.sv:130``            caught (windows, writes during bursts)
+``burst_sched.sv:282``          caught (windows, slot 7)
+``corr_lane.sv:96``             caught (windows, PSS on lane 2)
+``burst_sched.sv:462``          caught (windows, slot reuse)
+``ahb_slave.sv:126``            caught (held read data)
+``clock_gate.sv:9``             unreachable: scan enable only
+``sample_pacer.sv:26``          unreachable: the count never passes 24
+``window_channel.sv:71``        argued unreachable
+``burst_sched.sv:380``          argued unreachable
+``fifo_read.sv:205``            argued unreachable, not proved
+``burst_buffer_port.sv:123``    open
+``burst_buffer_port.sv:45``     open
+``corr_lane.sv:137``            open
+``corr_lane.sv:385``            open, probably unreachable
+=============================== ================================================
+
+The reasons, briefly:
+
+* ``clock_gate.sv:9`` changes only the scan enable of one clock gate, which is
+  low in functional use.
+* ``sample_pacer.sv:26`` differs from the original compare only at a count of
+  28. The pacer starts a period at 24 at the latest.
+* In ``window_channel.sv:71``, ``stored_all_q`` only blocks samples between the
+  store of sample 1023 and the grant of the last word. That grant comes within
+  four cycles, and the channel's next sample is at least four sample periods
+  away.
+* In ``burst_sched.sv:380``, ``result_pending`` and the writer's ``win_result``
+  are both ``win_open`` one register later, under the same reset.
+* In ``fifo_read.sv:205``, a stale ready flag on lane 1 could only be used while
+  the lane is enabled. A disable clears the lane's sync and lasts longer than a
+  period, and each period start clears the flag.
+* ``burst_buffer_port.sv:123`` selects channel P's macro one cycle early. It
+  shows only if channel P moves to another macro in the cycle after a read.
+* ``burst_buffer_port.sv:45`` only delays channel B reads while another macro
+  is written. The extra zero-segment dumps of ``corr_lane.sv:137`` changed no
+  checked output in the windows or workload runs.
+* For ``corr_lane.sv:385``, the lane reset lasts at least two lane clock edges,
+  which should leave no operand enabled. This was not argued in full for the
+  PSS tag and strobe timing.
+
+The seeds beyond 2 were not tried.

@@ -136,3 +136,8 @@ No pulse of 4.25 ns or longer gave either. Release 1.0's figures and verdict are
 not include this bench. The miss stands in ``signoff/pending`` under ``core-reset-pulse``. The integration notes
 now ask for ``core_rst_n`` pulses of at least 10 ns. The bench and its results are in ``doc/checks.rst``,
 section "Core reset pulse".
+
+A second draw of mutants (``signoff run ... --only mutants --seed 2``) on release 1.0's bench caught 23 of 30,
+against a bar of 85%, and 12 of 20 control mutants, against 70%. The bench was improved after the release
+(``2d83664``), and that draw then caught 26 of 30 and 15 of 20. The default draw still caught 28 of 30 and 16 of
+20, and the bench and coverage checks passed. Details are in ``doc/checks.rst``, section "Testbench mutants".
