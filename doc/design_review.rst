@@ -234,3 +234,83 @@ written into the specification and the interface notes.
        failed on 12 direct loads before the fix and passes with it. With the
        fix every bench run, the four-state reset simulation and
        ``make ahb-release`` pass.
+
+Review of ECO 1
+---------------
+
+The fix for the core reset replay of release 1.0 was given, with the
+requirements and the specification's sections on resets, the handshake and its
+crossings, to a reviewer who had no part in it. Cases were worked edge by edge,
+with each synchronizer taking either of its two edges, over ``core_rst_n`` pulses
+of 0.4 to 12 ns, ``hresetn`` alone, both resets together and staggered, reads
+that pop and command writes. They were also run in a stand-alone simulation of
+the two handshake halves with their synchronizers, which drew random pulse
+phases and delays and modelled a missed pulse. Cases E1, E5 and E6 were fixed
+in the patch before its layout stage ran. E2 and E3 are left to a minimum
+pulse, and E4 was a wrong sentence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - E1
+     - A core reset falls while the acknowledge of a read crosses back. The core
+       reset clears ``hs_rdata``, and the AHB side, which has not yet seen the
+       reset, completes the read with OKAY and returns 0. A popped ``MEAS_LO``
+       word is lost. This was present in release 1.0 too (133 of 1,500 pulses
+       in the stand-alone run).
+     - serious
+     - ``hs_rdata`` has no reset. It is loaded only when an access completes and
+       read only after an acknowledge.
+     - ``make core-reset-pulse-eco``, whose read trials require every OKAY
+       read to return the register's value.
+   * - E2
+     - An ``hresetn`` pulse of under about 0.2 ns resets the AHB side but is
+       missed by the core's partner synchronizer. The core finishes the access
+       in hand and acknowledges it against the next access, whose response then
+       carries the previous access's data.
+     - serious, needs a glitch
+     - Not changed in the ECO. The integration notes ask for pulses of at
+       least 0.3 ns. Feeding each partner synchronizer from its domain's own
+       synchronized reset would remove the limit, but adds a reset crossing
+       between clocks and was left for a later release.
+     - None. The simulator cannot miss a pulse, and the stand-alone run
+       modelled it.
+   * - E3
+     - The same for a ``core_rst_n`` pulse of under about 0.27 ns that the AHB
+       side misses: a pending access is carried out again after the reset and
+       ends OKAY. The first text of the fix gave 0.25 ns, with the recovery
+       term left out.
+     - minor
+     - The minimum pulse is 0.3 ns for both resets, derived in the
+       specification (section "Handshake across a reset").
+     - None, as E2.
+   * - E4
+     - The first text said that the AHB side raises no new request after the
+       pin falls. An address phase at the 1st or 2nd ``hclk`` edge after the
+       fall still raises ``hs_req`` for one cycle.
+     - minor
+     - The text now says so. The request is dropped by the 4th edge, before the
+       core side is armed.
+     - ``make core-reset-pulse-eco`` draws address phases at those edges.
+   * - E5
+     - The first text counted the first level taken as sampled at the 15th or
+       16th edge after the rise. It is the 16th or 17th, and the bound holds
+       for ``hclk`` periods up to about 3.0 ns, not 2.8 ns.
+     - minor, on the safe side
+     - Text corrected.
+     - ``make core-reset-pulse-eco`` with ``+late_edges``; an 11-cycle count
+       fails it (``make core-reset-pulse-eco-fails``).
+   * - E6
+     - The core takes a request at the very edge at which it first sees
+       ``hresetn``, which then abandons it: the access is carried out and its
+       response lost, although the text said no request from before the reset
+       is taken after it (50 of 1,500 ``hresetn`` pulses).
+     - minor
+     - ``request_armed`` also needs the core's view of ``hresetn`` released.
+     - ``make core-reset-pulse-eco`` (``hresetn`` trials).

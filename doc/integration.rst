@@ -117,13 +117,13 @@ clock that stops through a core reset takes the core reset only when it starts
 again, after the core side of its FIFO has left reset, and the two sides of that
 FIFO are then out of step.
 
-Hold ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods). A shorter
-pulse is still seen, but the AHB side may not have dropped a pending request
-when the core leaves reset, so the core can carry out that access after the
-reset. ``make core-reset-pulse`` found such writes after pulses of up to 4.0 ns,
-some of them ending OKAY, which Ranging receiver interface rules out. This is a
-listed miss of the frozen RTL (Project checks, section "Core reset pulse"), and
-10 ns covers the later synchronizer edge on both sides.
+Release 1.1 (the ECO) takes any ``core_rst_n`` or ``hresetn`` pulse of at least
+0.3 ns. A shorter pulse can reset one side of the AHB handshake without the
+other side's synchronizer seeing it, and a pending access can then be carried
+out twice (Ranging receiver specification, section "Handshake across a reset").
+Release 1.0 needs ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods),
+because its core side can carry out a pending access again after a shorter
+pulse (Project checks, section "Core reset pulse").
 
 Each reset may be asserted alone. The outcomes at the ports, and the first AHB
 accesses after each release, are given in Ranging receiver interface, section

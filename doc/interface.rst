@@ -573,22 +573,18 @@ While a domain is in reset its ports accept no transfer.
   Each lane keeps its sample count. After the reset, each lane must be enabled
   again and resynchronizes at its next sync sample.
 * An AHB access whose address phase falls in the reset ends with ERROR and has
-  no effect. An access pending when the reset arrives ends with ERROR. If its
-  acknowledge reached the slave before the slave saw the reset, it ends OKAY, and
-  it took effect before the reset. A write that reached an SRAM before the reset
-  stays there.
-* A pending access can also be carried out once after the reset and still end
-  with ERROR. The core side samples the request again from about five
-  ``clk_core`` cycles after the pin rises, and the AHB side drops it at the
-  third or fourth ``hclk`` edge after the pin falls. In
-  ``make core-reset-pulse``, where each synchronizer takes the earlier of its
-  edges, writes were carried out again after pulses of up to 4.0 ns and never
-  after 4.25 ns or longer. By the same edge counts, the later edge at the AHB
-  side adds one ``hclk`` period and allows pulses up to about 6.7 ns. The bench
-  also found writes carried out after the reset whose address phase was at the
-  first ``hclk`` edge after the pin fell, and a few that had ended OKAY, which
-  the bullet above rules out (Project checks, section "Core reset pulse"). The
-  host treats an access that ended with ERROR at a core reset as possibly done.
+  no effect. An access pending when the reset arrives ends with ERROR, and was
+  carried out once before the reset or not at all. If its acknowledge reached
+  the slave before the slave saw the reset, it ends OKAY, it took effect before
+  the reset, and a read returns its data. A write that reached an SRAM before
+  the reset stays there. No access is carried out after the reset unless its
+  address phase came after the slave saw the reset end (Ranging receiver
+  specification, section "Handshake across a reset").
+* The first access after the reset may wait a few more ``hclk`` cycles, because
+  the core side takes requests only from its 16th cycle out of reset.
+* These outcomes hold for pulses of at least 0.3 ns. Release 1.0 could carry out
+  a pending access again after pulses of up to about 6.7 ns, and could complete
+  a read with OKAY and data 0 (Project checks, section "Core reset pulse").
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -598,7 +594,9 @@ While a domain is in reset its ports accept no transfer.
   abandoned, so the bus master is expected to be in reset too. An address phase
   taken during the reset gets a two-cycle ERROR.
 * The core side clears its half of the handshake. An access that the core had
-  taken before it saw the reset is carried out, and its response is lost. A
+  taken before it saw the reset is carried out, and its response is lost. From
+  release 1.1 the core never takes an access at the edge at which it first sees
+  the reset. A
   MEAS_LO read carried out in this way pops its word, which no one receives. An
   access that the core had not taken is dropped.
 * Core state, the stream and the lanes are unchanged.

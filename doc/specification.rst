@@ -183,6 +183,12 @@ period that is to start next.
   was empty at the period start and no word was popped. A lane that is only one
   or two samples late keeps popping, so it catches up without losing its offset.
 * A disabled lane discards every word and loses its offset.
+* A read side's offset takes three cycles to reach its time compare, so its
+  decisions are held for three cycles after it learns. In release 1.1 a lane
+  that learns from the other lane's sync sample with ``S = N`` marks its word
+  ready at once, since that word's time is ``N`` by the rule above. Release 1.0
+  waited for the hold, and a period forced at ``c = 24`` could start without the
+  lane, which then missed one period and dropped its sync word.
 * Each read side pops at most one word every 4 cycles, which still clears a full
   FIFO of stale words within two periods.
 
@@ -538,6 +544,81 @@ its handshake cleared until both are released. An access to core-side resources
 while ``clk_core`` is in reset, or pending when that reset arrives, ends with a
 two-cycle ERROR response, and an acknowledge that matches no pending request is
 ignored.
+
+Handshake across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on release 1.0 that makes the handshake safe across a
+reset of either side. Three things change on the core side:
+
+* A request level is taken only from the 16th ``clk_core`` cycle after the core
+  reset and the core's view of ``hresetn`` are both released (``settle_count``
+  counts to 15). Release 1.0 took it from the 4th cycle, so a request that the
+  AHB side raised before it saw a short core reset could still be high then.
+  It was carried out after the reset, a second time if it had been carried out
+  before.
+* A request is never taken at the edge at which the core first sees
+  ``hresetn``.
+* The read data register ``hs_rdata`` has no reset. In release 1.0 a core reset
+  that fell while a read's acknowledge crossed back cleared it, and the AHB side
+  still completed the read with OKAY and returned 0.
+
+The 16 cycles follow from the synchronizers, each taking the earlier or the
+later of its two edges. Edges are counted after the pin changes.
+
+* The AHB side sees a core reset at the 2nd or 3rd ``hclk`` edge after the fall
+  and acts on it at the next edge, so it answers ERROR and drops ``hs_req`` by
+  the 4th edge, at most 10 ns after the fall. An address phase at the 1st or 2nd
+  edge (3rd with the later edge) still raises ``hs_req`` for a cycle, and the
+  same drop ends it.
+* The core side is released at the 2nd or 3rd ``clk_core`` edge after the rise,
+  and its first cycle out of reset starts at the next edge. The first level that
+  it can take was sampled at the 16th edge after the rise, or the 17th with the
+  later release. That is at least 15 periods of 813.8 ps, 12.2 ns, after the rise
+  and therefore after the fall, whatever the pulse width.
+* The bound is 4 hclk periods below 15 core periods plus the pulse width, which
+  holds for any ``hclk`` period up to about 3.0 ns.
+
+After the reset the AHB side passes on its first address phase at the 4th or 5th
+``hclk`` edge after the rise and raises the request one edge later, at least
+10 ns after the rise. The core side takes it as soon as it is armed. The first
+access after a core reset therefore takes a few cycles longer, and none is lost.
+
+A core reset alone gives, for every pulse that the AHB side sees:
+
+================================== ================ =============================================
+access                             response         effect
+================================== ================ =============================================
+address phase before the fall,     OKAY             carried out once, before the reset; a read
+acknowledge seen first                              returns its data
+address phase before the fall,     ERROR            carried out once before the reset, or not at
+reset seen first                                    all, and never after it
+address phase from the fall up to  ERROR            none
+the edge that ends the reset on
+the AHB side
+later address phase                OKAY             carried out once, after the reset
+================================== ================ =============================================
+
+A read that pops (``MEAS_LO``) and a command write (``PSS_CTRL``,
+``SEARCH_CTRL``) follow the same rows. A pop carried out before the reset loses
+its word, which the reset would have cleared with the rest of the FIFO anyway.
+
+An ``hresetn`` alone, or both resets together, is unchanged in function. The
+AHB side drops its request at the first ``hclk`` edge of its own reset, and the
+core side restarts its count when it sees the reset. An access that the core
+had taken before it saw ``hresetn`` is still carried out, and its response is
+lost.
+
+Each partner synchronizer sees a pulse only if its first stage is still cleared
+when the second stage samples it. A pulse shorter than the first stage's clear
+delay plus the second stage's setup time, plus the first stage's recovery
+margin, can fall entirely between two samples. From the SS Liberty that is up
+to 140 ps, 40 ps and 84 ps, so a pulse of up to about 265 ps can be missed by
+the other side while its own domain is reset. A missed core reset lets a pending
+access be carried out again after the reset, and a missed ``hresetn`` can shift
+the responses of the following accesses by one. The integration notes therefore
+ask for pulses of at least 0.3 ns on both resets. The reset flops' own minimum
+pulse width is 35 to 63 ps at SS.
 
 Measurements go into a 16-entry FIFO of 64-bit words. ``STREAM_EN`` selects
 whether the stream or AHB drains it. AHB reads an entry through a holding
