@@ -1629,13 +1629,85 @@ module ranging_rx_tb;
     check_counts_unchanged();
   endtask
 
+  // REOPENED BURST
+
+  task automatic read_tap_sums(int beam, output logic [63:0] sums[2][8]);
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [15:0] address;
+    for (int a = 0; a < 2; a++) begin
+      for (int d = 0; d < 8; d++) begin
+        address = STATE_BASE + 16'h0400 * a + 8 * (8 * beam + d);
+        read_reg(address, low);
+        read_reg(address + 4, high);
+        sums[a][d] = {high, low};
+      end
+    end
+  endtask
+
+  task automatic disable_beam(int beam);
+    write_reg(REG_BEAM_EN, board.beam_enable_value & ~(32'd1 << beam));
+  endtask
+
+  // Beam 10 tracks part of symbol 0 of a burst and is disabled. Its second burst opens in the period after the
+  // enable lands, which falls 12 samples after a segment close of lane 10, so the lane sees no segment of the
+  // first burst again. No record reaches the taps before the first segment of the second burst, and the sums of
+  // the first one must read back unchanged in its lead.
+  task automatic check_reopened_burst();
+    beam_signal b;
+    int beam;
+    longint close_phase;
+    longint w;
+    longint enable_at;
+    logic [63:0] first_sums[2][8];
+    logic [63:0] lead_sums[2][8];
+    bit nonzero;
+    beam = 10;
+    close_phase = 64 * beam / corr_lanes;
+    disable_beam(beam);
+    b = stim.find_beam(beam);
+    w = burst_start(1);
+    configure_beam(b, w, 0, 1, 0, 0, b.frequency);
+    enable_beams(16'(1 << beam));
+    wait_time(w + 200);
+    disable_beam(beam);
+    read_tap_sums(beam, first_sums);
+
+    enable_at = dut_time() + 20;
+    enable_at += (close_phase + 12 - enable_at % 64 + 128) % 64;
+    w = enable_at + board.cfg.lead + 4;
+    write_reg(BEAM_CFG_BASE + 64 * beam + 4, 32'(w));
+    board.trs_reference[beam] = w;
+    wait_time(enable_at);
+    enable_beams(16'(1 << beam));
+    wait_time(enable_at + 80);
+    read_tap_sums(beam, lead_sums);
+    if (dut_time() > w - 40) begin
+      fail($sformatf("bench: tap sums of beam %0d read until core time %0d, too close to its burst at %0d", beam,
+                     dut_time(), w));
+    end
+    disable_beam(beam);
+
+    nonzero = 0;
+    for (int a = 0; a < 2; a++) begin
+      for (int d = 0; d < 8; d++) begin
+        expect_equal($sformatf("beam state of beam %0d antenna %0d tap %0d in the lead of its second burst", beam, a,
+                               d), first_sums[a][d], lead_sums[a][d]);
+        nonzero |= first_sums[a][d] != 0;
+      end
+    end
+    if (!nonzero) begin
+      fail($sformatf("bench: the first burst of beam %0d left every tap sum at zero", beam));
+    end
+  endtask
+
   // RUN: WINDOWS
   // All four write channels open at once, the SSB windows of beams 10 and 15 in slots 7 and 10 behind the host
   // reserve, and a fifth host window refused. Host window A holds a PSS at slot sample 55, a hypothesis of lane 2,
   // and its search dumps while six TRS bursts end. The carrier integrator is limited to 0x400 with KI_C at 8, so
   // every update with a carrier error of 9 or more in size clamps it. Replica words written during the bursts and
   // at configuration read back, a third SSB beam takes slot 7 again once beam 10's job has freed it, a fourth takes
-  // slot 4 once the reserve frees it, and a last search runs over slot 1.
+  // slot 4 once the reserve frees it, a last search runs over slot 1, and beam 10 opens a second TRS burst.
   task automatic run_windows();
     beam_signal b;
     longint window_a;
@@ -1805,6 +1877,7 @@ module ranging_rx_tb;
     feed_all();
     check_reg(REG_PSS_PEAK, board.model.pss_peak(0), "PSS_PEAK_0 of slot 1");
     check_reg(REG_PSS_PEAK + 4, board.model.pss_peak(1), "PSS_PEAK_1 of slot 1");
+    check_reopened_burst();
     check_sched_counts("at the end");
     check_lane_counts_unchanged();
   endtask
