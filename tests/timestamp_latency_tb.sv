@@ -5,7 +5,6 @@ module timestamp_latency_tb;
   localparam real CORE_NS = 0.8138;
   localparam real LANE_NOMINAL_NS = 4.069;
   localparam real HCLK_NS = 2.5;
-  localparam real LANE1_SKEW_NS = 1.3;           // lane 1 follows lane 0 by a third of a lane cycle
   localparam int  SAMPLES = 640;
   localparam int  RESET_INDEX = 12;              // lane resets released as unit interval 0 of this sample starts
   localparam int  SYNC_EVERY = 37;
@@ -43,11 +42,23 @@ module timestamp_latency_tb;
   logic        strm_valid;
   logic [15:0] scan_out;
 
-  // Lane 1 carries the same samples as lane 0, a fixed time later, so both lanes take the same timestamps
-  assign #(LANE1_SKEW_NS) rx1_clk = rx0_clk;
-  assign #(LANE1_SKEW_NS) rx1_data = rx0_data;
-  assign #(LANE1_SKEW_NS) rx1_frame = rx0_frame;
-  assign #(LANE1_SKEW_NS) rx1_rst_n = rx0_rst_n;
+  // Lane 1 carries the same samples as lane 0, a fixed time later, so both lanes take the same timestamps. The
+  // delays are transport delays, since an inertial delay above half a lane cycle would swallow every clock pulse.
+  real        lane1_skew_ns = 1.3;               // +lane1_skew_ns=NS, default a third of a lane cycle
+  logic       lane1_clk = 1'b0;
+  logic [2:0] lane1_data = '0;
+  logic       lane1_frame = 1'b0;
+  logic       lane1_rst_n = 1'b0;
+
+  always @(rx0_clk) lane1_clk <= #(lane1_skew_ns) rx0_clk;
+  always @(rx0_data) lane1_data <= #(lane1_skew_ns) rx0_data;
+  always @(rx0_frame) lane1_frame <= #(lane1_skew_ns) rx0_frame;
+  always @(rx0_rst_n) lane1_rst_n <= #(lane1_skew_ns) rx0_rst_n;
+
+  assign rx1_clk = lane1_clk;
+  assign rx1_data = lane1_data;
+  assign rx1_frame = lane1_frame;
+  assign rx1_rst_n = lane1_rst_n;
 
   ranging_rx dut (
     .rx0_clk    (rx0_clk),
@@ -303,6 +314,8 @@ module timestamp_latency_tb;
   int  consumed [2];
   int  last_consumed [2];
   int  learning_misses [2];
+  int  first_taken [2];
+  bit  no_learning_miss;                         // +no_learning_miss: a lane must be ready from its learning on
   int  periods;
   int  period_cycles;
   int  period_count [3];                         // 19, 20 and 21 to 24 cycles
@@ -334,6 +347,10 @@ module timestamp_latency_tb;
         index[lane] = -1;
         if (was_synced[lane] && !was_ready[lane] && consumed[lane] == 0) begin
           learning_misses[lane]++;
+          if (no_learning_miss) begin
+            fail($sformatf("lane %0d missed core time %0d between learning and its first ready word", lane,
+                           core_time));
+          end
         end else if (was_synced[lane] && !was_ready[lane]) begin
           fail($sformatf("lane %0d live without a ready word at core time %0d", lane, core_time));
         end
@@ -356,10 +373,13 @@ module timestamp_latency_tb;
           end
           note_constant((ui7_time[index[lane]] - release_time) / lane_ns - 4.0 * real'(head[lane][55:24]),
                         $sformatf("lane %0d read of sample %0d", lane, index[lane]));
-          arrival = (start - ui7_time[index[lane]] - lane * LANE1_SKEW_NS) / CORE_NS;
+          arrival = (start - ui7_time[index[lane]] - lane * lane1_skew_ns) / CORE_NS;
           arrival_min = arrival < arrival_min ? arrival : arrival_min;
           arrival_max = arrival > arrival_max ? arrival : arrival_max;
           run_slots_read[lane][was_rptr[lane][2:0]] = 1'b1;
+          if (consumed[lane] == 0) begin
+            first_taken[lane] = index[lane];
+          end
           last_consumed[lane] = index[lane];
           consumed[lane]++;
         end
@@ -434,8 +454,12 @@ module timestamp_latency_tb;
     int cover_count;
     int run_failures;
     int pairs [2];
+    int misses;
+    int drops;
 
     failures = 0;
+    no_learning_miss = $test$plusargs("no_learning_miss");
+    void'($value$plusargs("lane1_skew_ns=%f", lane1_skew_ns));
     for (int index = 0; index < SAMPLES; index++) begin
       index_of[word_of(index)] = index;
     end
@@ -445,7 +469,8 @@ module timestamp_latency_tb;
     $display("(least, most), most words in a FIFO, periods of 19, 20 and 21 to 24 cycles, periods missed");
     $display("between learning and the first ready word (lanes 0 and 1), core cycles from the last bit to the");
     $display("period start that takes the sample (least, most), lane offset, and lane cycles from the reset");
-    $display("release to the last bit less 4 per count (least, most).");
+    $display("release to the last bit less 4 per count (least, most). Lane 1 follows lane 0 by %.3f ns.",
+             lane1_skew_ns);
     $display("   ppm phase dl  wr0  wr1 tk0 tk1 sw sr pr0 pr1 e- e+ dp p19 p20 p21 ml0 ml1  arr-  arr+ off     c-     c+");
     for (int run = 0; run < RUNS; run++) begin
       run_failures = failures;
@@ -491,12 +516,14 @@ module timestamp_latency_tb;
           wait (sent == RESET_INDEX);
           probing = 1;
           // A lane that missed periods between learning its offset and its first ready word must show each of
-          // them as missing, late and dropped, and nothing else
+          // them as missing and late, and nothing else. It dropped every word from the sync sample that it learned
+          // on to its first word taken. With +no_learning_miss every counter must read 0.
           wait (sent == SAMPLES - 16);
           for (int register = 0; register < 4; register++) begin
             access(LANE0_COUNTS + 16'(4 * register), 1'b0, 32'd0, data);
-            expected = register < 2 ? {16'(learning_misses[register % 2]), 16'(learning_misses[register % 2])}
-                                    : 32'(learning_misses[register % 2]);
+            misses = no_learning_miss ? 0 : learning_misses[register % 2];
+            drops = no_learning_miss ? 0 : first_taken[register % 2] % SYNC_EVERY;
+            expected = register < 2 ? {16'(misses), 16'(drops)} : 32'(misses);
             if (data != expected) begin
               fail($sformatf("lane %0d %s register reads %h, not %h", register % 2,
                              register < 2 ? "COUNTS" : "ERRORS", data, expected));
