@@ -51,6 +51,8 @@ LANE_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREAD
 TIMESTAMP_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top timestamp_latency_tb
 # $(call TIMESTAMP_NETLIST_SIM_RUN,DIR) reads the netlist's probe list from DIR
 TIMESTAMP_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -DNETLIST -I$(1) --top timestamp_latency_tb
+# $(call CORE_RESET_NETLIST_SIM_RUN,DIR) reads the netlist's probe list from DIR
+CORE_RESET_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -DNETLIST -I$(1) --top core_reset_pulse_tb
 RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top reset_x_tb
 SCAN_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --top scan_shift_tb
 UNIT_SIM_RUN = $(SIM) sim --seed 1
