@@ -25,8 +25,8 @@ waiting, and every sample was written 1.50 lane cycles after its last bit.
 
 The second bench (``tests/timestamp_latency_tb.sv``) drives the whole receiver
 at its lane pins and follows each sample to the core's sample time. Both lanes
-carry the same samples, lane 1 1.3 ns behind lane 0, with a sync sample every
-37. Each of 16 runs resets the receiver, enables both lanes through CTRL over
+carry the same samples, lane 1 1.3 ns behind lane 0 unless ``+lane1_skew_ns``
+sets another delay, with a sync sample every 37. Each of 16 runs resets the receiver, enables both lanes through CTRL over
 the bus, releases the lane resets as sample 12 starts and sends 640 samples.
 The runs differ in the lane rate, the phase of ``clk_core`` at the start, and
 the delay of the core reset release, which moves the period boundaries against
@@ -61,7 +61,9 @@ and the two samples taken at each period start. It requires:
   write edge) written on each lane, for each sign of the rate offset, and all
   8 slots written and read in each run;
 * the lane counters (COUNTS, ERRORS) read over the bus near the end to show
-  nothing but the periods missed at learning (below).
+  nothing but the periods missed at learning (below) as missing and late, and
+  the words from the sync sample that the lane learned on to its first word
+  taken as dropped.
 
 The constant follows from the reset synchronizer, which lets the lane go at the
 second rising edge after the release, the one that takes unit interval 2 of
@@ -71,7 +73,7 @@ release (38.75 ``clk_core`` cycles at the nominal rate). The sample is written
 1.50 lane cycles after its last bit, and the core time of the period that takes
 it is ``ts`` less the offset.
 
-All 16 runs passed, on the RTL and on the routed netlist of run r08 (frozen RTL, commit ``1de33ce``)
+On release 1.0, all 16 runs passed, on the RTL and on the routed netlist of run r08 (frozen RTL, commit ``1de33ce``)
 (``LANE_NETLIST`` set to its ``final.v``), whose printed results are identical. On the routed netlist of r10
 they passed again, and the netlist's bad input failed (3.9 minutes for both with 4 threads).
 The constant was 7.75 lane cycles in every run, and all 20,032 writes came 2
@@ -102,7 +104,8 @@ decisions for 3 cycles after its own learning as well, and the period started
 without it. Lane 1 was zero for that period, its sync word was dropped in the
 next, and LANE1_COUNTS read missing 1 and dropped 1, and LANE1_ERRORS late 1.
 The bench accepts such periods only between a lane's learning and its first
-ready word, prints them, and requires the counters to show exactly them.
+ready word, prints them, and requires the counters to show exactly them. ECO 1
+fixes this (below).
 
 There are two bad inputs. The patch that delays the write and the entry by one
 edge fails both benches: the first at 3 edges (2.50 cycles) for every sample,
@@ -120,15 +123,90 @@ With 4 threads, ``make lane-latency`` and its twin took about 5 s each, and
 ``make lane-latency-netlist`` and its twin 84 to 111 s each over four runs,
 compilation included.
 
+ECO 1
+~~~~~
+
+``make lane-latency-eco`` runs the second bench twice on the RTL of ECO 1 (the
+patched copy that ``make eco-rtl`` makes). The first pass is the 16 runs above
+with ``+no_learning_miss``, under which a lane must be ready at the first period
+start after it learns. A period missed between learning and the first ready
+word fails, and the four lane counter registers must read 0. We ran it at the
+working tree of 2026-12-23. All 16 runs passed, with no period missed at
+learning on either lane and every counter at 0:
+
+============ ================ ================= ====== ==================== ==========================
+lane rate    written, taken   periods of 19,    most   last bit to period   periods missed at learning
+             per lane         20, 21 to 24      words  start (core cycles)
+============ ================ ================= ====== ==================== ==========================
++-100 ppm    626, 602         0, 5,019, 3       2      14.89 to 29.36       none
++-1000 ppm   626, 601 to 602  0, 2,498, 11      2      14.27 to 37.06       none
++-10000 ppm  626, 601 to 602  172, 2,160, 176   3      12.58 to 51.03       none
+============ ================ ================= ====== ==================== ==========================
+
+The other rules held as before (constant 7.75 lane cycles, every write 2 rising
+edges after unit interval 6, 64 of 64 slot and phase pairs). In a copy of the
+bench that printed each learning, lane 1 learned from lane 0's sync sample of
+the coming period in 13 runs, in the three runs above at ``c`` = 20 to 23, and
+was ready at once, so the period that followed took its sync word.
+
+The bad input of the new rule is release 1.0 itself. We ran the bench by hand
+on release 1.0's RTL with ``+no_learning_miss``, and exactly the 3 runs above
+failed, each with the missed period and LANE1_COUNTS and LANE1_ERRORS reading
+0x00010001 and 0x00000001 instead of 0 (9 failures). ``make lane-latency`` does
+not set the plusarg, and at the same working tree it passed and printed the same
+table as before the bench change, and its twin failed as before.
+
+Lane 1 learns from lane 0's sync sample at age 0 in every one of those runs, so
+the patch's age test is never exercised there, and a copy without it
+(``learn && use_other`` alone) passes them. The second pass therefore sets
+``+lane1_skew_ns=20``, which puts lane 1 more than a sample (16.28 ns) behind
+lane 0. Lane 0 learns and takes its sync sample first, and lane 1 learns from
+it at age 1 (14 runs) or 2 (2 runs), at ``c`` = 4 to 19. By the
+specification (FIFO read and pairing) lane 1 must then drop its sync word, and
+it misses periods while it catches up, so this pass runs without
+``+no_learning_miss``. All 16 runs passed. Lane 1 missed 1 to 5 periods at
+learning in every run (49 in all) and took 594 to 599 words, lane 0 took 601,
+and the counters showed exactly the misses and the words dropped. The same pass
+by hand on release 1.0's RTL passed with an identical table, as it should,
+since the patch changes only learning at age 0.
+
+``make lane-latency-eco-fails`` has two bad inputs on the patched copy, each of
+which must fail with the bench's FAIL line:
+
+* ``tests/cases/lane_write_late.patch`` on ``lane_rx.sv``, in the first pass. It
+  failed with all 1,252 writes of every run at 3 edges, as on release 1.0.
+* ``tests/cases/learn_ready_any_age.patch`` removes the age test, in the second
+  pass. 6 of 16 runs failed (55 failures). In each, lane 1's stale sync word was
+  marked ready and taken at the next period, with the wrong timestamp and paired
+  with the next sample of lane 0, and lane 1 then missed 4 or 5 periods (first
+  failure: lane 1 sample 37, timestamp 24, core time 39, at 672.0 ns).
+
+``make lane-latency-eco-netlist`` runs both passes on the ECO's routed netlist
+(``LANE_ECO_NETLIST``, by default ``build/eco1/final.v``). At the working tree
+of 2026-12-23 both passed, and their printed results were identical line for
+line to the RTL's. ``make lane-latency-eco-netlist-fails`` swaps lane 0's
+write pointer bits in that netlist as above and runs the first pass. Every run
+failed (164 failures), first with lane 0 slot 2 holding no sample that was sent,
+at 288.5 ns, as on release 1.0's netlist.
+
+With 4 threads, ``make lane-latency-eco`` and its twin took about 7 s each, and
+``make lane-latency-eco-netlist`` 200 s for both passes and its twin 72 s,
+compilation included, on a machine shared with other simulations.
+
+Not covered
+~~~~~~~~~~~
+
 The benches do not cover:
 
 * timing. The netlist runs without delays (no SDF), and metastability is not
   modelled, so each synchronizer passes a clean value after 2 or 3 edges.
 * a full FIFO (at most 3 words were seen at the core), a lane or core reset in
   traffic, a lane disabled or enabled in traffic, or a sync mismatch.
-* the rate of 20 ppm itself, a lane skew other than 1.3 ns, lane 1 ahead of
-  lane 0, or another release point of the lane reset (the constant depends on
-  it).
+* the rate of 20 ppm itself, a lane skew other than 1.3 ns and 20 ns (ECO 1's
+  second pass), lane 1 ahead of lane 0, or another release point of the lane
+  reset (the constant depends on it).
+* the age test of ECO 1 in the first pass, which a copy without the test
+  passes. Only the second pass fails that copy.
 * the broadcast and decimators after the samples taken.
 
 The netlist bench reads register bits inside the netlist by name and takes each
@@ -210,95 +288,331 @@ Core reset pulse
 ----------------
 
 ``make core-reset-pulse`` runs the whole receiver in the simulator with the
-clocks of the AHB release bench and ``hresetn`` held high. Each trial makes one
-AHB write, pulses ``core_rst_n`` once, waits 40 ``hclk`` cycles and reads the
-word back. Half of the writes go to CP_LEN, which the core reset sets to 18, so
-a written value found there was written after the reset. We call such a write
-a replay. The other half go to word 0 of ``u_dmrs_rep_0``, which the reset keeps,
-and show whether the write was carried out at all. That word gets a fresh value
-before each trial, and its other half must not change.
+clocks of the AHB release bench. Each trial makes one AHB access, pulses
+``core_rst_n``, ``hresetn`` or both once around it, waits 40 ``hclk`` cycles and
+reads back what the access changed. There are seven accesses:
 
-There are 15 pulse widths from 0.4 to 12 ns, with 240 trials for each target at
-each width and a fixed seed. The address phase is taken at a fixed ``hclk``
-edge. Half of the trials draw the pin fall from 10 ns before it to 15 ns after
-it. The other half draw it within 0.25 ns after an ``hclk`` edge, from one edge
-before the address phase to two after, where the AHB side sees the reset
-latest. The bench fails on a replay at or above a bound (``+bound_ns``, 4.5 ns
-by default) and on any outcome that the interface notes rule out:
+=================== ========================================================
+access              seen in the registers after the trial
+=================== ========================================================
+CP_LEN write        the written value, where the core reset sets 18
+DMRS word write     word 0 of ``u_dmrs_rep_0``, which the reset keeps; it gets
+                    a fresh value before each trial, and its other half must
+                    not change
+PSS_CTRL write      STATUS bit 0, since a search of one pass outlasts the
+                    trial
+SEARCH_CTRL write   STATUS bits 5:2, since a host window keeps its write
+                    channel busy
+MEAS_LO read        nothing (see below)
+CP_LEN read         nothing; CP_LEN is written with 19 to 63 before the trial
+DMRS word read      nothing; the word is written with a fresh nonzero value
+                    before the trial
+=================== ========================================================
 
-* an address phase from the pin fall to the third ``hclk`` edge after the rise
-  that ends OKAY or has an effect;
-* a pending write that ends OKAY and is found in CP_LEN after the reset, or is
-  missing from the memory word;
-* at the fourth edge after the rise a response that does not match the effect,
-  and from the fifth edge on anything but OKAY with the write done.
+The core reset clears CP_LEN, the search and the windows, so an effect found
+after a trial with a core reset was made after that reset. A trial with
+``hresetn`` alone starts with a core reset of 20 ns and 30 idle ``hclk``
+cycles, so that the registers start from their reset values there too.
 
-We ran it on the frozen RTL at commit ``02be275``. The CP_LEN trials gave:
+The bench also keeps a log of the accesses that the core side carries out. Each
+such access raises one unit request of the register bank, or its local done
+flag, for one cycle, at the edge at which a register write takes effect. The log
+keeps that ``clk_core`` edge with the captured address and direction. An access
+counts as carried out after a reset when its entry comes after the edge at which
+the core side saw the reset. That is any edge after a ``core_rst_n`` fall, and
+any edge after the 4th ``clk_core`` edge after an ``hresetn`` fall (the 5th in
+the later-edge mode), because the core side sees ``hresetn`` at its 2nd or 3rd
+edge and an access that it took by then takes effect one edge later. The
+register effects must agree with the log. A DMRS write that the core side took
+up to 8 ``clk_core`` edges before a core reset may be lost to the reset before
+it reaches the memory. The bench counts such writes and accepts them, as the
+specification allows a pending access to be carried out before the reset or not
+at all.
 
-======== ====== ======= ========= =================== ============ ============
-pulse    OKAY   ERROR   replays   of these, address   OKAY, reset  OKAY, found
-                        (ERROR)   phase after fall    later        after reset
-======== ====== ======= ========= =================== ============ ============
-0.4 ns   45     195     169       40                  30           4
-0.8 ns   41     199     168       43                  31           2
-1.2 ns   44     196     165       37                  35           0
-1.6 ns   38     202     156       43                  32           0
-2.0 ns   41     199     154       28                  36           0
-2.5 ns   35     205     144       41                  35           0
-3.0 ns   36     204     132       25                  36           0
-3.5 ns   38     202     98        25                  38           0
-4.0 ns   35     205     12        2                   35           0
-4.25 ns  37     203     0         0                   37           0
-4.5 ns   34     206     0         0                   34           0
-5.0 ns   39     201     0         0                   39           0
-6.0 ns   35     205     0         0                   35           0
-8.0 ns   40     200     0         0                   40           0
-12.0 ns  39     201     0         0                   39           0
-======== ====== ======= ========= =================== ============ ============
+The log is also checked against the core side's own view of ``hresetn`` (the
+output of its synchronizer in ``clk_core``). The access of every entry was taken
+one edge earlier, and that edge must have sampled ``hresetn`` released. An access
+that the core side had not taken before it saw ``hresetn`` must be dropped.
+Release 1.0 could still take one at the first edge that sampled the reset, and
+carried it out although it never acknowledged it.
 
-The widest pulse with a replay was 4.0 ns, and no pulse of 4.25 ns or more gave
-one, so the default bound is 4.5 ns. This matches the edge counts. The core side
-takes a request again from the fifth ``clk_core`` edge after the rise (more
-than 3.25 ns later), and the AHB side drops it at the third ``hclk`` edge after
-the fall (at most 7.5 ns later), so replays end at 4.24 ns. No memory write that
-ended OKAY was lost, and every address phase from the fourth edge after the rise
-behaved as the interface notes give it.
+A MEAS_LO read carried out after a core reset always meets an empty FIFO,
+because the same reset empties it and no beam is enabled afterwards. A replayed
+read therefore pops no word and leaves MEAS_HI and MEAS_COUNT at 0, and nothing
+shows in the registers. We did not fill the FIFO from the ports, which would
+take a tracked beam and a whole burst after every reset and still show nothing,
+since the reset clears the word anyway. The bench counts the MEAS_LO reads that
+reach the measurement unit in the log instead.
 
-The run fails, and both of its failures are listed misses of the frozen RTL:
+Every read that ends OKAY must return the value that its register held when the
+core side carried it out. That is 0 for MEAS_LO, and the value written before
+the trial for the DMRS word, which the core reset keeps. For CP_LEN it is the
+value written before the trial, or 18 when the log places the read after the
+core reset (either one for a read carried out on both sides of it). In
+particular an OKAY read across a core reset must never return 0 in place of the
+data. An ``hresetn`` that falls before the AHB side ends the data phase clears
+``hrdata``, so such a read is judged only when it ended before that fall.
 
-* 284 CP_LEN writes and 311 memory writes whose address phase came at the first
-  ``hclk`` edge after the pin fell (up to 2.499 ns after it, during the pulse or
-  after a short one) ended with ERROR and were carried out after the reset. The
-  interface notes give such an access ERROR with no effect.
-* 6 CP_LEN writes at 0.4 and 0.8 ns, with the pin falling 7.52 to 8.40 ns after
-  the address phase, ended OKAY and were found after the reset, where the notes
-  have them take effect before it and CP_LEN read 18.
+There are four kinds of trial at 17 pulse widths, 0.4, 0.8, 1.2, 1.6, 2.0, 2.5,
+3.0, 3.5, 4.0, 4.25, 4.5, 5.0, 6.0, 6.5, 7.0, 8.0 and 12.0 ns. A run makes
+23,800 trials with a fixed seed.
 
-Both have one cause. The core side takes requests again from its fourth cycle
-after the release, which assumes that the AHB side drops its request within one
-``hclk`` period of the fall. It drops it only at the third ``hclk`` edge after
-the fall, or at the acknowledge that it sees first.
+==================== ================== =====================================================
+kind                 trials per width   pulses
+==================== ================== =====================================================
+``core_rst_n`` alone 128 per access     one
+``hresetn`` alone    24 per access      one, after the core reset above
+both at once         24 per access      one on each pin, same fall and rise
+both staggered       24 per access      ``hresetn`` falls up to 0.9 widths before or after
+                                        ``core_rst_n``, so that the pulses overlap
+==================== ================== =====================================================
+
+The address phase is taken at a fixed ``hclk`` edge. Half of the trials draw the
+first pin fall from 10 ns before it to 15 ns after it. The other half draw it
+within 0.25 ns after an ``hclk`` edge, from one edge before the address phase to
+two after, where the AHB side sees a core reset latest. The CP_LEN and DMRS
+reads split their trials in three instead. The third part draws the fall while
+the acknowledge crosses back, from three ``hclk`` cycles before the end of the
+shortest data phase to the end of the longest. The bench measures these data
+phases at the start of the run with 32 reads of each register and no reset (6
+cycles for CP_LEN and 7 to 8 for the DMRS word at the earlier edge).
+
+The rules come from the specification's table (Handshake across a reset) and
+the interface notes' table of first accesses (Resets of one domain), with the
+edges counted after each pin rise:
+
+* an access whose address phase came before the first pin fall is never carried
+  out after the reset; if it ended OKAY, it was carried out exactly once;
+* an address phase from the first fall to the 3rd ``hclk`` edge after
+  ``core_rst_n`` rose, or to the 2nd after ``hresetn`` rose, ends with a
+  two-cycle ERROR and has no effect;
+* at the next edge, the response matches the effect (OKAY with the access
+  carried out once, or ERROR with nothing done);
+* from the edge after that, OKAY with the access carried out once;
+* no access is carried out twice, every data phase ends within 16 ``hclk``
+  cycles, and no replay comes at a pulse of ``+bound_ns`` (4.5 ns by default) or
+  wider;
+* every OKAY read returns its register's value, as above;
+* the core side takes no access at an edge at which it has seen ``hresetn``.
+
+We call an access carried out after a reset whose address phase came before the
+AHB side saw that reset end a replay. An ``hresetn`` ends an access that is
+pending at its fall with an idle bus (interface notes, "``hresetn`` alone"), so
+the response of such an access is not judged, only its effect.
+
+Later edge
+~~~~~~~~~~
+
+With ``+late_edges`` every synchronizer on the handshake path takes each change
+one edge of its clock later than in the RTL. These are the four reset
+synchronizers of ``core_rst_n`` and ``hresetn`` in ``clk_core`` and ``hclk``, and
+the request and acknowledge synchronizers. ``+late_edges=hclk`` and
+``+late_edges=clk_core`` do this on one side only. The bench forces the first
+stage of each synchronizer to the value that it would hold one edge later, as if
+that stage had gone metastable at every change and settled to the old value:
+
+* the first stage of a domain's own reset synchronizer is held low for one more
+  edge after the pin rises, and is still cleared at once when the pin falls;
+* the first stage of a partner reset synchronizer follows a copy of itself
+  delayed by one edge, so that both the fall and the rise reach the second stage
+  one edge later;
+* the first stage of the request or acknowledge synchronizer takes the level
+  that its input had one edge earlier, and is cleared with its handshake reset.
+
+Every run measures, for each synchronizer, the edges of the receiving clock
+from each change at its input until its output follows, and fails unless each
+count is the one that its mode gives. Every run below measured exactly these:
+
+======================= =================== ===================
+synchronizer            earlier edge        later edge
+                        (fall, rise)        (fall, rise)
+======================= =================== ===================
+own reset               0, 2                0, 3
+partner reset           2, 3                3, 4
+``hs_req``, ``hs_ack``  2, 2                3, 3
+======================= =================== ===================
+
+The own reset synchronizers are those of ``core_rst_n`` in ``clk_core`` and of
+``hresetn`` in ``hclk``, and the partner ones are the other way round. The
+counts are the interface notes' (Resets of one domain), with the earlier and
+the later of each pair. For a netlist the bench finds the first stages by
+name and forces their QN outputs.
+
+Release 1.0
+~~~~~~~~~~~
+
+``make core-reset-pulse`` runs on release 1.0's RTL with every synchronizer at
+its earlier edge. We ran it at the working tree of 2026-12-23, and it fails, a
+listed miss of release 1.0. The trials with ``core_rst_n`` alone gave the
+replays below for each access, and of all of them those whose address phase came
+after the pin fall and those that had ended OKAY. The last column counts the
+OKAY reads that returned 0 in place of the register's value:
+
+========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
+pulse      trials OKAY  CP_LEN DMRS  PSS_CTRL SEARCH_CTRL MEAS_LO CP_LEN DMRS   of these, of these, read 0
+                        write  write                              read   read   in reset  OKAY
+========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
+0.4 ns     896    207   92     108   93       98          93      70     86     143       33        61
+0.8 ns     896    209   92     102   86       96          92      61     79     156       9         63
+1.2 ns     896    210   90     99    93       83          87      61     79     129       4         57
+1.6 ns     896    195   87     89    86       86          88      56     78     130       0         62
+2.0 ns     896    179   80     92    81       91          89      60     69     114       0         53
+2.5 ns     896    179   80     88    78       77          77      49     62     134       0         53
+3.0 ns     896    181   78     71    75       71          74      53     54     119       0         61
+3.5 ns     896    173   56     57    51       53          53      38     39     94        0         55
+4.0 ns     896    177   11     9     10       9           19      12     6      17        0         52
+4.25-12 ns 7,168  1,387 0      0     0        0           0       0      0      0         0         473
+========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
+
+The run failed on 3,300 pending accesses that ended with ERROR and were carried
+out after the reset, 1,036 address phases after the pin fall with an effect (the
+latest 2.499 ns after the fall, so all at the first ``hclk`` edge), 46 OKAY
+accesses carried out after the reset (pin fall 7.521 to 13.135 ns after the
+address phase) and 601 accesses carried out twice. Every access kind replayed,
+the commands and the reads as often as the register write. The 8,568 trials
+with ``hresetn`` alone or with both resets gave no replay at any width, since
+the AHB side drops its request at the first ``hclk`` edge of its own reset.
+
+The two newer rules failed too:
+
+* 1,014 OKAY reads returned 0 in place of the register's value, 990 with
+  ``core_rst_n`` alone at every width and 24 with staggered pulses. The three
+  that the log shows ended their data phase 5.3 to 7.2 ns after the pin fall.
+  The acknowledge was already crossing, so the read ended OKAY before the AHB
+  side saw the reset, while the reset had cleared ``hs_rdata`` at the next
+  ``clk_core`` edge. Of 1,838 OKAY reads of CP_LEN and the DMRS word with a pin
+  fall in their data phase, 1,014 returned 0.
+* 301 accesses were taken by the core side at an edge at which it had already
+  seen ``hresetn``.
+
+Widths from 4.25 ns up had no replay but failed on the read data.
 
 The twin, ``make core-reset-pulse-fails``, runs with ``+bound_ns=2.0`` and must
-fail with the bound's count line, since the plain run fails on the misses too.
-It found 540 replays from 2.0 to 4.0 ns. Each target took about 18 s,
-compilation included.
+fail with the bound's count line. It found 1,972 replays from 2.0 to 4.0 ns.
+Each of the two took about 1 minute, compilation included.
 
-A copy of the bench with only the six widths from 4.25 ns up, which is not
-committed, passed every rule in 2,880 trials. The integration notes therefore
-ask for pulses of at least 10 ns, which also covers the later synchronizer edge
-at both sides.
+Two runs of the bench on release 1.0's RTL by hand, with ``+late_edges`` and
+with ``+late_edges=hclk`` (not make targets), show what the later edge adds.
+They were made before the bench had its two reads, with five accesses and
+17,000 trials, and the first row is the earlier-edge run of that bench. Replays
+then reached 6.5 ns, and none came at 7.0 ns or wider:
+
+=================== ======== ======== ============ ========= ======= ======
+run                 replays  widest   replays at   in reset  OKAY    twice
+                                      the widest
+=================== ======== ======== ============ ========= ======= ======
+earlier edge        3,383    4.0 ns   48           845       14      390
+later edge          6,312    6.5 ns   44           1,740     187     612
+later edge, hclk    6,266    6.5 ns   39           1,734     181     914
+=================== ======== ======== ============ ========= ======= ======
+
+This bears out the 6.7 ns that the edge counts gave for the later edge at the
+AHB side, and the 10 ns that the integration notes ask for.
+
+Patched RTL
+~~~~~~~~~~~
+
+``make core-reset-pulse-eco`` runs the same bench on the RTL of ECO 1 (the
+patched copy that ``make eco-rtl`` makes) three times: with every synchronizer at
+its earlier edge, with every one at its later edge, and with the later edge on
+the ``hclk`` side only, which leaves the AHB side's request up longest against
+the earliest release of the core side. We ran it at the working tree of
+2026-12-23, and all three runs passed, each with no replay at any width:
+
+==================== ======= ============= ======== =============== ============ ============
+run                  trials  OKAY, core    replays  longest data    DMRS writes  OKAY reads
+                             reset alone            phase (hclk)    cut by reset across a
+                                                                                 pin fall
+==================== ======= ============= ======== =============== ============ ============
+earlier edge         23,800  3,122         0        10              349          1,872
+later edge           23,800  3,043         0        10              268          1,627
+later edge, hclk     23,800  3,142         0        10              339          1,993
+==================== ======= ============= ======== =============== ============ ============
+
+Every rule held in every trial, and the register effects agreed with the log.
+Every OKAY read returned its register's value, and the core side took no access
+after it had seen ``hresetn``. The last column counts the OKAY reads of CP_LEN
+and the DMRS word whose data phase the first pin fall met. The three runs took
+about 3 minutes 15 s together, compilation included.
+
+The twin, ``make core-reset-pulse-eco-fails``, has two bad inputs on the patched
+copy, each of which must fail with the bench's FAIL line:
+
+* ``tests/cases/settle_four_cycles.patch`` arms the core side from the 4th
+  cycle again (``settle_count`` at 4 or more), as in release 1.0, and keeps the
+  ``hresetn`` term. In the earlier-edge mode it failed with the same replays as
+  release 1.0 (4,382 up to 4.0 ns: 3,300 pending, 1,036 in the reset, 46 OKAY,
+  601 twice). The read data and ``hresetn`` rules held, since the patch leaves
+  ``hs_rdata`` without a reset and the term in place.
+* ``tests/cases/settle_eleven_cycles.patch`` arms it from the 11th cycle. With
+  ``+late_edges`` it failed on 245 pending accesses and 79 address phases in the
+  reset carried out after it, and 4 carried out twice, at 0.4 and 0.8 ns.
+
+By hand, and before the bench had its two reads, an eleven-cycle copy without
+the ``hresetn`` term passed in the earlier-edge mode and with
+``+late_edges=clk_core``, and failed with ``+late_edges=hclk`` (196 pending
+accesses, 83 in the reset, widest 0.8 ns). A copy armed at the 12th cycle passed
+in all three of the target's modes. So only the later edge at the AHB side finds
+a settle of 11 cycles, and the patched RTL's 16 cycles are 4 cycles, 3.3 ns,
+above the shortest settle that the bench passed. The twin took 2 minutes 10 s.
+
+Netlist
+~~~~~~~
+
+``make core-reset-pulse-eco-netlist`` runs the bench on a routed netlist
+(``NETLIST``, by default ``final.v`` of the ECO's build) with the scan check's
+cell models, at the earlier and then at the later edge, with 16 trials per width
+and access for ``core_rst_n`` alone and 4 for each other kind (3,332 trials). The
+simulator runs with ``THREADS`` threads (4 by default). ``tests/core_reset_probes.tcl``
+finds the logged registers, the synchronizer outputs and the six first stages in
+the netlist by name, as the lane bench does, and fails on any that it does not
+find. The flop that the ECO adds for ``settle_count[3]`` is not among them.
+
+We ran it at the working tree of 2026-12-23 with 4 threads. On the ECO's routed
+netlist both runs passed, and each was identical line for line to a run by hand
+on the patched copy with the same trials:
+
+================ ======= ======== =============== ============ ============
+run              trials  replays  wrong read data DMRS writes  OKAY reads
+                                                  cut by reset across a
+                                                               pin fall
+================ ======= ======== =============== ============ ============
+earlier edge     3,332   0        0               49           238
+later edge       3,332   0        0               40           204
+================ ======= ======== =============== ============ ============
+
+The two took 2 minutes 40 s, compilation included.
+
+On release 1.0's routed netlist (``NETLIST=build/ranging_rx/final.v``) the
+earlier-edge run failed, as on the RTL, and the target stopped there. Its
+results were identical line for line to a run by hand on release 1.0's RTL with
+the same trials: 386 pending accesses and 129 address phases in the reset
+carried out after it, 7 OKAY accesses carried out after it, 52 carried out
+twice, 127 OKAY reads that returned 0 and 51 accesses taken after the core side
+had seen ``hresetn``, widest pulse 4.0 ns. It took 1 minute 27 s. A later-edge
+run by hand on the same netlist, made before the bench had its two reads (2,380
+trials), was again identical to the RTL (552, 223, 21 and 83, widest 6.5 ns),
+with each synchronizer one edge later, which shows that the forcing works in the
+netlist.
+
+Not covered
+~~~~~~~~~~~
 
 The bench does not cover:
 
-* reads, such as MEAS_LO, whose replay would pop a word, or the command
-  registers, whose replay would open a window or start a search;
-* ``hresetn``, and both resets together;
-* metastability. Each synchronizer takes the earlier of its two edges. If the AHB
-  side takes its later edge it drops the request one ``hclk`` period later, and
-  the edge counts then allow replays up to about 6.7 ns;
-* the TRS replicas, the burst buffers, the other units' registers and the
-  netlist.
+* a MEAS_LO read that pops a word across a reset. The FIFO is empty in every
+  trial, so the read data of a pending read with a word waiting is not checked,
+  and a replayed read is seen only in the log. The read data rule is exercised
+  by CP_LEN and the DMRS word only;
+* pulses that the AHB side does not see (below about 0.25 ns), which the RTL
+  without delays always sees. The later edge is taken at every change or at
+  none, per side, so a synchronizer that is late at one change and early at the
+  next is not modelled;
+* timing in the netlist, which runs without delays;
+* the TRS replicas, the burst buffers, the beam registers and the lane resets.
+
+The bench's log reads register bits inside the design, by hierarchical name in
+the RTL and by flop name in a netlist.
 
 Layout checks
 -------------
@@ -558,6 +872,20 @@ interface notes give it. With these changes the second draw caught 26 of 30 and
 coverage checks passed. All three runs are sign-off command runs with
 ``--only``, at commit ``2d83664``.
 
+The windows run now ends with a second burst of one beam. Beam 10 tracks part
+of symbol 0 of a TRS burst and is disabled, and its 16 tap sums are read. It is
+then enabled again with a new reference, 12 samples after a segment close of
+lane 10, so that its second burst opens before the lane closes another segment.
+The tap sums are read again in the lead of that burst, before its first segment
+closes, and must be unchanged. This catches ``corr_lane.sv:137``. The mutant
+dumps a zero segment at the first close of the second burst, and that dump
+carries the *first* flag, which clears the sums. With this change the second
+draw caught 26 of 30 and 16 of 20, and the default draw still caught 28 of 30
+and 16 of 20. The bench and coverage checks passed, and the seven
+runs took 21.1 s together (the windows run simulates 534 µs, 17 µs more than
+before). These are sign-off command runs with ``--only``, on the working tree
+after commit ``78b6286``.
+
 =============================== ================================================
 second-draw survivor            status
 =============================== ================================================
@@ -567,15 +895,16 @@ second-draw survivor            status
 ``corr_lane.sv:96``             caught (windows, PSS on lane 2)
 ``burst_sched.sv:462``          caught (windows, slot reuse)
 ``ahb_slave.sv:126``            caught (held read data)
+``corr_lane.sv:137``            caught (windows, second burst of beam 10)
 ``clock_gate.sv:9``             unreachable: scan enable only
 ``sample_pacer.sv:26``          unreachable: the count never passes 24
 ``window_channel.sv:71``        argued unreachable
 ``burst_sched.sv:380``          argued unreachable
 ``fifo_read.sv:205``            argued unreachable, not proved
-``burst_buffer_port.sv:123``    open
-``burst_buffer_port.sv:45``     open
-``corr_lane.sv:137``            open
-``corr_lane.sv:385``            open, probably unreachable
+``burst_buffer_port.sv:123``    argued unreachable, not proved
+``corr_lane.sv:385``            argued unreachable with ``test_mode`` low, not
+                                proved
+``burst_buffer_port.sv:45``     open: only host read timing moves
 =============================== ================================================
 
 The reasons, briefly:
@@ -593,13 +922,45 @@ The reasons, briefly:
 * In ``fifo_read.sv:205``, a stale ready flag on lane 1 could only be used while
   the lane is enabled. A disable clears the lane's sync and lasts longer than a
   period, and each period start clears the flag.
-* ``burst_buffer_port.sv:123`` selects channel P's macro one cycle early. It
-  shows only if channel P moves to another macro in the cycle after a read.
-* ``burst_buffer_port.sv:45`` only delays channel B reads while another macro
-  is written. The extra zero-segment dumps of ``corr_lane.sv:137`` changed no
-  checked output in the windows or workload runs.
-* For ``corr_lane.sv:385``, the lane reset lasts at least two lane clock edges,
-  which should leave no operand enabled. This was not argued in full for the
-  PSS tag and strobe timing.
+
+``burst_buffer_port.sv:123`` takes the macro of a channel P read from the cycle
+after its grant instead of the cycle of the grant. The macro is bits 3 to 1 of
+the search slot, which changes only when a search starts or at a core reset. A
+search cannot start while channel P reads, because a read needs a running
+search, which holds the busy flag that blocks the start. A core reset in the
+cycle after a grant clears the return pipeline in the same edge, so that read
+never returns. The macro is therefore the same in both cycles whenever a read
+returns, and the read data are used only when one returns. We argue that no
+input reaches an output with this mutant, but this is not proved.
+
+``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
+``test_mode`` low, the lanes take their reset from the second flop of the core
+reset synchronizer, so every core reset covers at least two clock edges, and
+the reset opens the lane clock gate for both. The first edge loads the operand
+enable of the state before the reset into ``mac_valid_q``, but it also sets the
+slot counter to idle, clears the PSS chain tags and clears the eastern strobe
+register that lane 10 uses. At the second edge the lane is therefore in no TRS,
+PSS or beam slot, and ``mac_valid_q`` loads 0, while ``add_valid_q`` is still
+held in reset and so never takes the stale value. Apart from the clock gate
+enable, which the reset forces on anyway, nothing else reads ``mac_valid_q``.
+Only a change of ``test_mode``, which the interface gives as a static pin, could
+shorten the reset to one edge. This is argued, not proved.
+
+``burst_buffer_port.sv:45`` holds a channel B read back in every cycle in which
+the window writer writes any macro, not only the one that B reads. The read is
+then granted in the next free cycle with the same address, and the slot that a
+job reads is never written while the job runs, so the data are the same. The
+writer writes at most four cycles in a row, one for each pending channel, and a
+channel has its next word only eight window samples later. A beam step is ready
+well before its lane's beam slot. A trace of the windows run, taken outside the
+bench, showed every job start in western slot 19 (its window had just ended) or
+slot 4 (the job before it had ended), and every first step ready 10 or more
+cycles before its lane took it. Steps, job results and job ends therefore keep their cycles. What the
+mutant does change is the order of a host read of the same macro. In a cycle
+where B is held back the host read goes first, one core cycle earlier. This can
+change the wait states of that AHB read, and, if the writer writes the word in
+the next cycle, whether the read returns the word from before or after that
+write, which the interface notes leave open. The bench checks neither, so the
+mutant stays open.
 
 The seeds beyond 2 were not tried.
