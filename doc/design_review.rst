@@ -238,9 +238,9 @@ written into the specification and the interface notes.
 Review of ECO 1
 ---------------
 
-The fix for the core reset replay of release 1.0 was given, with the
-requirements and the specification's sections on resets, the handshake and its
-crossings, to a reviewer who had no part in it. Cases were worked edge by edge,
+The fix for the core reset replay of release 1.0 was reviewed before its patch
+was laid out, from the requirements and the specification's sections on resets,
+the handshake and its crossings alone. Cases were worked edge by edge,
 with each synchronizer taking either of its two edges, over ``core_rst_n`` pulses
 of 0.4 to 12 ns, ``hresetn`` alone, both resets together and staggered, reads
 that pop and command writes. They were also run in a stand-alone simulation of

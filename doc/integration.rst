@@ -123,7 +123,9 @@ other side's synchronizer seeing it, and a pending access can then be carried
 out twice (Ranging receiver specification, section "Handshake across a reset").
 Release 1.0 needs ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods),
 because its core side can carry out a pending access again after a shorter
-pulse (Project checks, section "Core reset pulse").
+pulse. At any width, a read whose acknowledge is crossing back when the pin
+falls can end OKAY with data 0, so the host must not trust a read that ends
+around a core reset (Project checks, section "Core reset pulse").
 
 Each reset may be asserted alone. The outcomes at the ports, and the first AHB
 accesses after each release, are given in Ranging receiver interface, section
