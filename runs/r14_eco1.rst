@@ -75,21 +75,29 @@ These are the flow's timer's figures at SS (setup) and FF (hold).
 Benches
 -------
 
-================================== ================================================ ==============================
-bench                              release 1.0                                      ECO 1
-================================== ================================================ ==============================
-``core-reset-pulse``, 23,800       fails: 3,300 pending accesses carried out after  passes in all three modes: no
-trials a mode                      the reset, 1,036 from address phases in the     replay, no wrong read data, no
-                                   reset, 46 OKAY and carried out after, 601       take after ``hresetn``
-                                   twice, 1,014 OKAY reads returning 0, 301 takes
-                                   after ``hresetn``
-``core-reset-pulse``, routed       fails alike (386, 129, 7, 52; 127 reads of 0)   passes, 3,332 trials a mode
-netlist
-``lane-latency`` with              3 of 16 runs miss a period                       16 of 16 pass, counters 0
-``+no_learning_miss``
-``lane-latency``, routed netlist   not run with the new rule                        passes
-four-state reset, scan shift       pass (r13)                                       pass: 16 chains, 3,179 cycles
-================================== ================================================ ==============================
+.. list-table::
+   :header-rows: 1
+   :widths: 25 45 30
+
+   * - bench
+     - release 1.0
+     - ECO 1
+   * - ``core-reset-pulse``, 23,800 trials a mode
+     - fails: 3,300 pending accesses carried out after the reset, 1,036 from address phases in the reset, 46 OKAY
+       and carried out after it, 601 twice, 1,014 OKAY reads returning 0, 301 takes after ``hresetn``
+     - passes in all three modes: no replay, no wrong read data, no take after ``hresetn``
+   * - ``core-reset-pulse``, routed netlist
+     - fails alike (386, 129, 7 and 52; 127 reads of 0)
+     - passes, 3,332 trials a mode
+   * - ``lane-latency`` with ``+no_learning_miss``
+     - 3 of 16 runs miss a period
+     - 16 of 16 pass, every counter 0
+   * - ``lane-latency``, routed netlist
+     - not run with the new rule
+     - passes
+   * - four-state reset, scan shift
+     - pass (r13)
+     - pass: 16 chains, 3,179 cycles
 
 Each ECO bench has a bad input that fails it: a four-cycle and an eleven-cycle settle count, a late FIFO write,
 the learning rule without its age test, and two swapped write-pointer bits in the netlist. The figures and the

@@ -52,6 +52,9 @@ r11      ``149f2bd`` clean clone      sign-off          +18.8       0          +
 r12      ``4fc7ce5``                  ECO               +15.7       0          +16.2     none      0         177,434       44,125 in use, 59%
 r13      ``c98d0a0`` clean clone      sign-off, release +18.8       0          +16.5     none      0 judged  177,434       44,125 in use, 59%
 r13b     ``c98d0a0`` clean clone      sign-off, stopped n/a         n/a        n/a       n/a       n/a       177,434       44,125 in use, 59%
+r14      ``8351bf3`` ECO 1            synthesis         not timed   not timed  n/a       n/a       n/a       145,687       22,372 cells
+r14      ``8351bf3`` ECO 1            ECO, unrepaired   -256.1      -4,834.0   +17.1     none      n/a       not counted   not counted
+r14      ``8351bf3`` ECO 1            ECO               +15.8       0          +17.1     none      0         177,355       44,122 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -67,3 +70,5 @@ Records:
   recorded whole run from a clean checkout (r11).
 * :doc:`r13_release`: release 1.0, the whole run with the release bars from a clean checkout at ``c98d0a0``
   that gave SIGNOFF PASS (r13), and a recorded run beside it that was stopped for memory (r13b).
+* :doc:`r14_eco1`: ECO 1 on release 1.0's routed database: its estimate, the layout stage, the benches and its
+  first whole sign-off run.
