@@ -963,4 +963,44 @@ the next cycle, whether the read returns the word from before or after that
 write, which the interface notes leave open. The bench checks neither, so the
 mutant stays open.
 
+On the RTL of ECO 1 the second draw caught only 25 of 30, because
+``host_port.sv:130`` survived there. The mutant inverts bit 14 of the merge
+register ``rep_wdata`` on its hold path, so the bit toggles in every core cycle
+after the word is loaded. The replica port registers the write enable but not
+the write data, and the macro takes the word one cycle after the grant. A write
+granted after an even number of wait cycles therefore stores bit 14 inverted.
+The bench writes each replica word as a low half followed by a high half, and
+the high-half write merges the low half it reads back. When both writes of a
+pair wait with the same parity, the bit is flipped twice and the word comes out
+right. A monitor of the host port's write state, taken outside the bench, showed
+that on release 1.0 the high half of word 2 of beam 12 waited 3 cycles for a
+lane fetch and its low half none, the only pair of unequal parity. With the
+ECO's later first AHB access, none of the 1,296 replica writes of the windows
+run waited before this change.
+
+The windows run now writes two TRS replica words of beam 13 after reset, before
+any beam is enabled. Each word is written in both halves and then in one half
+alone (the low half of word 0, the high half of word 1), and both words are read
+back. No lane or job reads a replica macro at that point, so every write is
+granted in its first cycle whatever the AHB timing, and the lone half write
+leaves the inverted bit in the word. On the mutant the low halves of both words
+read back with bit 14 wrong. Which of the writes of beam 12 during the bursts
+wait for a lane fetch still depends on the AHB timing.
+
+======================== ====================== ======================
+mutants on ECO 1         before the change      after the change
+======================== ====================== ======================
+second draw              25 of 30, 16 of 20     26 of 30, 16 of 20
+======================== ====================== ======================
+
+The default draw on ECO 1 after the change is a check of the release run of
+both configurations; its figure is in that run's record.
+
+After the change the design, bench and coverage checks passed on the ECO, and
+the bench and coverage checks passed on release 1.0. The seven runs took 20.6 s
+together on the ECO and 20.8 s on release 1.0, and the windows run still
+simulates 534 µs. These are sign-off command runs with ``--only``, on the
+working tree after commit ``622cc90``. The survivors of the second draw on the
+ECO are now the four that also survive on release 1.0 and are argued above.
+
 The seeds beyond 2 were not tried.

@@ -1705,9 +1705,10 @@ module ranging_rx_tb;
   // All four write channels open at once, the SSB windows of beams 10 and 15 in slots 7 and 10 behind the host
   // reserve, and a fifth host window refused. Host window A holds a PSS at slot sample 55, a hypothesis of lane 2,
   // and its search dumps while six TRS bursts end. The carrier integrator is limited to 0x400 with KI_C at 8, so
-  // every update with a carrier error of 9 or more in size clamps it. Replica words written during the bursts and
-  // at configuration read back, a third SSB beam takes slot 7 again once beam 10's job has freed it, a fourth takes
-  // slot 4 once the reserve frees it, a last search runs over slot 1, and beam 10 opens a second TRS burst.
+  // every update with a carrier error of 9 or more in size clamps it. Replica words written during the bursts, at
+  // configuration and one half at a time read back, a third SSB beam takes slot 7 again once beam 10's job has
+  // freed it, a fourth takes slot 4 once the reserve frees it, a last search runs over slot 1, and beam 10 opens a
+  // second TRS burst.
   task automatic run_windows();
     beam_signal b;
     longint window_a;
@@ -1726,6 +1727,17 @@ module ranging_rx_tb;
     bring_up(1, 6);
     check_host_memories("after reset");
     snapshot_counts();
+
+    // single-half rewrites of TRS replica words of beam 13, with no lane reading the macro
+    // Each word is written in both halves and then in one half alone. A fault in the merge register can flip the
+    // same bit on both writes of a pair and cancel out, whereas a lone half write leaves it in the word.
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13), 32'h3C5A_96F0);
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13) + 4, 32'hC3A5_690F);
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13 + 1), 32'h0F69_A5C3);
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13 + 1) + 4, 32'hF096_5A3C);
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13), 32'h5A3C_F096);
+    write_reg(TRS_REPLICA_BASE + 8 * (16 * 13 + 1) + 4, 32'hA5C3_0F69);
+    check_trs_replica(13, 1, 2);
 
     write_reg(REG_REQ_SHIFT, 3);
     write_reg(REG_CP_LEN, 8);
@@ -1794,8 +1806,8 @@ module ranging_rx_tb;
     if (search_start < window_a + 4 * (8 + 256) * 8 + 40) begin
       fail($sformatf("bench: search at %0d would start before window A is written", search_start));
     end
-    // TRS replica words of beam 12, which is never enabled, written while the lanes read the same macro, so each
-    // write waits for a free cycle
+    // TRS replica words of beam 12, which is never enabled, written while the lanes read the same macro
+    // Which of these writes wait for a free cycle depends on the AHB timing.
     wait_time(w + 64);
     for (int u = 0; u < 8; u++) begin
       write_reg(TRS_REPLICA_BASE + 8 * (16 * 12 + u), stim.rng.next());
