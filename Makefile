@@ -672,6 +672,28 @@ eco-function: eco-rtl
 eco-signoff-run: $(ECO_DIR)/final.gds eco-rtl
 	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_$(ECO)
 
+# The hand-off views of the ECO's routed database, written as for release 1.0 into the ECO's own folder.
+.PHONY: eco-handoff
+ECO_HANDOFF := $(ECO_DIR)/handoff
+
+eco-handoff: $(ECO_DIR)/final.gds
+	@mkdir -p $(ECO_HANDOFF)
+	cp $(ECO_DIR)/final.def $(ECO_HANDOFF)/$(DESIGN).def
+	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/$(DESIGN).v
+	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/$(DESIGN).gds
+	for view in SS FF; do \
+	  HANDOFF_VIEW=$$view HANDOFF_DIR=$(ECO_HANDOFF) FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_SDC=constraints/func.sdc \
+	    $(PNR_RUN) $(ECO_DIR)/logs/7_handoff_$$view.log flow/handoff.tcl > /dev/null || exit 1; \
+	  $(PNR_CHECK_LOG) $(ECO_DIR)/logs/7_handoff_$$view.log || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_VIEW=sdc HANDOFF_DIR=$(ECO_HANDOFF) FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_SDC=constraints/$$mode.sdc \
+	    $(PNR_RUN) $(ECO_DIR)/logs/7_handoff_$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
+	  $(PNR_CHECK_LOG) $(ECO_DIR)/logs/7_handoff_$$mode.log || exit 1; \
+	done
+	ls -l $(ECO_HANDOFF)
+	$(MAKE) --no-print-directory handoff-sdc ROUTED_DEF=$(ECO_DIR)/final.def HANDOFF=$(ECO_HANDOFF) LAYOUT_CHECKS=$(ECO_DIR)/checks
+
 # The benches of the ECO: the core reset pulses and the lane latency on the patched RTL and the ECO's netlist.
 .PHONY: eco-bench-checks
 eco-bench-checks: core-reset-pulse-eco core-reset-pulse-eco-fails core-reset-pulse-eco-netlist lane-latency-eco \
