@@ -540,8 +540,9 @@ include checks/checks.mk
 # Release 1.0's layout rebuilt to GDS and the ECO on it, the whole sign-off command on each in turn, then the
 # project's own checks on each one's RTL, final netlist and layout, with their bad inputs. Every step runs even after
 # a failure; the last line counts them.
-SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail \
-  eco-signoff-run eco-check-floorplan eco-checks eco-bench-checks
+# ECO 1 goes first, since it is the design that the release names; release 1.0's database is rebuilt unchanged.
+SIGNOFF_STEPS := eco-signoff-run eco-check-floorplan eco-checks eco-bench-checks \
+  signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail
 SIGNOFF_JOBS ?= 2
 # A whole run that should renew runs/signoff.csv takes SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
