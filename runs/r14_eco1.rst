@@ -2,8 +2,8 @@ r14: ECO 1 on release 1.0's routed database
 ============================================
 
 ECO 1 changes two modules of the frozen RTL and is laid out on release 1.0's routed database. This record
-covers the patch, its estimate, the layout stage and the first whole run of its sign-off configuration. It is
-not the release run of release 1.1.
+covers the patch, its estimate, the layout stage, a whole run of its sign-off configuration that was cut off,
+and the run that recorded its main figures (r14b). It is not the release run of release 1.1.
 
 The patch
 ---------
@@ -107,3 +107,48 @@ The project's layout checks on the ECO's layout all pass, with the same figures 
 does not reach: floorplan and scan check (56.46%, 1.5006, 16 chains), SLVT 7.1%, ``clk_core`` insertion 333.6 ps
 and skew 38.9 ps at SS, lane trees 129.5/4.2 and 128.8/4.1 ps, lane margins at least 221.5 ps setup and
 177.3 ps hold as in release 1.0, and uncertainty in both modes.
+
+Sign-off runs
+-------------
+
+The first whole run of ``signoff/ranging_rx_eco1.toml`` (``-j 3``, on the working tree after ``8351bf3``) was
+cut off after about 1.5 hours, when its machine was shut down, and its report was lost. Before that it had
+printed a pass for lock, size, structure, placement, design, bench, equiv, frozen, coverage, rtl, crossings,
+grid, gatesim, lvs and power, and antenna as not applicable. Mutants, drc, timing, ir, macros, routing, goals
+and record had not reported.
+
+``runs/signoff.csv`` had no figures of the ECO's configuration, so its record check could not pass. r14b rebuilt
+release 1.0 and the ECO with ``make gds eco-gds THREADS=8`` at ``98e8dc4`` (10 min, the same sums for release
+1.0 as above) and ran the command with ``--record -j 4`` on the checks that give the main figures: size, bench,
+placement, frozen, power, slack, exceptions, constrained, routing and goals. All ten passed, in 83 min::
+
+    PASS  frozen       10 of 10 items passed, 259 s
+            note: placement: frozen.except allows 298 changes
+            note: clock_tree: frozen.except allows 1 changes
+    PASS  slack        42 of 42 items passed, 2956 s
+    PASS  routing      5 of 5 items passed, 5006 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: bench_tracked_beams=16 bench_macs_per_sample=304 synth_cells=1.4551e+05 die_area_um2=77249
+      core_area_um2=74818 cell_area_um2=27060 wire_length_um=1.2199e+06 power_mw=193.17 period_ns=0.8138
+      setup_slack_ns=0.018846 hold_slack_ns=0.016155 timed_endpoints=1.6052e+05 exceptions=21
+      excepted_endpoints=482 max_delays_ns=0.8138 mac_rate_margin=0
+
+The frozen check counted ``cells_added`` 219 and ``nets_rerouted`` 1,037, within the goals of 342 and 2,086, with
+no change to ports, pins, pin order, outline, the placement of released cells, the clock tree or M8, V8 and M9.
+The ECO's synthesis count in the sign-off command is 145,509 cells, since it counts the netlist as read, without
+the flow's own report.
+
+======================== ==================== ==================== =================
+figure                   release 1.0 (r13)    ECO 1 (r14b)         goal of the ECO
+======================== ==================== ==================== =================
+setup/func/SS            +18.8 ps             +18.8 ps             at least 13.8 ps
+hold/func/FF             +16.5 ps             +16.2 ps             at least 11.5 ps
+hold/shift/SS            +31.4 ps             +31.5 ps             none
+power at TT, workload    193.16 mW            193.17 mW            none
+wire length              1,214,410 µm         1,219,941 µm         none
+router violations        0                    0                    none
+======================== ==================== ==================== =================
+
+The sign-off slack of the ECO is better than the flow's figure after repair (+15.8 ps), as it was for release 1.0
+(+15.7 ps in the flow, +18.8 ps at sign-off).

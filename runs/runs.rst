@@ -55,6 +55,7 @@ r13b     ``c98d0a0`` clean clone      sign-off, stopped n/a         n/a        n
 r14      ``8351bf3`` ECO 1            synthesis         not timed   not timed  n/a       n/a       n/a       145,687       22,372 cells
 r14      ``8351bf3`` ECO 1            ECO, unrepaired   -256.1      -4,834.0   +17.1     none      n/a       not counted   not counted
 r14      ``8351bf3`` ECO 1            ECO               +15.8       0          +17.1     none      0         177,355       44,122 in use, 59%
+r14b     ``98e8dc4`` ECO 1            sign-off, part    +18.8       0          +16.2     none      n/a       177,355       44,122 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -70,5 +71,5 @@ Records:
   recorded whole run from a clean checkout (r11).
 * :doc:`r13_release`: release 1.0, the whole run with the release bars from a clean checkout at ``c98d0a0``
   that gave SIGNOFF PASS (r13), and a recorded run beside it that was stopped for memory (r13b).
-* :doc:`r14_eco1`: ECO 1 on release 1.0's routed database: its estimate, the layout stage, the benches and its
-  first whole sign-off run.
+* :doc:`r14_eco1`: ECO 1 on release 1.0's routed database: its estimate, the layout stage, the benches, a whole
+  sign-off run that was cut off, and the run that recorded the ECO's main figures (r14b).
