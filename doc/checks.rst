@@ -901,10 +901,11 @@ second-draw survivor            status
 ``window_channel.sv:71``        argued unreachable
 ``burst_sched.sv:380``          argued unreachable
 ``fifo_read.sv:205``            argued unreachable, not proved
-``burst_buffer_port.sv:123``    argued unreachable, not proved
+``burst_buffer_port.sv:123``    proved harmless (``tests/mutant_proof.sh``)
 ``corr_lane.sv:385``            argued unreachable with ``test_mode`` low, not
                                 proved
-``burst_buffer_port.sv:45``     open: only host read timing moves
+``burst_buffer_port.sv:45``     no test: only host read latency moves, which
+                                the interface does not fix
 =============================== ================================================
 
 The reasons, briefly:
@@ -928,10 +929,22 @@ after its grant instead of the cycle of the grant. The macro is bits 3 to 1 of
 the search slot, which changes only when a search starts or at a core reset. A
 search cannot start while channel P reads, because a read needs a running
 search, which holds the busy flag that blocks the start. A core reset in the
-cycle after a grant clears the return pipeline in the same edge, so that read
+cycle of a grant clears the return pipeline in the same edge, so that read
 never returns. The macro is therefore the same in both cycles whenever a read
-returns, and the read data are used only when one returns. We argue that no
-input reaches an output with this mutant, but this is not proved.
+returns, and the read data are used only when one returns.
+
+This is now proved. ``tests/mutant_proof.sh`` builds a miter of channel P's read
+path (``tests/p_read_path.sv``, the job engine and the burst-buffer ports with
+every other pin at the top) against the same path with the mutant
+(``tests/cases/p_macro_from_next_cycle.patch``). Both start from zeros, as in the
+sign-off proof, and share every input, the core reset included. A model checker
+proved every output equal in every cycle. The burst-buffer read
+data of channel P go only to the job engine, so no output of the block can
+change either. With ``--bad`` the job engine may start a search while one runs
+(``tests/cases/search_start_while_busy.patch``), and the proof fails with a
+trace. Equivalence checking gave no answer on the same pair, as the tools notes
+record. The mutant still counts as a survivor in the sign-off command's figures,
+because its own proof on the whole design does not decide it.
 
 ``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
 ``test_mode`` low, the lanes take their reset from the second flop of the core
@@ -945,6 +958,14 @@ held in reset and so never takes the stale value. Apart from the clock gate
 enable, which the reset forces on anyway, nothing else reads ``mac_valid_q``.
 Only a change of ``test_mode``, which the interface gives as a static pin, could
 shorten the reset to one edge. This is argued, not proved.
+
+No test can reach this mutant within the documents. The interface gives
+``test_mode`` as a static pin that is held low in functional use, and neither
+document says what the block does when it changes. We set up a proof of lane 10
+against its mutant, outside the project, with every reset at least two edges
+long. Its bad input, resets of one edge, found no trace in 25 minutes of bounded
+search to 64 steps, so the set-up was never shown to fail, and we claim nothing
+from it.
 
 ``burst_buffer_port.sv:45`` holds a channel B read back in every cycle in which
 the window writer writes any macro, not only the one that B reads. The read is
@@ -960,8 +981,32 @@ mutant does change is the order of a host read of the same macro. In a cycle
 where B is held back the host read goes first, one core cycle earlier. This can
 change the wait states of that AHB read, and, if the writer writes the word in
 the next cycle, whether the read returns the word from before or after that
-write, which the interface notes leave open. The bench checks neither, so the
-mutant stays open.
+write, which the interface notes leave open. The bench checks neither.
+
+A probe bound to the burst-buffer ports, taken outside the bench on all seven
+runs, found no cycle in which channel B asks for a read while the writer writes
+another macro. The bench therefore never turns the mutant on. This is a gap of
+the bench, but closing it would not catch the mutant. In the workload and
+windows runs the writer wrote only in cycles 17 to 19 after the western strobe,
+and channel B asked for reads in cycles 0 to 2, 5 and 10. They can meet only in
+a period whose writes run on past cycle 19, when three or four channels complete
+words together. A job that starts in cycle 19 then asks for its first read in
+cycle 20, and the writes of three or four search-mode windows can reach cycles 1
+and 2 of the next period, where the steps' reads fall.
+The writer writes only words of open windows, so a moved host read can return
+other data only for a word of a window that is still open.
+
+A test for this mutant would therefore have to require one of two things:
+
+* A fixed number of wait states for a host read of a burst buffer. The
+  interface notes give only a lower bound and say that a read waits longer when
+  a memory port is busy.
+* The word from after the write for a host read that meets the writer on an open
+  window. The interface notes allow the word from before or after, and ask the
+  host to read a slot only after its window is done.
+
+Neither rule is in the documents, so we wrote no test, and the mutant stays a
+survivor.
 
 On the RTL of ECO 1 the second draw caught only 25 of 30, because
 ``host_port.sv:130`` survived there. The mutant inverts bit 14 of the merge
@@ -1002,5 +1047,34 @@ together on the ECO and 20.8 s on release 1.0, and the windows run still
 simulates 534 µs. These are sign-off command runs with ``--only``, on the
 working tree after commit ``622cc90``. The survivors of the second draw on the
 ECO are now the four that also survive on release 1.0 and are argued above.
+
+The three survivors of the second draw that were still open on the bench
+(``burst_buffer_port.sv:45``, ``burst_buffer_port.sv:123`` and
+``corr_lane.sv:385``) got no new bench test, for the reasons above. The bench is
+therefore that of commit ``a7d82e7``, and its figures stand before and after the
+proof of ``burst_buffer_port.sv:123``. We ran the mutants once for each
+configuration and draw, with ``signoff run CONFIG --only
+bench,coverage,mutants -j 2`` (with ``--seed 2`` for the second draw) on commit
+``a7d82e7``. Each run's bench and coverage checks passed.
+
+============= ============== ========== ========== ============ ==============
+configuration draw           caught     control    seven runs   mutants check
+============= ============== ========== ========== ============ ==============
+release 1.0   second         26 of 30   16 of 20   18.6 s       1,180 s
+release 1.0   default        28 of 30   16 of 20   18.3 s       1,169 s
+ECO 1         second         26 of 30   16 of 20   18.2 s       1,215 s
+ECO 1         default        28 of 30   16 of 20   18.1 s       1,178 s
+============= ============== ========== ========== ============ ==============
+
+Each draw leaves the same survivors on both configurations. The second draw's
+``fifo_read.sv`` survivor is at line 205 on release 1.0 and at line 210 on the
+ECO, whose patch moves that line.
+
+On commit ``80b8398``, ``signoff run signoff/ranging_rx.toml --only
+design,bench,coverage -j 2`` passed, and the seven runs took 18.9 s together.
+After ``make eco-rtl``, the same run of ``signoff/ranging_rx_eco1.toml`` passed,
+and its seven runs took 18.9 s. On the same commit ``bash
+tests/mutant_proof.sh`` passed (325 s with the mutants check running beside it),
+and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s.
 
 The seeds beyond 2 were not tried.
