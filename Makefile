@@ -536,6 +536,16 @@ scan-shift-fails: $(CHECKS)/scan/cut/scan_chains.svh tests/scan_shift_tb.sv $(SC
 
 include checks/checks.mk
 
+# MUTANT PROOF
+# The survivor burst_buffer_port.sv:123 proved to change no output of channel P's read path; the bad input lets a
+# search start while one runs, and the proof must then fail.
+.PHONY: mutant-proof mutant-proof-fails
+mutant-proof:
+	bash tests/mutant_proof.sh
+
+mutant-proof-fails:
+	! bash tests/mutant_proof.sh --bad
+
 # SIGN-OFF
 # Release 1.0's layout rebuilt to GDS and the ECO on it, the whole sign-off command on each in turn, then the
 # project's own checks on each one's RTL, final netlist and layout, with their bad inputs. Every step runs even after

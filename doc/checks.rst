@@ -1070,11 +1070,12 @@ Each draw leaves the same survivors on both configurations. The second draw's
 ``fifo_read.sv`` survivor is at line 205 on release 1.0 and at line 210 on the
 ECO, whose patch moves that line.
 
-On commit ``80b8398``, ``signoff run signoff/ranging_rx.toml --only
+On commit ``98f064d``, ``signoff run signoff/ranging_rx.toml --only
 design,bench,coverage -j 2`` passed, and the seven runs took 18.9 s together.
 After ``make eco-rtl``, the same run of ``signoff/ranging_rx_eco1.toml`` passed,
 and its seven runs took 18.9 s. On the same commit ``bash
 tests/mutant_proof.sh`` passed (325 s with the mutants check running beside it),
-and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s.
+and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s. ``make
+mutant-proof`` and ``make mutant-proof-fails`` run the same two commands.
 
 The seeds beyond 2 were not tried.
