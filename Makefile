@@ -653,6 +653,11 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.sum
 $(ECO_DIR)/final.png: $(ECO_DIR)/final.gds
 	FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(ECO_DIR)/logs/6_picture.log 2>&1
 
+# The ECO's picture for the documents, drawn as release 1.0's.
+.PHONY: eco-doc-picture
+eco-doc-picture: $(ECO_DIR)/final.png
+	convert $< -resize 640x -colors 64 doc/images/eco1_routed.png
+
 # The [frozen] exceptions of the ECO's configuration: the cells that the layout stage removed, as it listed them.
 # The list in signoff/ranging_rx_eco1.toml is pasted from this target's output.
 .PHONY: eco-except
