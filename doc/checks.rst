@@ -1038,8 +1038,8 @@ mutants on ECO 1         before the change      after the change
 second draw              25 of 30, 16 of 20     26 of 30, 16 of 20
 ======================== ====================== ======================
 
-The default draw on ECO 1 after the change is a check of the release run of
-both configurations; its figure is in that run's record.
+Under the default draw the ECO's bench caught 28 of 30 and 16 of 20 control
+mutants in the mutants check of its release run (r15, at ``612335f``).
 
 After the change the design, bench and coverage checks passed on the ECO, and
 the bench and coverage checks passed on release 1.0. The seven runs took 20.6 s

@@ -182,12 +182,14 @@ Lane capture margins
 --------------------
 
 The table gives the slack of each capture flop at the lane pins, on the routed
-layout of r10 with extracted wires, the constraints' 5% derates, and 85 ps of
+layout of release 1.1 (ECO 1, run r15) with extracted wires, the constraints' 5% derates, and 85 ps of
 setup and 8 ps of hold uncertainty. The lane budgets are the specification's:
 data and frame valid 300 ps either side of every clock edge at the pins. Every
 margin is positive, and the smallest are 221.5 ps of setup and 177.3 ps of hold,
-both at SS on falling-edge flops. ``make lane-margins`` rebuilds the table
-(``lane_margins.txt`` and ``.csv`` in ``build/checks/lane-margins``). Its bad
+both at SS on falling-edge flops. The ECO does not reach the lanes, and
+every entry equals release 1.0's (r10, r13). ``make eco-checks`` rebuilds the
+table for the ECO (``lane_margins.txt`` and ``.csv`` in
+``build/eco1/checks/lane-margins``) and ``make lane-margins`` for release 1.0. Its bad
 input raises lane 0's maximum input delay by 300 ps, which closes the valid
 window before each edge, and every lane 0 setup item then fails.
 
@@ -355,7 +357,9 @@ estimates. LVT cells are not limited.
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/ranging_rx/handoff``. It first
+``make eco-handoff`` writes the views of release 1.1 into
+``build/eco1/handoff``, and ``make handoff`` those of release 1.0 into
+``build/ranging_rx/handoff``, in the same way. It first
 makes the routed design and its GDS, rerunning only the flow stages whose inputs
 have changed, and copies the routed database, netlist and GDS. It then writes
 the other views from that routed database. Each corner's views are written in a
@@ -396,16 +400,20 @@ raised budget and the project's shift constraints copied as they stand, failed.
 Sign-off state
 --------------
 
-The hand-off is release 1.0, commit ``c98d0a0``. Its whole sign-off run from a
-clean checkout (r13, with the release bars) gave SIGNOFF PASS, and the
-project's own checks passed. Nothing stands in the pending list. The slew miss
-of r11 (0.350 ns on nine scan enable pins) is repaired by the ECO. In r13 the
-worst slew at SS is 0.274 ns against 0.32 ns, on a clock gate's scan enable
-pin. The figures in these notes come from r10, r11 and r13, which have the same
-floorplan, trees and routing; r13 has one more buffer, on the scan enable net.
-The limits of the release are listed in the README under "Open items": two
-mutants survive, two weaknesses of the frozen RTL are known, and DRC ran on
-the command's draw of windows.
+The hand-off is release 1.1, commit ``612335f``: ECO 1 on release 1.0's routed
+database. Its whole sign-off run from a clean checkout (r15, with the release
+bars) gave SIGNOFF PASS on the ECO's configuration, and the ECO's project checks
+passed. Its views were built with ``make eco-handoff`` (2.0 minutes with 4
+threads), and the hand-off constraints check passed for both modes with the
+same item counts as release 1.0. The ECO changes no port, pin, outline, placed
+released cell, clock tree or M8 and M9 shape (the frozen check in r15), so the
+LEF view and the pin positions are those of release 1.0. In r15 the worst slew
+at SS is 0.319 ns against 0.32 ns, at an input of a gate that the ECO placed.
+
+Release 1.0, commit ``c98d0a0``, was signed off in r13 and stays buildable with
+``make gds``. It differs from release 1.1 at the ports only in the reset
+behaviour above. The limits of release 1.1 are listed in the README under
+"Open items".
 
 What must not change
 --------------------
