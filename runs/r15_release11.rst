@@ -74,6 +74,14 @@ layout-checks and their twins    pass: SLVT 7.1%, ``clk_core`` 333.3/39.1 ps, la
                                  margins and uncertainty; every bad input failed
 ================================ =========================================================================
 
+CI at the release commit
+------------------------
+
+``bash .ci/run`` in another clean clone at ``612335f``, with an empty ``HOME`` and ``CI=true``, ran beside the
+release run and passed in 18 min 35 s (``3 passed, 0 failed``): lock, design, bench, coverage and mutants on
+release 1.0 (28 of 30 and 16 of 20), the flow through global placement with its checks, equivalence and the
+early run, and the ECO configuration's design and bench checks on the patched RTL.
+
 Sign-off report, short excerpts
 -------------------------------
 
