@@ -133,7 +133,10 @@ What was left
 
 * The worst slew at SS is 0.3191 ns against 0.32 ns, at an input of a gate that the ECO placed
   (``eco1_cell_64``). It passes, with 1 ps to spare. The stage's repair did not buffer that net further.
-* DRC ran on the command's draw of 157 of 782 windows, as in r13. No further draw was run on the ECO's GDS.
+* DRC ran on the command's draw of 157 of 782 windows, as in r13. A second draw on the ECO's GDS
+  (``signoff run signoff/ranging_rx_eco1.toml --only drc --seed 2 -j 2``, on the working tree's build of the
+  same database, 40 min) passed too, with 142,186 markers in 17 stock rules and none judged. Windows outside the
+  two draws were not checked on the ECO.
 * The sign-off command on release 1.0's configuration did not finish in this run.
 * Commits after ``612335f`` add the mutant proof, make targets and documents. The flow, constraints, RTL,
   patches and testbench are those of the release run.
