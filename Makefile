@@ -263,8 +263,9 @@ ci-flow: $(OUT)/3_1_global.def
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
+# The core reset pulse bench comes last, since it fails on release 1.0 as a listed miss.
 checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
-  core-reset-pulse meas-overflow
+  meas-overflow core-reset-pulse
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
   search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails
 
