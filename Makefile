@@ -236,7 +236,7 @@ function:
 
 # CI
 # Every step runs even after a failure; the last line counts them.
-CI_STEPS := function ci-flow eco-function
+CI_STEPS := function ci-flow
 
 ci:
 	@passed=0; failed=0; \
@@ -259,13 +259,11 @@ ci-flow: $(OUT)/3_1_global.def
 # must fail on a bad input from tests/cases/: it passes only when the run ends with the check's FAIL line.
 .PHONY: checks checks-fail lane-latency lane-latency-fails reset-x reset-x-fails scan-shift scan-shift-fails
 .PHONY: lane-latency-netlist lane-latency-netlist-fails
-.PHONY: lane-latency-eco lane-latency-eco-fails lane-latency-eco-netlist lane-latency-eco-netlist-fails
 CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
-# The core reset pulse bench comes last, since it fails on release 1.0 as a listed miss.
 checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
-  meas-overflow core-reset-pulse
+  meas-overflow core-reset-pulse core-reset-pulse-netlist
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
   search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails
 
@@ -273,101 +271,66 @@ checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-sh
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
 expect_fail = grep -q '^$(2) FAIL' $(1) || { tail -20 $(1); echo "$(2): bad input not caught, see $(1)"; exit 1; }
 
-# The write side alone at three FIFO depths, then the whole receiver from the lane pins to the core's sample time.
+# The write side alone at three FIFO depths, then the whole receiver from the lane pins to the core's sample time,
+# where a lane must also be ready from its learning on. A second pass puts lane 1 more than a sample behind lane 0, so
+# that it learns from a sync sample that lane 0 already took. The bad inputs are a late FIFO write, and a read side
+# that marks its sync word ready at once at any age.
+LANE_FLAGS := +no_learning_miss
+LANE_BEHIND_FLAGS := +lane1_skew_ns=20
+
 lane-latency:
-	@mkdir -p $(CHECKS)/lane/timestamp
+	@mkdir -p $(CHECKS)/lane/timestamp $(CHECKS)/lane/behind
 	$(LANE_SIM_RUN) rtl/sync_2ff.sv rtl/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/run.log 2>&1 || true
 	grep -v warning $(CHECKS)/lane/run.log
-	$(TIMESTAMP_SIM_RUN) $(RTL_FILES) tests/timestamp_latency_tb.sv > $(CHECKS)/lane/timestamp/run.log 2>&1 || true
+	$(TIMESTAMP_SIM_RUN) $(RTL_FILES) tests/timestamp_latency_tb.sv $(LANE_FLAGS) > $(CHECKS)/lane/timestamp/run.log 2>&1 || true
 	grep -v warning $(CHECKS)/lane/timestamp/run.log
+	$(TIMESTAMP_SIM_RUN) $(RTL_FILES) tests/timestamp_latency_tb.sv $(LANE_BEHIND_FLAGS) > $(CHECKS)/lane/behind/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/lane/behind/run.log
 	@$(call expect_pass,$(CHECKS)/lane/run.log,LANE LATENCY)
 	@$(call expect_pass,$(CHECKS)/lane/timestamp/run.log,TIMESTAMP LATENCY)
+	@$(call expect_pass,$(CHECKS)/lane/behind/run.log,TIMESTAMP LATENCY)
 
 lane-latency-fails:
-	@mkdir -p $(CHECKS)/lane/late
+	@mkdir -p $(CHECKS)/lane/late $(CHECKS)/lane/any_age
 	patch -s -o - rtl/lane_rx.sv tests/cases/lane_write_late.patch > $(CHECKS)/lane/late/lane_rx.sv
 	! $(LANE_SIM_RUN) rtl/sync_2ff.sv $(CHECKS)/lane/late/lane_rx.sv tests/lane_latency_tb.sv > $(CHECKS)/lane/late/run.log 2>&1
 	grep -m 3 '^FAIL' $(CHECKS)/lane/late/run.log
 	@$(call expect_fail,$(CHECKS)/lane/late/run.log,LANE LATENCY)
 	! $(TIMESTAMP_SIM_RUN) $(patsubst rtl/lane_rx.sv,$(CHECKS)/lane/late/lane_rx.sv,$(RTL_FILES)) tests/timestamp_latency_tb.sv \
-	  > $(CHECKS)/lane/late/timestamp.log 2>&1
+	  $(LANE_FLAGS) > $(CHECKS)/lane/late/timestamp.log 2>&1
 	grep -m 3 '^FAIL' $(CHECKS)/lane/late/timestamp.log
 	@$(call expect_fail,$(CHECKS)/lane/late/timestamp.log,TIMESTAMP LATENCY)
+	patch -s -o - rtl/fifo_read.sv tests/cases/learn_ready_any_age.patch > $(CHECKS)/lane/any_age/fifo_read.sv
+	! $(TIMESTAMP_SIM_RUN) $(patsubst rtl/fifo_read.sv,$(CHECKS)/lane/any_age/fifo_read.sv,$(RTL_FILES)) \
+	  tests/timestamp_latency_tb.sv $(LANE_BEHIND_FLAGS) > $(CHECKS)/lane/any_age/run.log 2>&1
+	grep -m 3 '^FAIL' $(CHECKS)/lane/any_age/run.log
+	@$(call expect_fail,$(CHECKS)/lane/any_age/run.log,TIMESTAMP LATENCY)
 
-# The receiver bench on a routed netlist (LANE_NETLIST), with the scan check's cell models. The register bits that
-# it observes are found in the netlist by name. The bad input swaps two bits of lane 0's write pointer at the core.
+# The receiver bench on a routed netlist (LANE_NETLIST), with the scan check's cell models, in both passes. The
+# register bits that it observes are found in the netlist by name. The bad input swaps two bits of lane 0's write
+# pointer at the core.
 LANE_NETLIST ?= $(OUT)/final.v
 
 lane-latency-netlist: $(LANE_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl $(CHECKS)/scan/cells.v
-	@mkdir -p $(CHECKS)/lane/netlist
+	@mkdir -p $(CHECKS)/lane/netlist/behind
 	tclsh tests/timestamp_probes.tcl $(LANE_NETLIST) $(CHECKS)/lane/netlist/timestamp_probes.svh
 	$(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane/netlist) tests/timestamp_latency_tb.sv $(SCAN_MODELS) $(LANE_NETLIST) \
-	  > $(CHECKS)/lane/netlist/run.log 2>&1 || true
+	  $(LANE_FLAGS) > $(CHECKS)/lane/netlist/run.log 2>&1 || true
 	grep -v warning $(CHECKS)/lane/netlist/run.log
+	$(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane/netlist) tests/timestamp_latency_tb.sv $(SCAN_MODELS) $(LANE_NETLIST) \
+	  $(LANE_BEHIND_FLAGS) > $(CHECKS)/lane/netlist/behind/run.log 2>&1 || true
+	grep -v warning $(CHECKS)/lane/netlist/behind/run.log
 	@$(call expect_pass,$(CHECKS)/lane/netlist/run.log,TIMESTAMP LATENCY)
+	@$(call expect_pass,$(CHECKS)/lane/netlist/behind/run.log,TIMESTAMP LATENCY)
 
 lane-latency-netlist-fails: $(LANE_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl $(CHECKS)/scan/cells.v
 	@mkdir -p $(CHECKS)/lane/swap
 	tclsh tests/cases/wptr_bits_swapped.tcl $(LANE_NETLIST) $(CHECKS)/lane/swap/netlist.v
 	tclsh tests/timestamp_probes.tcl $(CHECKS)/lane/swap/netlist.v $(CHECKS)/lane/swap/timestamp_probes.svh
 	! $(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane/swap) tests/timestamp_latency_tb.sv $(SCAN_MODELS) \
-	  $(CHECKS)/lane/swap/netlist.v > $(CHECKS)/lane/swap/run.log 2>&1
+	  $(CHECKS)/lane/swap/netlist.v $(LANE_FLAGS) > $(CHECKS)/lane/swap/run.log 2>&1
 	grep -m 3 '^FAIL' $(CHECKS)/lane/swap/run.log
 	@$(call expect_fail,$(CHECKS)/lane/swap/run.log,TIMESTAMP LATENCY)
-
-# The receiver bench on the ECO's patched copy and on its routed netlist (LANE_ECO_NETLIST), where a lane must also
-# be ready from its learning on. A second pass puts lane 1 more than a sample behind lane 0, so that it learns from a
-# sync sample that lane 0 already took. The bad inputs are the late write and a read side that marks its sync word
-# ready at once at any age on the patched copy, and the swapped pointer bits on the netlist.
-LANE_ECO_NETLIST ?= $(BUILD)/eco1/final.v
-LANE_ECO_FLAGS := +no_learning_miss
-LANE_ECO_BEHIND_FLAGS := +lane1_skew_ns=20
-
-lane-latency-eco: eco-rtl
-	@mkdir -p $(CHECKS)/lane_eco/timestamp $(CHECKS)/lane_eco/behind
-	$(TIMESTAMP_SIM_RUN) $(ECO_RTL_FILES) tests/timestamp_latency_tb.sv $(LANE_ECO_FLAGS) \
-	  > $(CHECKS)/lane_eco/timestamp/run.log 2>&1 || true
-	grep -v warning $(CHECKS)/lane_eco/timestamp/run.log
-	$(TIMESTAMP_SIM_RUN) $(ECO_RTL_FILES) tests/timestamp_latency_tb.sv $(LANE_ECO_BEHIND_FLAGS) \
-	  > $(CHECKS)/lane_eco/behind/run.log 2>&1 || true
-	grep -v warning $(CHECKS)/lane_eco/behind/run.log
-	@$(call expect_pass,$(CHECKS)/lane_eco/timestamp/run.log,TIMESTAMP LATENCY)
-	@$(call expect_pass,$(CHECKS)/lane_eco/behind/run.log,TIMESTAMP LATENCY)
-
-lane-latency-eco-fails: eco-rtl
-	@mkdir -p $(CHECKS)/lane_eco/late $(CHECKS)/lane_eco/any_age
-	patch -s -o - $(ECO_DIR)/rtl/lane_rx.sv tests/cases/lane_write_late.patch > $(CHECKS)/lane_eco/late/lane_rx.sv
-	! $(TIMESTAMP_SIM_RUN) $(patsubst $(ECO_DIR)/rtl/lane_rx.sv,$(CHECKS)/lane_eco/late/lane_rx.sv,$(ECO_RTL_FILES)) \
-	  tests/timestamp_latency_tb.sv $(LANE_ECO_FLAGS) > $(CHECKS)/lane_eco/late/run.log 2>&1
-	grep -m 3 '^FAIL' $(CHECKS)/lane_eco/late/run.log
-	@$(call expect_fail,$(CHECKS)/lane_eco/late/run.log,TIMESTAMP LATENCY)
-	patch -s -o - $(ECO_DIR)/rtl/fifo_read.sv tests/cases/learn_ready_any_age.patch > $(CHECKS)/lane_eco/any_age/fifo_read.sv
-	! $(TIMESTAMP_SIM_RUN) $(patsubst $(ECO_DIR)/rtl/fifo_read.sv,$(CHECKS)/lane_eco/any_age/fifo_read.sv,$(ECO_RTL_FILES)) \
-	  tests/timestamp_latency_tb.sv $(LANE_ECO_BEHIND_FLAGS) > $(CHECKS)/lane_eco/any_age/run.log 2>&1
-	grep -m 3 '^FAIL' $(CHECKS)/lane_eco/any_age/run.log
-	@$(call expect_fail,$(CHECKS)/lane_eco/any_age/run.log,TIMESTAMP LATENCY)
-
-lane-latency-eco-netlist: $(LANE_ECO_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl $(CHECKS)/scan/cells.v
-	@mkdir -p $(CHECKS)/lane_eco/netlist/behind
-	tclsh tests/timestamp_probes.tcl $(LANE_ECO_NETLIST) $(CHECKS)/lane_eco/netlist/timestamp_probes.svh
-	$(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane_eco/netlist) tests/timestamp_latency_tb.sv $(SCAN_MODELS) \
-	  $(LANE_ECO_NETLIST) $(LANE_ECO_FLAGS) > $(CHECKS)/lane_eco/netlist/run.log 2>&1 || true
-	grep -v warning $(CHECKS)/lane_eco/netlist/run.log
-	$(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane_eco/netlist) tests/timestamp_latency_tb.sv $(SCAN_MODELS) \
-	  $(LANE_ECO_NETLIST) $(LANE_ECO_BEHIND_FLAGS) > $(CHECKS)/lane_eco/netlist/behind/run.log 2>&1 || true
-	grep -v warning $(CHECKS)/lane_eco/netlist/behind/run.log
-	@$(call expect_pass,$(CHECKS)/lane_eco/netlist/run.log,TIMESTAMP LATENCY)
-	@$(call expect_pass,$(CHECKS)/lane_eco/netlist/behind/run.log,TIMESTAMP LATENCY)
-
-lane-latency-eco-netlist-fails: $(LANE_ECO_NETLIST) tests/timestamp_latency_tb.sv tests/timestamp_probes.tcl \
-  $(CHECKS)/scan/cells.v
-	@mkdir -p $(CHECKS)/lane_eco/swap
-	tclsh tests/cases/wptr_bits_swapped.tcl $(LANE_ECO_NETLIST) $(CHECKS)/lane_eco/swap/netlist.v
-	tclsh tests/timestamp_probes.tcl $(CHECKS)/lane_eco/swap/netlist.v $(CHECKS)/lane_eco/swap/timestamp_probes.svh
-	! $(call TIMESTAMP_NETLIST_SIM_RUN,$(CHECKS)/lane_eco/swap) tests/timestamp_latency_tb.sv $(SCAN_MODELS) \
-	  $(CHECKS)/lane_eco/swap/netlist.v $(LANE_ECO_FLAGS) > $(CHECKS)/lane_eco/swap/run.log 2>&1
-	grep -m 3 '^FAIL' $(CHECKS)/lane_eco/swap/run.log
-	@$(call expect_fail,$(CHECKS)/lane_eco/swap/run.log,TIMESTAMP LATENCY)
 
 reset-x:
 	@mkdir -p $(CHECKS)/reset
@@ -396,7 +359,7 @@ reset-x-fails:
 # plusarg.
 .PHONY: partner-reset partner-reset-fails accumulator-share accumulator-share-fails search-window search-window-fails \
   ahb-release ahb-release-fails core-reset-pulse core-reset-pulse-fails meas-overflow meas-overflow-fails
-.PHONY: core-reset-pulse-eco core-reset-pulse-eco-fails core-reset-pulse-eco-netlist
+.PHONY: core-reset-pulse-netlist
 PARTNER_RUN = PARTNER_RTL="tests/models/ICGx2_ASAP7_75t_R.v $(1)" PARTNER_OUT=$(2) yosys -q -c tests/partner_reset.tcl
 
 partner-reset:
@@ -430,7 +393,6 @@ ACCUMULATOR_FILES = rtl/clock_gate.sv rtl/corr_lane.sv tests/accumulator_share_t
 SEARCH_FILES = rtl/window_channel.sv rtl/window_writer.sv tests/search_window_tb.sv
 AHB_RELEASE_FILES = $(RTL_FILES) tests/ahb_release_tb.sv
 CORE_RESET_FILES = $(RTL_FILES) tests/core_reset_pulse_tb.sv
-CORE_RESET_ECO_FILES = $(ECO_RTL_FILES) tests/core_reset_pulse_tb.sv
 MEAS_FILES = rtl/meas_stream.sv tests/meas_overflow_tb.sv
 
 accumulator-share:
@@ -451,35 +413,28 @@ ahb-release:
 ahb-release-fails:
 	@$(call unit_bench_fails,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE,rtl/ahb_slave.sv,tests/cases/ahb_write_lost_in_reset.patch)
 
-# The bad input is a replay bound below the widest pulse that replays.
+# Every synchronizer on the handshake path at its earlier edge, at its later edge, and at its later edge on the hclk
+# side only. The bad inputs arm the core side after 4 cycles, and after 11 cycles, which replays only where the AHB
+# side takes its later edge.
 core-reset-pulse:
-	@$(call unit_bench,core_reset,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE)
+	@$(call unit_bench,core_reset/early,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE)
+	@$(call unit_bench,core_reset/late,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE)
+	@$(call unit_bench,core_reset/late_hclk,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges=hclk,CORE RESET PULSE)
 
 core-reset-pulse-fails:
-	@$(call unit_bench_arg_fails,core_reset,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE,+bound_ns=2.0,replays at or above the bound)
+	@$(call unit_bench_fails,core_reset/four,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_four_cycles.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/core_reset/four/bad/run.log
+	@$(call unit_bench_fails,core_reset/eleven,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_eleven_cycles.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/core_reset/eleven/bad/run.log
 
-# The same bench on the ECO's patched copy: every synchronizer on the handshake path at its earlier edge, at its
-# later edge, and at its later edge on the hclk side only. The bad inputs arm the core side after 4 cycles, and
-# after 11 cycles, which replays only where the AHB side takes its later edge.
-core-reset-pulse-eco: eco-rtl
-	@$(call unit_bench,core_reset_eco/early,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_ECO_FILES),CORE RESET PULSE)
-	@$(call unit_bench,core_reset_eco/late,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_ECO_FILES) +late_edges,CORE RESET PULSE)
-	@$(call unit_bench,core_reset_eco/late_hclk,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_ECO_FILES) +late_edges=hclk,CORE RESET PULSE)
-
-core-reset-pulse-eco-fails: eco-rtl
-	@$(call unit_bench_fails,core_reset_eco/four,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_ECO_FILES),CORE RESET PULSE,$(ECO_DIR)/rtl/reg_bank.sv,tests/cases/settle_four_cycles.patch)
-	grep '^FAIL: [0-9]' $(CHECKS)/core_reset_eco/four/bad/run.log
-	@$(call unit_bench_fails,core_reset_eco/eleven,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_ECO_FILES) +late_edges,CORE RESET PULSE,$(ECO_DIR)/rtl/reg_bank.sv,tests/cases/settle_eleven_cycles.patch)
-	grep '^FAIL: [0-9]' $(CHECKS)/core_reset_eco/eleven/bad/run.log
-
-# The bench on a routed netlist of the ECO, with the scan check's cell models and fewer trials, at the earlier and at
-# the later edge. Its probes and the synchronizers' first stages are found in the netlist by name.
-NETLIST ?= $(BUILD)/eco1/final.v
-CORE_RESET_NETLIST_DIR := $(CHECKS)/core_reset_eco/netlist
+# The bench on a routed netlist, with the scan check's cell models and fewer trials, at the earlier and at the later
+# edge. Its probes and the synchronizers' first stages are found in the netlist by name.
+NETLIST ?= $(OUT)/final.v
+CORE_RESET_NETLIST_DIR := $(CHECKS)/core_reset/netlist
 CORE_RESET_NETLIST_RUN = $(call CORE_RESET_NETLIST_SIM_RUN,$(CORE_RESET_NETLIST_DIR)) tests/core_reset_pulse_tb.sv \
   $(SCAN_MODELS) $(NETLIST) +trials=16 +mixed_trials=4
 
-core-reset-pulse-eco-netlist: $(NETLIST) tests/core_reset_pulse_tb.sv tests/core_reset_probes.tcl $(CHECKS)/scan/cells.v
+core-reset-pulse-netlist: $(NETLIST) tests/core_reset_pulse_tb.sv tests/core_reset_probes.tcl $(CHECKS)/scan/cells.v
 	@mkdir -p $(CORE_RESET_NETLIST_DIR)/early $(CORE_RESET_NETLIST_DIR)/late
 	tclsh tests/core_reset_probes.tcl $(NETLIST) $(CORE_RESET_NETLIST_DIR)/core_reset_probes.svh
 	$(CORE_RESET_NETLIST_RUN) > $(CORE_RESET_NETLIST_DIR)/early/run.log 2>&1 || true
@@ -548,18 +503,15 @@ mutant-proof-fails:
 	! bash tests/mutant_proof.sh --bad
 
 # SIGN-OFF
-# Release 1.0's layout rebuilt to GDS and the ECO on it, the whole sign-off command on each in turn, then the
-# project's own checks on each one's RTL, final netlist and layout, with their bad inputs. Every step runs even after
-# a failure; the last line counts them.
-# ECO 1 goes first, since it is the design that the release names; release 1.0's database is rebuilt unchanged.
-SIGNOFF_STEPS := eco-signoff-run eco-check-floorplan eco-checks eco-bench-checks \
-  signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail
+# The layout rebuilt to GDS, the whole sign-off command on it, then the project's own checks on its RTL, final
+# netlist and layout, with their bad inputs. Every step runs even after a failure; the last line counts them.
+SIGNOFF_STEPS := signoff-run check-floorplan check-floorplan-fails checks checks-fail layout-checks layout-checks-fail
 SIGNOFF_JOBS ?= 2
 # A whole run that should renew runs/signoff.csv takes SIGNOFF_FLAGS=--record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-run
-signoff: gds eco-gds
+signoff: gds
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  if $(MAKE) --no-print-directory $$step SCAN_NETLIST=$(OUT)/final.v; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
@@ -573,145 +525,3 @@ signoff-run:
 # CLEAN
 clean-flow:
 	rm -rf $(OUT)
-
-# ECO 1
-# Release 1.0's RTL stays as it is. The patches in eco/ are applied to a copy under the build folder, which the
-# ECO's design description names.
-ECO := eco1
-ECO_DIR := $(BUILD)/$(ECO)
-ECO_PATCHES := eco/core_reset_replay.patch eco/lane_learning.patch
-ECO_RTL_FILES = $(patsubst rtl/%,$(ECO_DIR)/rtl/%,$(RTL_FILES))
-
-.PHONY: eco-rtl
-eco-rtl: $(ECO_DIR)/rtl.sum
-
-$(ECO_DIR)/rtl.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_PATCHES))
-	@if [ ! -d $(ECO_DIR)/rtl ] || [ $@ -nt $(ECO_DIR)/rtl ]; then \
-	  rm -rf $(ECO_DIR)/rtl && cp -r rtl $(ECO_DIR)/rtl && \
-	  for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch || exit 1; done; \
-	  echo "patched: $(ECO_DIR)/rtl"; \
-	fi
-
-# The patched copy is synthesized with release 1.0's script and settings.
-.PHONY: eco-synth
-eco-synth: $(ECO_DIR)/1_synth.v
-
-$(ECO_DIR)/1_synth.sum: $(ECO_DIR)/rtl.sum FORCE
-	$(call stamp,eco/$(DESIGN)_$(ECO).json $(ECO_RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
-
-$(ECO_DIR)/1_synth.v: $(ECO_DIR)/1_synth.sum
-	@mkdir -p $(ECO_DIR)/logs
-	printf '%s\n' $(ECO_RTL_FILES) > $(ECO_DIR)/1_synth_rtl.f
-	RTL_LIST=$(ECO_DIR)/1_synth_rtl.f RESET_PORTS="$(RESET_PORTS)" SYNTH_SDC=constraints/func.sdc SYNTH_OUT=$(ECO_DIR) \
-	  $(SYNTH_RUN) > $(ECO_DIR)/logs/1_synth.log 2>&1 || { tail -20 $(ECO_DIR)/logs/1_synth.log; exit 1; }
-	cat $(ECO_DIR)/1_synth_stats.txt
-
-# The cones of the registers that the patch changes, found by comparing the two synthesized netlists. The estimate
-# of cells added and nets routed again is written here, before the layout stage runs.
-ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $(foreach master,fakeram_256x128 fakeram_256x64 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(master).lef)
-ECO_LIBERTY = $(wildcard $(foreach group,INVBUF SIMPLE AO OA,$(foreach vt,RVT LVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_*.lib.gz)))
-ECO_MODULES := u_reg_bank u_front_end.u_fifo_read0 u_front_end.u_fifo_read1
-
-.PHONY: eco-cones eco-layout eco-gds
-eco-cones: $(ECO_DIR)/eco_patch.tcl
-
-$(ECO_DIR)/eco_patch.sum: $(ECO_DIR)/1_synth.v $(OUT)/final.v FORCE
-	$(call stamp,$(OUT)/final.v $(ECO_DIR)/1_synth.v flow/eco_cones.py)
-
-$(ECO_DIR)/eco_patch.tcl: $(ECO_DIR)/eco_patch.sum
-	python3 flow/eco_cones.py $(OUT)/final.v $(ECO_DIR)/1_synth.v $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
-	  --modules $(ECO_MODULES) --out $@ --summary $(ECO_DIR)/eco_estimate.txt | head -7
-
-# The layout stage on release 1.0's routed database.
-eco-layout: $(ECO_DIR)/5_4_functional.def
-
-$(ECO_DIR)/5_4_functional.sum: $(ECO_DIR)/eco_patch.tcl $(OUT)/final.def FORCE
-	$(call stamp,$(OUT)/final.def $(ECO_DIR)/eco_patch.tcl flow/eco_functional.tcl flow/clock_report.tcl constraints/func.sdc constraints/common.sdc $(SETUP))
-
-$(ECO_DIR)/5_4_functional.def: $(ECO_DIR)/5_4_functional.sum
-	@mkdir -p $(ECO_DIR)/logs
-	FLOW_INPUT_DEF=$(OUT)/final.def ECO_PATCH=$(ECO_DIR)/eco_patch.tcl FLOW_SDC=constraints/func.sdc \
-	  FLOW_OUTPUT=$(ECO_DIR)/5_4_functional $(PNR_RUN) $(ECO_DIR)/logs/5_4_functional.log flow/eco_functional.tcl > /dev/null
-	$(PNR_CHECK_LOG) $(ECO_DIR)/logs/5_4_functional.log
-	cat $(ECO_DIR)/5_4_functional_timing.txt
-
-# The ECO's layout merged to GDS and drawn, as for release 1.0.
-eco-gds: $(ECO_DIR)/final.gds $(ECO_DIR)/final.png
-
-$(ECO_DIR)/final.sum: $(ECO_DIR)/5_4_functional.def FORCE
-	$(call stamp,$(ECO_DIR)/5_4_functional.def flow/gds.py flow/picture.tcl)
-
-$(ECO_DIR)/final.gds: $(ECO_DIR)/final.sum
-	cp $(ECO_DIR)/5_4_functional.def $(ECO_DIR)/final.def
-	cp $(ECO_DIR)/5_4_functional.v $(ECO_DIR)/final.v
-	FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_GDS=$@ GDS_ALLOW_EMPTY='fake.*' \
-	  klayout -zz -r flow/gds.py > $(ECO_DIR)/logs/6_gds.log 2>&1 || { tail -5 $(ECO_DIR)/logs/6_gds.log; exit 1; }
-	tail -1 $(ECO_DIR)/logs/6_gds.log
-
-$(ECO_DIR)/final.png: $(ECO_DIR)/final.gds
-	FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_PICTURE=$@ $(PICTURE_RUN) flow/picture.tcl > $(ECO_DIR)/logs/6_picture.log 2>&1
-
-# The ECO's picture for the documents, drawn as release 1.0's.
-.PHONY: eco-doc-picture
-eco-doc-picture: $(ECO_DIR)/final.png
-	convert $< -resize 640x -colors 64 doc/images/eco1_routed.png
-
-# The [frozen] exceptions of the ECO's configuration: the cells that the layout stage removed, as it listed them.
-# The list in signoff/ranging_rx_eco1.toml is pasted from this target's output.
-.PHONY: eco-except
-eco-except: $(ECO_DIR)/5_4_functional.def
-	@python3 -c 'import sys; names = open(sys.argv[1]).read().split(); \
-	  print("\n".join("  " + ", ".join("\"%s\"" % n for n in names[i:i + 8]) + "," for i in range(0, len(names), 8)))' \
-	  $(ECO_DIR)/5_4_functional_removed.txt
-
-# ECO CHECKS
-# The floorplan and scan check, the layout checks, scan shift and the four-state reset on the ECO's layout,
-# netlist and patched RTL, each in the ECO's own folder. The bad inputs of these checks are run on release 1.0.
-.PHONY: eco-check-floorplan eco-checks eco-function eco-signoff-run
-eco-check-floorplan: $(ECO_DIR)/final.gds
-	FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOORPLAN_DEF=$(OUT)/2_floorplan.def FLOW_SDC=constraints/func.sdc CHECK_CHAINS=1 \
-	  $(PNR_RUN) $(ECO_DIR)/logs/check_floorplan.log flow/check_floorplan.tcl > /dev/null \
-	  || { grep -h '^FAIL' $(ECO_DIR)/logs/check_floorplan.log; exit 1; }
-	grep -h '^PASS\|^floorplan check' $(ECO_DIR)/logs/check_floorplan.log
-
-eco-checks: $(ECO_DIR)/final.gds eco-rtl
-	$(MAKE) --no-print-directory layout-checks ROUTED_DEF=$(ECO_DIR)/final.def LAYOUT_CHECKS=$(ECO_DIR)/checks
-	$(MAKE) --no-print-directory scan-shift reset-x SCAN_NETLIST=$(ECO_DIR)/final.v CHECKS=$(ECO_DIR)/checks \
-	  RTL_FILES="$(ECO_RTL_FILES)"
-
-# The bench and design checks of the ECO's configuration on the patched RTL, which CI runs on every landing.
-eco-function: eco-rtl
-	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml --only design,bench -j $(THREADS) --out $(BUILD)/signoff/$(ECO)_function
-
-eco-signoff-run: $(ECO_DIR)/final.gds eco-rtl
-	$(SIGNOFF) run signoff/$(DESIGN)_$(ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(DESIGN)_$(ECO)
-
-# The hand-off views of the ECO's routed database, written as for release 1.0 into the ECO's own folder.
-.PHONY: eco-handoff
-ECO_HANDOFF := $(ECO_DIR)/handoff
-
-eco-handoff: $(ECO_DIR)/final.gds
-	@mkdir -p $(ECO_HANDOFF)
-	cp $(ECO_DIR)/final.def $(ECO_HANDOFF)/$(DESIGN).def
-	cp $(ECO_DIR)/final.v $(ECO_HANDOFF)/$(DESIGN).v
-	cp $(ECO_DIR)/final.gds $(ECO_HANDOFF)/$(DESIGN).gds
-	for view in SS FF; do \
-	  HANDOFF_VIEW=$$view HANDOFF_DIR=$(ECO_HANDOFF) FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_SDC=constraints/func.sdc \
-	    $(PNR_RUN) $(ECO_DIR)/logs/7_handoff_$$view.log flow/handoff.tcl > /dev/null || exit 1; \
-	  $(PNR_CHECK_LOG) $(ECO_DIR)/logs/7_handoff_$$view.log || exit 1; \
-	done
-	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_VIEW=sdc HANDOFF_DIR=$(ECO_HANDOFF) FLOW_INPUT_DEF=$(ECO_DIR)/final.def FLOW_SDC=constraints/$$mode.sdc \
-	    $(PNR_RUN) $(ECO_DIR)/logs/7_handoff_$$mode.log flow/handoff.tcl > /dev/null || exit 1; \
-	  $(PNR_CHECK_LOG) $(ECO_DIR)/logs/7_handoff_$$mode.log || exit 1; \
-	done
-	ls -l $(ECO_HANDOFF)
-	$(MAKE) --no-print-directory handoff-sdc ROUTED_DEF=$(ECO_DIR)/final.def HANDOFF=$(ECO_HANDOFF) LAYOUT_CHECKS=$(ECO_DIR)/checks
-
-# The benches of the ECO: the core reset pulses and the lane latency on the patched RTL and the ECO's netlist.
-.PHONY: eco-bench-checks
-eco-bench-checks: core-reset-pulse-eco core-reset-pulse-eco-fails core-reset-pulse-eco-netlist lane-latency-eco \
-  lane-latency-eco-fails lane-latency-eco-netlist lane-latency-eco-netlist-fails
