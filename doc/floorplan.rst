@@ -193,6 +193,13 @@ Clock trees
   to the branch that clocks their port flops, so that the tree balances registers
   only.
 * Each correlator lane's clock gate sits at the head of that lane's subtree.
+* From release 2.0 about 600 more clock gates stand at the leaf level, each
+  beside the 32 to 40 flops or the macro that it drives (specification, section
+  "Power"). Their clock pins are sinks of the core tree, which balances the
+  gated branches against the rest counting the gate's delay. The lane
+  accumulator gates take the core clock directly, not the lane gate's output.
+  Each SRAM's gate stands beside its clock pins and is hung on its port flops'
+  branch, as the macro clock buffer was before.
 * Registers on the stream and AHB port paths sit within 5% of the period of the
   mean arrival of their clock, which is 40 ps on ``clk_core``.
 * Each lane clock goes from its pin through its clock mux and one buffer level

@@ -626,3 +626,152 @@ register that is loaded when the low half is read. ``strm_data`` and
 ``strm_valid`` come straight from the output register, which loads whenever
 ``strm_valid`` is low or ``strm_ready`` is high. ``strm_ready`` therefore drives
 only that register's load enable.
+
+Power
+-----
+
+Release 2.0 lowers the power at TT under the workload (``+test=workload`` with
+``hclk`` at 2.5 ns, mode ``func``) from 193.2 mW to at most 155 mW, with the same
+outline, pins, macro placement, interface and function. The plan below is built
+from the breakdown of release 1.1's routed database (run r16), and every estimate
+in it is taken from that breakdown.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+=================================== ========= ================================================
+group (r16, release 1.1)            mW        contents
+=================================== ========= ================================================
+macros, stated power                53.5      ``power.macro_mw``, every macro always active
+macros, clock pins                  65.0      1.345 pJ per clock edge in the macro Liberty,
+                                              on every edge whether or not the macro is enabled
+flops                               48.6      39,194 flops, all but the lanes clocked every cycle
+clock tree                          19.8      816 leaf buffers take 16.8
+logic                               6.2       gates, repair and hold buffers
+total                               193.2     leakage is 2.4 mW of it, 2.2 in the macros
+=================================== ========= ================================================
+
+The flops are 1.0 to 1.4 µW each while clocked, almost all of it the clock pin's
+own energy, and the leaf nets that they load take about as much again in the leaf
+buffers. Data switching is small, because most registers hold their value through
+a multiplexer. By unit, the flops take:
+
+======================================= ======== ======== ================================================
+unit                                    flops    mW       how often the registers load
+======================================= ======== ======== ================================================
+16 correlator lanes                     15,728   15.3     accumulator entries once per sample period,
+                                                          the rest every cycle while the lane gate is open
+loop processor, loop state              5,920    8.6      per burst or host write
+front end                               3,071    4.5      once per sample period or per window word
+burst scheduler                         2,448    3.7      references per burst, stages every cycle
+loop processor, loop update             2,110    3.1      per loop update
+loop processor, job results             1,600    2.4      per beam job
+loop processor, CORDIC                  1,505    2.4      per dump record
+measurement stream                      1,181    1.7      per measurement word
+loop processor, NCO                     852      1.3      per dump record
+replica ports, PSS replica, buffers     1,641    2.5      per fetch or host write
+host port and register bank             697      0.9      per host access
+lane receivers, arbiter, job engine     1,464    0.9      every lane cycle or per record
+======================================= ======== ======== ================================================
+
+The macros are enabled in a small share of the cycles: the burst buffers 0 to
+1.3%, the DMRS replicas 0.1%, the TRS replicas 12% and the beam-state register
+files 6% (read and write alike), from the activity of ``ce_in``, ``ren_in`` and
+``wen_in`` in r16. The lanes' own clock gates are open about two thirds of the
+workload, which is dense by design: all 16 TRS bursts run back to back with a
+PSS search beside them.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``clock_gate`` wrapper around the kit's ICG cell. Registers
+behind a gate are written without their hold multiplexer, and the gate's enable
+is their load condition. We gate these groups:
+
+========================== ======= ======= ================================================= ==========
+group                      gates   flops   enable                                            estimate
+========================== ======= ======= ================================================= ==========
+SRAM clock pins            19      macros  ``ce`` of each SRAM, ``read_enable`` and          -60 mW
+                                           ``write_enable`` of each register file
+lane accumulator entries   320     10,752  the entry's slot in the add stage, with           -10 mW
+                                           ``add_valid_q``
+loop state words           128     3,872   reset, the beam's update, or a host write to      -5.6 mW
+                                           that word
+loop state prompts         32      2,048   reset, or the beam's prompt write for that        -3.0 mW
+                                           antenna
+job results                48      1,536   reset, or a beam job result for that beam and     -2.3 mW
+                                           symbol
+scheduler references       32      1,024   reset, a host write of the word, or the beam's    -1.5 mW
+                                           advance
+measurement FIFO entries   16      1,024   the write of that entry                           -1.5 mW
+CORDIC and NCO stages      22      2,335   the stage's valid flop                            -3.4 mW
+clock tree below gates     -       -       leaf nets and buffers behind closed gates         -8 mW
+gates themselves           617     -       each ICG is clocked every cycle                   +1.5 mW
+========================== ======= ======= ================================================= ==========
+
+The estimates add up to about -94 mW, which puts the block near 100 mW. The SRAM
+clock gates give most of it, and that figure rests on the macros' abstract
+Liberty view, which charges every clock edge whether ``ce`` is high or not. The
+register gates alone give about -34 mW, so the goal still holds with a third of
+the SRAM saving.
+
+* SRAMs. The gate sits in the macro wrapper (``sram_256x128``, ``sram_256x64``,
+  ``regfile_128x64``), with the macro's enable pin as its enable. A macro that is
+  not enabled does nothing on a clock edge and keeps its read data, so the gate
+  changes no function. The register file has one gate for the read clock and one
+  for the write clock. Every macro input comes from a flop, so each enable comes
+  straight from a flop.
+* Lane accumulators. Each of the 20 entries of a lane has its own gate, taken
+  from the ungated core clock and not from the lane's clock, so no register is
+  behind two gates in series. An entry loads only when ``add_valid_q`` is set,
+  and the lane gate is open in every cycle in which ``add_valid_q`` is set,
+  because ``add_valid_q`` is one of its enable terms. The enable decodes
+  ``add_slot_q`` and ``add_valid_q``, two gate levels from flops.
+* Loop state, job results, scheduler references and the measurement FIFO. One
+  gate for each word that loads as a unit. Where two sources can write one word
+  (a host write and an update), the priority stays in the data path, and only the
+  hold is taken away.
+* Pipelines. Each CORDIC and NCO stage's data registers load on that stage's
+  valid flop. A stage then holds its last data in idle cycles, where it loaded
+  unused data before. Every reader of a stage's data qualifies it with that
+  stage's valid.
+
+We do not gate the synchronizers, the reset synchronizers and ``reset_hold_q``,
+the lane FIFO words (``head_q``, read across the clock boundary), the stream
+output register (its load enable must be ``strm_ready`` alone) and the registers
+of the AHB and lane clocks.
+
+Enables, reset and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* Each enable comes from flops of the core clock through at most a few gate
+  levels. The ICG's clock pin sits one buffer level above the flops that it
+  clocks, so its enable has a cycle less about 30 ps of tree delay, and needs
+  the ICG's setup of about 40 ps at SS on top.
+* A gate whose registers have a synchronous reset is open while
+  ``core_rst_n_sync`` is low, so that every such register sees the reset. The
+  enable takes the synchronizer's output directly. Gates of registers without a
+  reset (the accumulator entries, the FIFO words, the SRAM clocks) have no reset
+  term.
+* Every gate's test enable is ``scan_en``. In ``shift`` every gate is open and
+  every flop shifts. In capture the gates follow their functional enables.
+* The latch in the ICG holds the enable while the clock is high, so an enable
+  that changes after the rising edge reaches the registers only at the next
+  edge, as a multiplexer enable would.
+
+Clock tree through the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate drives its registers (32 to 40 flops, or one macro) directly and stands
+where a leaf buffer would stand, beside its loads. The tree builder takes each
+gate's clock pin as a sink and balances the gated branches against the rest,
+counting the gate's delay, so a gate's clock pin is served one level earlier
+than a flop. Insertion must stay within 350 ps and skew within 80 ps at SS. In
+release 1.1 the insertion is 333.6 ps, and an ICG is slower than the leaf buffer
+that it replaces, so the far corners must be checked at the clock tree stage.
+About 22,600 flops leave the tree's own sinks, so the tree has fewer leaves to
+reach. Gates are placed with their registers; where a group's flops spread over
+more than one cluster, the tree builder may copy the gate.
+
+The SRAM gates take the place of the buffer that hung each macro's clock pins on
+its port flops' branch: the gate's clock pin is hung there instead.
