@@ -58,6 +58,7 @@ r14      ``8351bf3`` ECO 1            ECO               +15.8       0          +
 r14b     ``98e8dc4`` ECO 1            sign-off, part    +18.8       0          +16.2     none      n/a       177,355       44,122 in use, 59%
 r15      ``612335f`` clean clone      sign-off, release +18.8       0          +16.2     none      0 judged  177,355       44,122 in use, 59%
 r15      ``612335f`` release 1.0      sign-off, release +18.8       0          +16.5     none      0 judged  177,434       44,125 in use, 59%
+r16      ``612335f`` clean clone      power check alone n/a         n/a        n/a       n/a       n/a       177,355       44,122 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -77,3 +78,5 @@ Records:
   sign-off run that was cut off, and the run that recorded the ECO's main figures (r14b).
 * :doc:`r15_release11`: release 1.1, ECO 1's whole run with the release bars from a clean checkout at
   ``612335f`` that gave SIGNOFF PASS, its project checks, and release 1.0's half of the same run, which passed too.
+* :doc:`r16_baseline`: release 1.1 rebuilt unchanged in a clean clone, and its power check alone, which gives the
+  breakdown that the power plan of release 2.0 starts from.
