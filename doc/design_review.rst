@@ -314,3 +314,83 @@ pulse, and E4 was a wrong sentence.
      - minor
      - ``request_armed`` also needs the core's view of ``hresetn`` released.
      - ``make core-reset-pulse-eco`` (``hresetn`` trials).
+
+Review of the power plan
+------------------------
+
+The power plan of release 2.0 (specification, section "Power") was reviewed
+before any RTL or flow change, from the requirements and the specification's
+sections on clocks, resets, the handshake and power, the floorplan notes on the
+clock trees, and the RTL and flow of release 1.1. Cases were worked with the
+kit's Liberty tables and with static timing of release 1.1's routed database
+(r16). P1, P3, P4 and P5 were fixed in the plan before the RTL changed, and P2
+and P6 were wrong figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 9 30 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - The wrapper's ``ICGx2_ASAP7_75t_R`` drives its registers directly, and
+       the flow bars resizing of ICG cells. With 32 scan flops (15.3 fF) and
+       no wire its output slew at TT is 69.8 ps, about 87 ps with wire, 158 ps
+       for a 64-flop prompt gate and 125 ps at an SRAM clock pin, against the
+       sign-off limit of 60 ps at TT. Every one of the 617 gates fails.
+     - serious
+     - The wrapper uses ``ICGx8DC_ASAP7_75t_SL``: 34.6 ps of delay and 48 ps
+       of slew at SS with 35 fF.
+     - ``signoff run --only clocks`` on the layout (clock-pin slew at TT).
+   * - P2
+     - The plan gave an enable a cycle less 30 ps of tree offset and 40 ps of
+       ICG setup. With ``ICGx2`` the gate takes 87 to 98 ps at SS, and the
+       setup of release 1.1's own lane gates is 58.8 to 61.0 ps, so 630 to
+       643 ps were left, not 719.
+     - minor
+     - Figures corrected for the new cell, and the enable depth is stated.
+     - Setup at SS to every ICG enable pin after the clock tree, in the run
+       record.
+   * - P3
+     - The east region holds 278 of the gates, at the corners farthest from
+       the root (279 µm). An ``ICGx2`` standing where a 36 to 50 ps leaf buffer
+       stood adds about 50 ps there, so the insertion becomes about 384 ps,
+       over the 350 ps limit.
+     - serious
+     - The faster cell of P1, about as fast as the leaf buffers that it
+       replaces. The insertion at the far corner is read at the clock tree
+       stage.
+     - The clock tree check (``clk_core`` insertion and skew at SS) and
+       ``signoff run --only clocks,slack``.
+   * - P4
+     - An SRAM gate stands where the macro clock buffer (``BUFx12f``, 24.5 ps
+       at FF) stood. ``ICGx2`` at FF with 28 fF takes 50.3 ps, so every macro
+       input loses about 28 ps of hold. The worst path of release 1.1
+       (``rep_wdata[51]`` into ``u_trs_rep_1``, +14.6 ps) would miss by 13 ps.
+     - minor
+     - The faster cell of P1 takes about the buffer's delay.
+     - Hold at FF after the clock tree and on the routed layout
+       (``signoff run --only slack``).
+   * - P5
+     - "Each stage loads on that stage's valid flop" is one edge late: a
+       stage's data load on the same edge as its own valid flop, which is
+       still low at that edge. A single NCO record would give its output from
+       the next cycle's inputs. Stage 0 of both units has no valid flop: its
+       load condition is the unit's input valid.
+     - serious
+     - Stage ``s`` is gated by ``valid_q[s-1]``, the valid that loads beside
+       it, and stage 0 by the input valid, which is combinational.
+     - ``+test=workload`` and ``+test=windows`` (isolated records compared
+       with the reference model), and the mutants check.
+   * - P6
+     - Two figures disagreed with r16: the leaf buffers cost 0.43 µW a flop,
+       not as much again as a flop, and the 65.0 mW of macro clock power holds
+       2.2 mW of macro leakage.
+     - minor
+     - Text corrected. The totals stand: -93.8 mW in all, and -33.8 mW
+       without the SRAM gates, which still meets 155 mW with a third of the
+       SRAM saving.
+     - The power check of release 2.0, set against these estimates.

@@ -643,8 +643,9 @@ Where the power goes
 group (r16, release 1.1)            mW        contents
 =================================== ========= ================================================
 macros, stated power                53.5      ``power.macro_mw``, every macro always active
-macros, clock pins                  65.0      1.345 pJ per clock edge in the macro Liberty,
-                                              on every edge whether or not the macro is enabled
+macros, clock pins and leakage      65.0      1.345 pJ per clock edge in the macro Liberty,
+                                              on every edge whether or not the macro is enabled,
+                                              62.7 mW, and 2.2 mW of leakage
 flops                               48.6      39,194 flops, all but the lanes clocked every cycle
 clock tree                          19.8      816 leaf buffers take 16.8
 logic                               6.2       gates, repair and hold buffers
@@ -652,8 +653,7 @@ total                               193.2     leakage is 2.4 mW of it, 2.2 in th
 =================================== ========= ================================================
 
 The flops are 1.0 to 1.4 µW each while clocked, almost all of it the clock pin's
-own energy, and the leaf nets that they load take about as much again in the leaf
-buffers. Data switching is small, because most registers hold their value through
+own energy, and the leaf buffers add 0.43 µW a flop. Data switching is small, because most registers hold their value through
 a multiplexer. By unit, the flops take:
 
 ======================================= ======== ======== ================================================
@@ -684,7 +684,9 @@ PSS search beside them.
 Clock gates
 ~~~~~~~~~~~
 
-Every gate is a ``clock_gate`` wrapper around the kit's ICG cell. Registers
+Every gate is a ``clock_gate`` wrapper around the kit's ``ICGx8DC_ASAP7_75t_SL``,
+which drives 40 flops with about the delay and slew of the leaf buffer that it
+replaces (34.6 ps and 48 ps at SS with 35 fF). Registers
 behind a gate are written without their hold multiplexer, and the gate's enable
 is their load condition. We gate these groups:
 
@@ -704,7 +706,7 @@ job results                48      1,536   reset, or a beam job result for that 
 scheduler references       32      1,024   reset, a host write of the word, or the beam's    -1.5 mW
                                            advance
 measurement FIFO entries   16      1,024   the write of that entry                           -1.5 mW
-CORDIC and NCO stages      22      2,335   the stage's valid flop                            -3.4 mW
+CORDIC and NCO stages      22      2,335   the valid that loads beside the stage             -3.2 mW
 clock tree below gates     -       -       leaf nets and buffers behind closed gates         -8 mW
 gates themselves           617     -       each ICG is clocked every cycle                   +1.5 mW
 ========================== ======= ======= ================================================= ==========
@@ -731,10 +733,11 @@ the SRAM saving.
   gate for each word that loads as a unit. Where two sources can write one word
   (a host write and an update), the priority stays in the data path, and only the
   hold is taken away.
-* Pipelines. Each CORDIC and NCO stage's data registers load on that stage's
-  valid flop. A stage then holds its last data in idle cycles, where it loaded
-  unused data before. Every reader of a stage's data qualifies it with that
-  stage's valid.
+* Pipelines. Each CORDIC and NCO stage's data registers load on the valid that
+  loads beside them: stage ``s`` on ``valid_q[s-1]``, and stage 0 on the unit's
+  input valid, which is combinational. A stage then holds its last data in idle
+  cycles, where it loaded unused data before. Every reader of a stage's data
+  qualifies it with that stage's valid.
 
 We do not gate the synchronizers, the reset synchronizers and ``reset_hold_q``,
 the lane FIFO words (``head_q``, read across the clock boundary), the stream
@@ -745,9 +748,11 @@ Enables, reset and scan
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 * Each enable comes from flops of the core clock through at most a few gate
-  levels. The ICG's clock pin sits one buffer level above the flops that it
-  clocks, so its enable has a cycle less about 30 ps of tree delay, and needs
-  the ICG's setup of about 40 ps at SS on top.
+  levels. The ICG's clock pin sits one level above the flops that it clocks,
+  so an enable has the period less the uncertainty, the gate's delay (about
+  35 ps at SS) and the ICG's setup (59 to 61 ps at SS for the lane gates of
+  release 1.1), which leaves about 690 ps before derates. A decode of a few
+  flops, or a compare of a 5-bit count, fits.
 * A gate whose registers have a synchronous reset is open while
   ``core_rst_n_sync`` is low, so that every such register sees the reset. The
   enable takes the synchronizer's output directly. Gates of registers without a
@@ -767,8 +772,9 @@ where a leaf buffer would stand, beside its loads. The tree builder takes each
 gate's clock pin as a sink and balances the gated branches against the rest,
 counting the gate's delay, so a gate's clock pin is served one level earlier
 than a flop. Insertion must stay within 350 ps and skew within 80 ps at SS. In
-release 1.1 the insertion is 333.6 ps, and an ICG is slower than the leaf buffer
-that it replaces, so the far corners must be checked at the clock tree stage.
+release 1.1 the insertion is 333.6 ps with leaf buffers of 36 to 50 ps at SS,
+and the gates are about as fast, so the far corners of the east region, 279 µm
+from the root, are read at the clock tree stage.
 About 22,600 flops leave the tree's own sinks, so the tree has fewer leaves to
 reach. Gates are placed with their registers; where a group's flops spread over
 more than one cluster, the tree builder may copy the gate.
