@@ -45,14 +45,15 @@ check-tools:
 	done
 
 # PROJECT CHECKS
-# The project's benches run in Poppy; those with clock gates take the kit's sequential cell models.
-KIT_SEQUENTIAL_MODELS = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+# The project's benches run in Poppy; those with clock gates take the project's model of the clock gate cell, which
+# the kit's Verilog models (RVT only) do not hold.
+CLOCK_GATE_MODEL = tests/models/ICGx8DC_ASAP7_75t_SL.v
 LANE_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) --top lane_latency_tb
-TIMESTAMP_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top timestamp_latency_tb
+TIMESTAMP_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -nospecify -v $(CLOCK_GATE_MODEL) --top timestamp_latency_tb
 # $(call TIMESTAMP_NETLIST_SIM_RUN,DIR) reads the netlist's probe list from DIR
 TIMESTAMP_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -DNETLIST -I$(1) --top timestamp_latency_tb
 # $(call CORE_RESET_NETLIST_SIM_RUN,DIR) reads the netlist's probe list from DIR
 CORE_RESET_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -DNETLIST -I$(1) --top core_reset_pulse_tb
-RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(KIT_SEQUENTIAL_MODELS) --top reset_x_tb
+RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(CLOCK_GATE_MODEL) --top reset_x_tb
 SCAN_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --top scan_shift_tb
 UNIT_SIM_RUN = $(SIM) sim --seed 1
