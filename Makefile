@@ -360,7 +360,7 @@ reset-x-fails:
 .PHONY: partner-reset partner-reset-fails accumulator-share accumulator-share-fails search-window search-window-fails \
   ahb-release ahb-release-fails core-reset-pulse core-reset-pulse-fails meas-overflow meas-overflow-fails
 .PHONY: core-reset-pulse-netlist
-PARTNER_RUN = PARTNER_RTL="tests/models/ICGx2_ASAP7_75t_R.v $(1)" PARTNER_OUT=$(2) yosys -q -c tests/partner_reset.tcl
+PARTNER_RUN = PARTNER_RTL="tests/models/ICGx8DC_ASAP7_75t_SL.v $(1)" PARTNER_OUT=$(2) yosys -q -c tests/partner_reset.tcl
 
 partner-reset:
 	@mkdir -p $(CHECKS)/partner
@@ -396,10 +396,10 @@ CORE_RESET_FILES = $(RTL_FILES) tests/core_reset_pulse_tb.sv
 MEAS_FILES = rtl/meas_stream.sv tests/meas_overflow_tb.sv
 
 accumulator-share:
-	@$(call unit_bench,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE)
+	@$(call unit_bench,accumulator,accumulator_share_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE)
 
 accumulator-share-fails:
-	@$(call unit_bench_fails,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE,rtl/corr_lane.sv,tests/cases/beam_job_in_trs_entry.patch)
+	@$(call unit_bench_fails,accumulator,accumulator_share_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE,rtl/corr_lane.sv,tests/cases/beam_job_in_trs_entry.patch)
 
 search-window:
 	@$(call unit_bench,search,search_window_tb,$(SEARCH_FILES),SEARCH WINDOW)
@@ -408,23 +408,23 @@ search-window-fails:
 	@$(call unit_bench_fails,search,search_window_tb,$(SEARCH_FILES),SEARCH WINDOW,rtl/window_channel.sv,tests/cases/search_drops_prefix.patch)
 
 ahb-release:
-	@$(call unit_bench,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE)
+	@$(call unit_bench,ahb_release,ahb_release_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(AHB_RELEASE_FILES),AHB RELEASE)
 
 ahb-release-fails:
-	@$(call unit_bench_fails,ahb_release,ahb_release_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(AHB_RELEASE_FILES),AHB RELEASE,rtl/ahb_slave.sv,tests/cases/ahb_write_lost_in_reset.patch)
+	@$(call unit_bench_fails,ahb_release,ahb_release_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(AHB_RELEASE_FILES),AHB RELEASE,rtl/ahb_slave.sv,tests/cases/ahb_write_lost_in_reset.patch)
 
 # Every synchronizer on the handshake path at its earlier edge, at its later edge, and at its later edge on the hclk
 # side only. The bad inputs arm the core side after 4 cycles, and after 11 cycles, which replays only where the AHB
 # side takes its later edge.
 core-reset-pulse:
-	@$(call unit_bench,core_reset/early,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE)
-	@$(call unit_bench,core_reset/late,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE)
-	@$(call unit_bench,core_reset/late_hclk,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges=hclk,CORE RESET PULSE)
+	@$(call unit_bench,core_reset/early,core_reset_pulse_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(CORE_RESET_FILES),CORE RESET PULSE)
+	@$(call unit_bench,core_reset/late,core_reset_pulse_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE)
+	@$(call unit_bench,core_reset/late_hclk,core_reset_pulse_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(CORE_RESET_FILES) +late_edges=hclk,CORE RESET PULSE)
 
 core-reset-pulse-fails:
-	@$(call unit_bench_fails,core_reset/four,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES),CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_four_cycles.patch)
+	@$(call unit_bench_fails,core_reset/four,core_reset_pulse_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(CORE_RESET_FILES),CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_four_cycles.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/core_reset/four/bad/run.log
-	@$(call unit_bench_fails,core_reset/eleven,core_reset_pulse_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_eleven_cycles.patch)
+	@$(call unit_bench_fails,core_reset/eleven,core_reset_pulse_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(CORE_RESET_FILES) +late_edges,CORE RESET PULSE,rtl/reg_bank.sv,tests/cases/settle_eleven_cycles.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/core_reset/eleven/bad/run.log
 
 # The bench on a routed netlist, with the scan check's cell models and fewer trials, at the earlier and at the later
@@ -456,7 +456,7 @@ LIBERTY_DIR := $(PLATFORM_DIR)/lib/NLDM
 SCAN_LIBERTY := $(LIBERTY_DIR)/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib \
   $(foreach vt,RVT LVT SLVT,$(LIBERTY_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
     $(foreach group,AO OA SIMPLE,$(LIBERTY_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_211120.lib.gz))
-SCAN_MODELS = $(CHECKS)/scan/cells.v $(PLATFORM_DIR)/verilog/stdcell/empty.v tests/models/ICGx2_ASAP7_75t_R.v \
+SCAN_MODELS = $(CHECKS)/scan/cells.v $(PLATFORM_DIR)/verilog/stdcell/empty.v tests/models/ICGx8DC_ASAP7_75t_SL.v \
   rtl/models/fakeram_256x128.sv rtl/models/fakeram_256x64.sv rtl/models/fakeregfile_128x64.sv
 
 $(CHECKS)/scan/cells.v:

@@ -1,5 +1,5 @@
 // Clock gate cell model for netlist simulation: an enable latch open while CLK is low, ANDed with CLK.
-module ICGx2_ASAP7_75t_R (GCLK, ENA, SE, CLK);
+module ICGx8DC_ASAP7_75t_SL (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA;
   input SE;
