@@ -13,7 +13,7 @@ rm -rf "$work"
 mkdir -p "$work/in"
 
 # LIBRARIES (slow corner, as synthesis)
-libs=("$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib)
+libs=("$lib_dir"/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib "$lib_dir"/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib)
 for vt in RVT LVT SLVT; do
     libs+=("$lib_dir"/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz)
     for group in SIMPLE AO OA; do
