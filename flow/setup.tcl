@@ -1,13 +1,14 @@
 # LIBRARIES
-# Flops and clock cells come from RVT; logic mixes RVT, LVT and SLVT. The RVT sequential library is read first
-# because it sets the units (ps, fF). The SRAM and register file views are typical-only and stand in every corner.
+# Flops come from RVT, clock buffers and clock gates from SLVT; logic mixes RVT, LVT and SLVT. The RVT sequential
+# library is read first because it sets the units (ps, fF). The SLVT one is read for its clock gate only. The SRAM and
+# register file views are typical-only and stand in every corner.
 set platform_dir $::env(PLATFORM_DIR)
 set lib_dir $platform_dir/lib/NLDM
 set lef_dir $platform_dir/lef
 
 proc corner_libraries {corner} {
     global lib_dir
-    set files [list $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib]
+    set files [list $lib_dir/asap7sc7p5t_SEQ_RVT_${corner}_nldm_220123.lib $lib_dir/asap7sc7p5t_SEQ_SLVT_${corner}_nldm_220123.lib]
     foreach vt {RVT LVT SLVT} {
         lappend files $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
         foreach group {SIMPLE AO OA} {
@@ -27,9 +28,9 @@ set cell_lefs [list $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef $lef_dir/asap7sc7p5
                    $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [lmap master $macro_masters { string cat $lef_dir/$master.lef }]
 
-# Cells barred everywhere: the platform's congested small sizes, flops without a scan twin, and latches and
-# clock gates, which only the RTL instantiates.
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+# Cells barred everywhere: the platform's congested small sizes, flops without a scan twin, SLVT flops, and latches
+# and clock gates, which only the RTL instantiates.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFF*_ASAP7_75t_SL DHL* DLL*}
 
 # Synthesis reads only the lists above.
 if {[info exists flow_variables_only]} {
