@@ -305,14 +305,14 @@ module corr_array #(
     .macro_rdata    (bb_rdata)
   );
 
-  sram_256x128 u_burst_buf_0 (.clk(clk), .ce(bb_ce[0]), .we(bb_we[0]), .addr(bb_address[7:0]),   .wdata(bb_wdata), .rdata(bb_rdata[127:0]));
-  sram_256x128 u_burst_buf_1 (.clk(clk), .ce(bb_ce[1]), .we(bb_we[1]), .addr(bb_address[15:8]),  .wdata(bb_wdata), .rdata(bb_rdata[255:128]));
-  sram_256x128 u_burst_buf_2 (.clk(clk), .ce(bb_ce[2]), .we(bb_we[2]), .addr(bb_address[23:16]), .wdata(bb_wdata), .rdata(bb_rdata[383:256]));
-  sram_256x128 u_burst_buf_3 (.clk(clk), .ce(bb_ce[3]), .we(bb_we[3]), .addr(bb_address[31:24]), .wdata(bb_wdata), .rdata(bb_rdata[511:384]));
-  sram_256x128 u_burst_buf_4 (.clk(clk), .ce(bb_ce[4]), .we(bb_we[4]), .addr(bb_address[39:32]), .wdata(bb_wdata), .rdata(bb_rdata[639:512]));
-  sram_256x128 u_burst_buf_5 (.clk(clk), .ce(bb_ce[5]), .we(bb_we[5]), .addr(bb_address[47:40]), .wdata(bb_wdata), .rdata(bb_rdata[767:640]));
-  sram_256x128 u_burst_buf_6 (.clk(clk), .ce(bb_ce[6]), .we(bb_we[6]), .addr(bb_address[55:48]), .wdata(bb_wdata), .rdata(bb_rdata[895:768]));
-  sram_256x128 u_burst_buf_7 (.clk(clk), .ce(bb_ce[7]), .we(bb_we[7]), .addr(bb_address[63:56]), .wdata(bb_wdata), .rdata(bb_rdata[1023:896]));
+  sram_256x128 u_burst_buf_0 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[0]), .we(bb_we[0]), .addr(bb_address[7:0]),   .wdata(bb_wdata), .rdata(bb_rdata[127:0]));
+  sram_256x128 u_burst_buf_1 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[1]), .we(bb_we[1]), .addr(bb_address[15:8]),  .wdata(bb_wdata), .rdata(bb_rdata[255:128]));
+  sram_256x128 u_burst_buf_2 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[2]), .we(bb_we[2]), .addr(bb_address[23:16]), .wdata(bb_wdata), .rdata(bb_rdata[383:256]));
+  sram_256x128 u_burst_buf_3 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[3]), .we(bb_we[3]), .addr(bb_address[31:24]), .wdata(bb_wdata), .rdata(bb_rdata[511:384]));
+  sram_256x128 u_burst_buf_4 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[4]), .we(bb_we[4]), .addr(bb_address[39:32]), .wdata(bb_wdata), .rdata(bb_rdata[639:512]));
+  sram_256x128 u_burst_buf_5 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[5]), .we(bb_we[5]), .addr(bb_address[47:40]), .wdata(bb_wdata), .rdata(bb_rdata[767:640]));
+  sram_256x128 u_burst_buf_6 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[6]), .we(bb_we[6]), .addr(bb_address[55:48]), .wdata(bb_wdata), .rdata(bb_rdata[895:768]));
+  sram_256x128 u_burst_buf_7 (.clk(clk), .scan_en(scan_en), .ce(bb_ce[7]), .we(bb_we[7]), .addr(bb_address[63:56]), .wdata(bb_wdata), .rdata(bb_rdata[1023:896]));
 
   // REPLICA MEMORIES
   logic [BEAMS-1:0]   fetch_valid;
@@ -364,13 +364,13 @@ module corr_array #(
     .macro_rdata    (rep_rdata)
   );
 
-  sram_256x64 u_trs_rep_0  (.clk(clk), .ce(rep_ce[0]), .we(rep_we[0]), .addr(rep_address[7:0]),   .wdata(rep_wdata), .rdata(rep_rdata[63:0]));
-  sram_256x64 u_trs_rep_1  (.clk(clk), .ce(rep_ce[1]), .we(rep_we[1]), .addr(rep_address[15:8]),  .wdata(rep_wdata), .rdata(rep_rdata[127:64]));
-  sram_256x64 u_trs_rep_2  (.clk(clk), .ce(rep_ce[2]), .we(rep_we[2]), .addr(rep_address[23:16]), .wdata(rep_wdata), .rdata(rep_rdata[191:128]));
-  sram_256x64 u_trs_rep_3  (.clk(clk), .ce(rep_ce[3]), .we(rep_we[3]), .addr(rep_address[31:24]), .wdata(rep_wdata), .rdata(rep_rdata[255:192]));
-  sram_256x64 u_dmrs_rep_0 (.clk(clk), .ce(rep_ce[4]), .we(rep_we[4]), .addr(rep_address[39:32]), .wdata(rep_wdata), .rdata(rep_rdata[319:256]));
-  sram_256x64 u_dmrs_rep_1 (.clk(clk), .ce(rep_ce[5]), .we(rep_we[5]), .addr(rep_address[47:40]), .wdata(rep_wdata), .rdata(rep_rdata[383:320]));
-  sram_256x64 u_dmrs_rep_2 (.clk(clk), .ce(rep_ce[6]), .we(rep_we[6]), .addr(rep_address[55:48]), .wdata(rep_wdata), .rdata(rep_rdata[447:384]));
+  sram_256x64 u_trs_rep_0  (.clk(clk), .scan_en(scan_en), .ce(rep_ce[0]), .we(rep_we[0]), .addr(rep_address[7:0]),   .wdata(rep_wdata), .rdata(rep_rdata[63:0]));
+  sram_256x64 u_trs_rep_1  (.clk(clk), .scan_en(scan_en), .ce(rep_ce[1]), .we(rep_we[1]), .addr(rep_address[15:8]),  .wdata(rep_wdata), .rdata(rep_rdata[127:64]));
+  sram_256x64 u_trs_rep_2  (.clk(clk), .scan_en(scan_en), .ce(rep_ce[2]), .we(rep_we[2]), .addr(rep_address[23:16]), .wdata(rep_wdata), .rdata(rep_rdata[191:128]));
+  sram_256x64 u_trs_rep_3  (.clk(clk), .scan_en(scan_en), .ce(rep_ce[3]), .we(rep_we[3]), .addr(rep_address[31:24]), .wdata(rep_wdata), .rdata(rep_rdata[255:192]));
+  sram_256x64 u_dmrs_rep_0 (.clk(clk), .scan_en(scan_en), .ce(rep_ce[4]), .we(rep_we[4]), .addr(rep_address[39:32]), .wdata(rep_wdata), .rdata(rep_rdata[319:256]));
+  sram_256x64 u_dmrs_rep_1 (.clk(clk), .scan_en(scan_en), .ce(rep_ce[5]), .we(rep_we[5]), .addr(rep_address[47:40]), .wdata(rep_wdata), .rdata(rep_rdata[383:320]));
+  sram_256x64 u_dmrs_rep_2 (.clk(clk), .scan_en(scan_en), .ce(rep_ce[6]), .we(rep_we[6]), .addr(rep_address[55:48]), .wdata(rep_wdata), .rdata(rep_rdata[447:384]));
 
   // MIDDLE REGISTER
   // The eastern half sees the broadcast, both job channels and the opens one

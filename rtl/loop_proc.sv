@@ -5,6 +5,7 @@ module loop_proc #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dump_valid,
   input  logic [1:0]  dump_kind,
@@ -418,6 +419,7 @@ module loop_proc #(
 
   regfile_128x64 u_beam_state_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable_0),
     .read_addr    (read_address),
     .read_data    (read_data_0),
@@ -428,6 +430,7 @@ module loop_proc #(
 
   regfile_128x64 u_beam_state_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable_1),
     .read_addr    (read_address),
     .read_data    (read_data_1),

@@ -432,6 +432,7 @@ module ranging_rx #(
   loop_proc #(.CORR_LANES(CORR_LANES)) u_loop_proc (
     .clk               (core_clock),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .dump_valid        (dump_valid),
     .dump_kind         (dump_kind),
     .dump_beam         (dump_beam),
