@@ -485,16 +485,51 @@ module corr_lane #(
   assign sum_i = add_base_i_q + 20'(add_product_i_q);
   assign sum_q = add_base_q_q + 20'(add_product_q_q);
 
-  always_ff @(posedge clk_lane)
-    if (add_valid_q) begin
-      if (add_slot_q[4]) begin
-        job_i_q[add_slot_q[1:0]] <= sum_i;
-        job_q_q[add_slot_q[1:0]] <= sum_q;
-      end else begin
-        trs_i_q[add_slot_q[3:0]] <= sum_i[15:0];
-        trs_q_q[add_slot_q[3:0]] <= sum_q[15:0];
-      end
+  // Each entry has its own gate on the core clock, not on clk_lane, so that no
+  // flop sits behind two gates. An entry loads only with add_valid_q, which
+  // also holds the lane gate open, so it sees exactly the edges it saw before.
+  logic [15:0] trs_entry_enable;
+  logic [15:0] trs_entry_clock;
+  logic [3:0]  job_entry_enable;
+  logic [3:0]  job_entry_clock;
+
+  for (genvar s = 0; s < 16; s++) begin : g_trs_entry
+    assign trs_entry_enable[s] = add_valid_q && !add_slot_q[4] && add_slot_q[3:0] == 4'(s);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (trs_entry_enable[s]),
+      .test_enable (scan_en),
+      .clk_gated   (trs_entry_clock[s])
+    );
+
+    always_ff @(posedge trs_entry_clock[s]) begin
+      trs_i_q[s] <= sum_i[15:0];
+      trs_q_q[s] <= sum_q[15:0];
     end
+  end
+
+  for (genvar j = 0; j < 4; j++) begin : g_job_entry
+    assign job_entry_enable[j] = add_valid_q && add_slot_q[4] && add_slot_q[1:0] == 2'(j);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (job_entry_enable[j]),
+      .test_enable (scan_en),
+      .clk_gated   (job_entry_clock[j])
+    );
+
+    always_ff @(posedge job_entry_clock[j]) begin
+      job_i_q[j] <= sum_i;
+      job_q_q[j] <= sum_q;
+    end
+  end
+
+  // ENTRY GATE CHECK
+  always_ff @(posedge clk)
+    if (rst_n)
+      assert (gate_enable || (trs_entry_enable == 16'd0 && job_entry_enable == 4'd0))
+        else $error("corr_lane %0d: accumulator entry gate open while the lane gate is closed", LANE);
 
   // RESULT REGISTER
   always_ff @(posedge clk_lane)
