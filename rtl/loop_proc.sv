@@ -190,6 +190,7 @@ module loop_proc #(
   ) u_loop_state (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .select_beam             (select_beam),
     .select_theta0           (select_theta0),
     .select_frequency        (select_frequency),

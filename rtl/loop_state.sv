@@ -4,6 +4,7 @@ module loop_state #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [3:0]  select_beam,
   output logic [31:0] select_theta0,
@@ -61,52 +62,116 @@ module loop_state #(
 
   // REGISTERS
   // The host writes a beam only while it is disabled and the update engine
-  // only while it is enabled, so the two never write one beam together.
+  // only while it is enabled, so the two never write one beam together. A
+  // word's gate opens for either, and the host keeps its priority in the data.
 
   for (genvar m = 0; m < BEAMS; m++) begin : g_beam
-    logic host_selected;
-    logic update_selected;
+    logic       host_selected;
+    logic       update_selected;
+    logic [7:0] word_enable;
+    logic [7:0] word_clock;
+    logic [1:0] prompt_enable;
+    logic [1:0] prompt_clock;
 
     assign host_selected = host_write && (host_beam == 4'(m));
     assign update_selected = update_write && (update_beam == 4'(m));
 
-    always_ff @(posedge clk) begin
+    // WORD GATES
+    for (genvar k = 0; k < 8; k++) begin : g_word
+      assign word_enable[k] = !rst_n || (host_selected && (host_word == 3'(k))) || update_selected;
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (word_enable[k]),
+        .test_enable (scan_en),
+        .clk_gated   (word_clock[k])
+      );
+    end
+
+    // LOOP WORDS
+    always_ff @(posedge word_clock[0]) begin
       if (!rst_n) begin
         theta0[m] <= 32'h0;
+      end else if (host_selected) begin
+        theta0[m] <= host_wdata;
+      end else begin
+        theta0[m] <= update_theta0;
+      end
+    end
+
+    always_ff @(posedge word_clock[1]) begin
+      if (!rst_n) begin
         frequency[m] <= 32'h0;
+      end else if (host_selected) begin
+        frequency[m] <= host_wdata;
+      end else begin
+        frequency[m] <= update_frequency;
+      end
+    end
+
+    always_ff @(posedge word_clock[2]) begin
+      if (!rst_n) begin
         carrier_integral[m] <= 32'h0;
+      end else if (host_selected) begin
+        carrier_integral[m] <= host_wdata;
+      end else begin
+        carrier_integral[m] <= update_carrier_integral;
+      end
+    end
+
+    always_ff @(posedge word_clock[3]) begin
+      if (!rst_n) begin
         tau0[m] <= 32'h0;
+      end else if (host_selected) begin
+        tau0[m] <= host_wdata;
+      end else begin
+        tau0[m] <= update_tau0;
+      end
+    end
+
+    always_ff @(posedge word_clock[4]) begin
+      if (!rst_n) begin
         code_rate[m] <= 32'h0;
+      end else if (host_selected) begin
+        code_rate[m] <= host_wdata;
+      end else begin
+        code_rate[m] <= update_code_rate;
+      end
+    end
+
+    always_ff @(posedge word_clock[5]) begin
+      if (!rst_n) begin
         code_integral[m] <= 32'h0;
+      end else if (host_selected) begin
+        code_integral[m] <= host_wdata;
+      end else begin
+        code_integral[m] <= update_code_integral;
+      end
+    end
+
+    always_ff @(posedge word_clock[6]) begin
+      if (!rst_n) begin
         time0[m] <= 32'h0;
+      end else if (host_selected) begin
+        time0[m] <= host_wdata;
+      end else begin
+        time0[m] <= update_time0;
+      end
+    end
+
+    // STATUS WORD
+    always_ff @(posedge word_clock[7]) begin
+      if (!rst_n) begin
         locked[m] <= 1'b0;
         pll[m] <= 1'b0;
         coast_count[m] <= 8'h0;
         burst_count[m] <= 8'h0;
       end else if (host_selected) begin
-        case (host_word)
-          3'd0: theta0[m] <= host_wdata;
-          3'd1: frequency[m] <= host_wdata;
-          3'd2: carrier_integral[m] <= host_wdata;
-          3'd3: tau0[m] <= host_wdata;
-          3'd4: code_rate[m] <= host_wdata;
-          3'd5: code_integral[m] <= host_wdata;
-          3'd6: time0[m] <= host_wdata;
-          default: begin
-            locked[m] <= host_wdata[0];
-            pll[m] <= host_wdata[1];
-            coast_count[m] <= host_wdata[15:8];
-            burst_count[m] <= host_wdata[23:16];
-          end
-        endcase
-      end else if (update_selected) begin
-        theta0[m] <= update_theta0;
-        frequency[m] <= update_frequency;
-        carrier_integral[m] <= update_carrier_integral;
-        tau0[m] <= update_tau0;
-        code_rate[m] <= update_code_rate;
-        code_integral[m] <= update_code_integral;
-        time0[m] <= update_time0;
+        locked[m] <= host_wdata[0];
+        pll[m] <= host_wdata[1];
+        coast_count[m] <= host_wdata[15:8];
+        burst_count[m] <= host_wdata[23:16];
+      end else begin
         locked[m] <= update_locked;
         pll[m] <= update_pll;
         coast_count[m] <= update_coast_count;
@@ -114,16 +179,31 @@ module loop_state #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    // PROMPT COPIES
+    for (genvar a = 0; a < 2; a++) begin : g_antenna
+      assign prompt_enable[a] = !rst_n || (prompt_write && (prompt_beam == 4'(m)) && (prompt_antenna == a[0]));
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (prompt_enable[a]),
+        .test_enable (scan_en),
+        .clk_gated   (prompt_clock[a])
+      );
+    end
+
+    always_ff @(posedge prompt_clock[0]) begin
       if (!rst_n) begin
         prompt_0[m] <= 64'h0;
+      end else begin
+        prompt_0[m] <= prompt_word;
+      end
+    end
+
+    always_ff @(posedge prompt_clock[1]) begin
+      if (!rst_n) begin
         prompt_1[m] <= 64'h0;
-      end else if (prompt_write && (prompt_beam == 4'(m))) begin
-        if (prompt_antenna) begin
-          prompt_1[m] <= prompt_word;
-        end else begin
-          prompt_0[m] <= prompt_word;
-        end
+      end else begin
+        prompt_1[m] <= prompt_word;
       end
     end
   end
