@@ -4,6 +4,7 @@ module job_results #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        pss_clear,
 
@@ -49,10 +50,22 @@ module job_results #(
 
   for (genvar m = 0; m < BEAMS; m++) begin : g_beam
     for (genvar q = 0; q < 3; q++) begin : g_symbol
-      always_ff @(posedge clk) begin
+      logic result_enable;
+      logic result_clock;
+
+      assign result_enable = !rst_n || (result_valid && !result_pss && (result_beam == 4'(m)) && (result_symbol == 2'(q + 1)));
+
+      clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (result_enable),
+        .test_enable (scan_en),
+        .clk_gated   (result_clock)
+      );
+
+      always_ff @(posedge result_clock) begin
         if (!rst_n) begin
           beam_result[m][q] <= 32'h0;
-        end else if (result_valid && !result_pss && (result_beam == 4'(m)) && (result_symbol == 2'(q + 1))) begin
+        end else begin
           beam_result[m][q] <= {result_phase, result_magnitude};
         end
       end

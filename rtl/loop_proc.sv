@@ -332,6 +332,7 @@ module loop_proc #(
   ) u_job_results (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .pss_clear         (pss_clear),
     .result_valid      (cordic_out_valid && ((cordic_out_kind == KIND_PSS) || (cordic_out_kind == KIND_BEAM))),
     .result_pss        (cordic_out_kind == KIND_PSS),
