@@ -4,6 +4,7 @@ module burst_sched #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [31:0] core_time,
 
   // configuration
@@ -328,31 +329,65 @@ module burst_sched #(
   assign host_beam = host_addr[9:6];
 
   for (genvar m = 0; m < BEAMS; m++) begin : g_beam
-    always_ff @(posedge clk) begin
+    logic host_trs;
+    logic host_ssb;
+    logic advance_trs_mine;
+    logic advance_ssb_mine;
+    logic reference_trs_enable;
+    logic reference_ssb_enable;
+    logic reference_trs_clock;
+    logic reference_ssb_clock;
+
+    // host writes only reach a disabled beam, which never advances
+    assign host_trs = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd1) & !beam_enable[m];
+    assign host_ssb = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd2) & !beam_enable[m];
+    assign advance_trs_mine = advance_trs & (stage4_beam == 4'(m));
+    assign advance_ssb_mine = advance_ssb & (stage4_beam == 4'(m));
+    assign reference_trs_enable = !rst_n | host_trs | advance_trs_mine;
+    assign reference_ssb_enable = !rst_n | host_ssb | advance_ssb_mine;
+
+    clock_gate u_trs_clock_gate (
+      .clk         (clk),
+      .enable      (reference_trs_enable),
+      .test_enable (scan_en),
+      .clk_gated   (reference_trs_clock)
+    );
+
+    clock_gate u_ssb_clock_gate (
+      .clk         (clk),
+      .enable      (reference_ssb_enable),
+      .test_enable (scan_en),
+      .clk_gated   (reference_ssb_clock)
+    );
+
+    always_ff @(posedge reference_trs_clock) begin
       if (!rst_n) begin
         reference_trs[m] <= 32'd0;
-        reference_ssb[m] <= 32'd0;
-        correction[m] <= 32'd0;
+      end else if (host_trs) begin
+        reference_trs[m] <= host_wdata;
       end else begin
-        // host writes only reach a disabled beam, which never advances
-        if (host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd1) & !beam_enable[m]) begin
-          reference_trs[m] <= host_wdata;
-        end else if (advance_trs & (stage4_beam == 4'(m))) begin
-          reference_trs[m] <= stage4_next_trs;
-        end
+        reference_trs[m] <= stage4_next_trs;
+      end
+    end
 
-        if (host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd2) & !beam_enable[m]) begin
-          reference_ssb[m] <= host_wdata;
-        end else if (advance_ssb & (stage4_beam == 4'(m))) begin
-          reference_ssb[m] <= stage4_next_ssb;
-        end
+    always_ff @(posedge reference_ssb_clock) begin
+      if (!rst_n) begin
+        reference_ssb[m] <= 32'd0;
+      end else if (host_ssb) begin
+        reference_ssb[m] <= host_wdata;
+      end else begin
+        reference_ssb[m] <= stage4_next_ssb;
+      end
+    end
 
-        // the correction starts from zero each time the beam is enabled
-        if (!beam_enable[m]) begin
-          correction[m] <= 32'd0;
-        end else if (timing_valid & (timing_beam == 4'(m))) begin
-          correction[m] <= timing_correction;
-        end
+    // the correction starts from zero each time the beam is enabled
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        correction[m] <= 32'd0;
+      end else if (!beam_enable[m]) begin
+        correction[m] <= 32'd0;
+      end else if (timing_valid & (timing_beam == 4'(m))) begin
+        correction[m] <= timing_correction;
       end
     end
   end

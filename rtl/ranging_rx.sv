@@ -477,6 +477,7 @@ module ranging_rx #(
   burst_sched #(.CORR_LANES(CORR_LANES)) u_burst_sched (
     .clk               (core_clock),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .core_time         (core_time),
     .beam_enable       (beam_enable),
     .ssb_enable        (ssb_enable),
