@@ -393,7 +393,7 @@ ACCUMULATOR_FILES = rtl/clock_gate.sv rtl/corr_lane.sv tests/accumulator_share_t
 SEARCH_FILES = rtl/window_channel.sv rtl/window_writer.sv tests/search_window_tb.sv
 AHB_RELEASE_FILES = $(RTL_FILES) tests/ahb_release_tb.sv
 CORE_RESET_FILES = $(RTL_FILES) tests/core_reset_pulse_tb.sv
-MEAS_FILES = rtl/meas_stream.sv tests/meas_overflow_tb.sv
+MEAS_FILES = rtl/clock_gate.sv rtl/meas_stream.sv tests/meas_overflow_tb.sv
 
 accumulator-share:
 	@$(call unit_bench,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE)
@@ -445,10 +445,10 @@ core-reset-pulse-netlist: $(NETLIST) tests/core_reset_pulse_tb.sv tests/core_res
 	@$(call expect_pass,$(CORE_RESET_NETLIST_DIR)/late/run.log,CORE RESET PULSE)
 
 meas-overflow:
-	@$(call unit_bench,meas,meas_overflow_tb,$(MEAS_FILES),MEAS OVERFLOW)
+	@$(call unit_bench,meas,meas_overflow_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(MEAS_FILES),MEAS OVERFLOW)
 
 meas-overflow-fails:
-	@$(call unit_bench_fails,meas,meas_overflow_tb,$(MEAS_FILES),MEAS OVERFLOW,rtl/meas_stream.sv,tests/cases/meas_record_split.patch)
+	@$(call unit_bench_fails,meas,meas_overflow_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(MEAS_FILES),MEAS OVERFLOW,rtl/meas_stream.sv,tests/cases/meas_record_split.patch)
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.

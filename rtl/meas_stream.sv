@@ -2,6 +2,7 @@
 module meas_stream (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        stream_enable,
 
   input  logic        meas_push,
@@ -66,9 +67,27 @@ module meas_stream (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_word) begin
-      entry[write_ptr[3:0]] <= meas_word;
+  // FIFO ENTRIES
+  // An entry's gate opens on every push to it, and the entry still loads only
+  // on write_word, because record_fits is a subtract and compare, too deep for
+  // a gate enable.
+  for (genvar e = 0; e < 16; e++) begin : g_entry
+    logic entry_enable;
+    logic entry_clock;
+
+    assign entry_enable = meas_push & (write_ptr[3:0] == 4'(e));
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (scan_en),
+      .clk_gated   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      if (write_word) begin
+        entry[e] <= meas_word;
+      end
     end
   end
 

@@ -523,6 +523,7 @@ module ranging_rx #(
   meas_stream u_meas_stream (
     .clk           (core_clock),
     .rst_n         (core_rst_n_sync),
+    .scan_en       (scan_en),
     .stream_enable (stream_enable),
     .meas_push     (meas_push),
     .meas_first    (meas_first),

@@ -21,6 +21,7 @@ module meas_overflow_tb;
   meas_stream dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .stream_enable (1'b1),
     .meas_push     (meas_push),
     .meas_first    (meas_first),
