@@ -4,6 +4,7 @@ module cordic #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 in_valid,
   input  logic                 in_vector,     // 1 vectoring, 0 rotation
@@ -103,6 +104,8 @@ module cordic #(
     end
   end
 
+  // The input stage loads on every edge, because its valid comes late
+  // through the loop processor's issue select.
   always_ff @(posedge clk) begin
     vector_q[0] <= in_vector;
     x_q[0] <= {x_folded[21:0], 2'b00};
@@ -117,6 +120,7 @@ module cordic #(
     logic [23:0] x_shifted;
     logic [23:0] y_shifted;
     logic        subtract_y;   // x - (y >>> i), y + (x >>> i), z - A
+    logic        stage_clock;
 
     assign x_shifted = $signed(x_q[i]) >>> i;
     assign y_shifted = $signed(y_q[i]) >>> i;
@@ -130,7 +134,14 @@ module cordic #(
       end
     end
 
-    always_ff @(posedge clk) begin
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (valid_q[i]),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clock)
+    );
+
+    always_ff @(posedge stage_clock) begin
       vector_q[i+1] <= vector_q[i];
       tag_q[i+1] <= tag_q[i];
       if (subtract_y) begin

@@ -246,6 +246,7 @@ module loop_proc #(
   ) u_nco_phase (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (nco_in_valid),
     .in_code   (nco_in_code),
     .in_base   (nco_in_code ? select_tau0 : select_theta0),
@@ -299,6 +300,7 @@ module loop_proc #(
   ) u_cordic (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (cordic_in_valid),
     .in_vector  (cordic_in_vector),
     .in_x       (cordic_in_x),

@@ -4,6 +4,7 @@ module nco_phase #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
 
   input  logic                  in_valid,
   input  logic                  in_code,       // 1 tau (bits 47:16 of the product), 0 theta (bits 31:0)
@@ -39,14 +40,41 @@ module nco_phase #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STAGE GATES
+  // Each stage loads only with its valid, and holds its data in idle cycles.
+  logic [STAGES-1:0] stage_enable;
+  logic [STAGES-1:0] stage_clock;
+
+  assign stage_enable[0] = in_valid;
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_stage_enable
+    assign stage_enable[s] = valid_q[s-1];
+  end
+
+  for (genvar s = 0; s < STAGES; s++) begin : g_stage_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_enable[s]),
+      .test_enable (scan_en),
+      .clk_gated   (stage_clock[s])
+    );
+  end
+
+  // SIDE BAND
+  always_ff @(posedge stage_clock[0]) begin
     side_q[0] <= in_side;
     code_q[0] <= in_code;
     base_q[0] <= in_base;
-    for (int s = 1; s < STAGES; s++) begin
+  end
+
+  for (genvar s = 1; s < STAGES; s++) begin : g_side
+    always_ff @(posedge stage_clock[s]) begin
       side_q[s] <= side_q[s-1];
     end
-    for (int s = 1; s < STAGES - 1; s++) begin
+  end
+
+  for (genvar s = 1; s < STAGES - 1; s++) begin : g_base
+    always_ff @(posedge stage_clock[s]) begin
       code_q[s] <= code_q[s-1];
       base_q[s] <= base_q[s-1];
     end
@@ -61,10 +89,13 @@ module nco_phase #(
   logic [31:0] rate_q;
   logic [23:0] elapsed_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[0]) begin
     rate_in_q <= in_rate;
     time_q <= in_time[23:0];
     start_q <= in_start[23:0];
+  end
+
+  always_ff @(posedge stage_clock[1]) begin
     rate_q <= rate_in_q;
     elapsed_q <= time_q - start_q;
   end
@@ -73,7 +104,7 @@ module nco_phase #(
 
   logic [35:0] partial_q [CHUNKS];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[2]) begin
     for (int k = 0; k < CHUNKS; k++) begin
       partial_q[k] <= 36'($signed(rate_q) * $signed({1'b0, elapsed_q[4*k +: 4]}));
     end
@@ -91,7 +122,7 @@ module nco_phase #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[3]) begin
     product_q <= product_sum;
   end
 
@@ -99,7 +130,7 @@ module nco_phase #(
 
   logic [31:0] value_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clock[4]) begin
     if (code_q[STAGES-2]) begin
       value_q <= base_q[STAGES-2] + product_q[47:16];
     end else begin
