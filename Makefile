@@ -398,8 +398,11 @@ MEAS_FILES = rtl/clock_gate.sv rtl/meas_stream.sv tests/meas_overflow_tb.sv
 accumulator-share:
 	@$(call unit_bench,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE)
 
+# The second bad input closes the lane gate in the add stage, which the accumulator entry gate assertion must report.
 accumulator-share-fails:
 	@$(call unit_bench_fails,accumulator,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE,rtl/corr_lane.sv,tests/cases/beam_job_in_trs_entry.patch)
+	@$(call unit_bench_fails,accumulator/gate,accumulator_share_tb,-nospecify -v $(KIT_SEQUENTIAL_MODELS) $(ACCUMULATOR_FILES),ACCUMULATOR SHARE,rtl/corr_lane.sv,tests/cases/lane_gate_misses_add_stage.patch)
+	grep -m 1 'entry gate open while the lane gate is closed' $(CHECKS)/accumulator/gate/bad/run.log
 
 search-window:
 	@$(call unit_bench,search,search_window_tb,$(SEARCH_FILES),SEARCH WINDOW)
