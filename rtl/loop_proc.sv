@@ -5,6 +5,7 @@ module loop_proc #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        dump_valid,
   input  logic [1:0]  dump_kind,
@@ -189,6 +190,7 @@ module loop_proc #(
   ) u_loop_state (
     .clk                     (clk),
     .rst_n                   (rst_n),
+    .scan_en                 (scan_en),
     .select_beam             (select_beam),
     .select_theta0           (select_theta0),
     .select_frequency        (select_frequency),
@@ -244,6 +246,7 @@ module loop_proc #(
   ) u_nco_phase (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (nco_in_valid),
     .in_code   (nco_in_code),
     .in_base   (nco_in_code ? select_tau0 : select_theta0),
@@ -297,6 +300,7 @@ module loop_proc #(
   ) u_cordic (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .in_valid   (cordic_in_valid),
     .in_vector  (cordic_in_vector),
     .in_x       (cordic_in_x),
@@ -330,6 +334,7 @@ module loop_proc #(
   ) u_job_results (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .pss_clear         (pss_clear),
     .result_valid      (cordic_out_valid && ((cordic_out_kind == KIND_PSS) || (cordic_out_kind == KIND_BEAM))),
     .result_pss        (cordic_out_kind == KIND_PSS),
@@ -418,6 +423,7 @@ module loop_proc #(
 
   regfile_128x64 u_beam_state_0 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable_0),
     .read_addr    (read_address),
     .read_data    (read_data_0),
@@ -428,6 +434,7 @@ module loop_proc #(
 
   regfile_128x64 u_beam_state_1 (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable_1),
     .read_addr    (read_address),
     .read_data    (read_data_1),

@@ -432,6 +432,7 @@ module ranging_rx #(
   loop_proc #(.CORR_LANES(CORR_LANES)) u_loop_proc (
     .clk               (core_clock),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .dump_valid        (dump_valid),
     .dump_kind         (dump_kind),
     .dump_beam         (dump_beam),
@@ -476,6 +477,7 @@ module ranging_rx #(
   burst_sched #(.CORR_LANES(CORR_LANES)) u_burst_sched (
     .clk               (core_clock),
     .rst_n             (core_rst_n_sync),
+    .scan_en           (scan_en),
     .core_time         (core_time),
     .beam_enable       (beam_enable),
     .ssb_enable        (ssb_enable),
@@ -521,6 +523,7 @@ module ranging_rx #(
   meas_stream u_meas_stream (
     .clk           (core_clock),
     .rst_n         (core_rst_n_sync),
+    .scan_en       (scan_en),
     .stream_enable (stream_enable),
     .meas_push     (meas_push),
     .meas_first    (meas_first),
