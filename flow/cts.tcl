@@ -149,17 +149,34 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
-# SRAM CLOCK PINS
-# The macros' clock pins leave the core net before the tree is built, so that the tree balances registers only.
-# Each is hung on the tree afterwards, beside its port flops.
-set macro_clock_pins {}
+# SRAM CLOCK GATES
+# Each macro clock pin is driven by its own clock gate in the SRAM wrapper. The gates' clock pins leave the core net
+# before the tree is built, so that the tree balances registers only, and each gate is hung on the tree afterwards,
+# beside its port flops.
+proc clock_gate_of {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        return NULL
+    }
+    return [$driver getInst]
+}
+
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
-            lappend macro_clock_pins $iterm
-            $iterm disconnect
+        if {[[$iterm getMTerm] getName] ni {clk rclk wclk}} continue
+        set gate [clock_gate_of $iterm]
+        if {$gate eq "NULL"} {
+            error "[$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate"
         }
+        if {[lsearch -exact [dict keys $macro_gates] [$gate getName]] >= 0} continue
+        dict set macro_gates [$gate getName] [list $inst $iterm]
+        [$gate findITerm CLK] disconnect
     }
 }
 
@@ -180,9 +197,9 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_S
 report_cts -out_file $::env(FLOW_OUTPUT)_cts.txt
 
 # SRAMS ON THE TREE
-# Each macro's clock pins join the tree through a buffer of their own beside the macro, driven from the parent of
-# the leaf nearest to the macro among those that clock its port flops. The macro is then clocked with its port
-# flops and adds no load to their leaf.
+# Each SRAM clock gate joins the tree beside its macro's clock pin, driven from the parent of the leaf nearest to the
+# pin among those that clock the macro's port flops. The gate then stands where a leaf buffer would, and the macro is
+# clocked with its port flops.
 proc driving_flop {net} {
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
@@ -202,21 +219,16 @@ proc driving_flop {net} {
     return NULL
 }
 
-proc centre_of {iterms} {
-    set x 0.0
-    set y 0.0
-    foreach iterm $iterms {
-        set box [$iterm getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    list [ord::dbu_to_microns [expr {round($x / [llength $iterms])}]] [ord::dbu_to_microns [expr {round($y / [llength $iterms])}]]
+proc centre_of {iterm} {
+    set box [$iterm getBBox]
+    list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set macro_leaves {}
-foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
-    set clock_iterms [lmap iterm $macro_clock_pins { expr {[$iterm getInst] eq $inst ? $iterm : [continue]} }]
-    lassign [centre_of $clock_iterms] pin_x pin_y
+dict for {gate_name hook} $macro_gates {
+    lassign $hook inst clock_iterm
+    set gate [$block findInst $gate_name]
+    lassign [centre_of $clock_iterm] pin_x pin_y
 
     set leaves {}
     foreach iterm [$inst getITerms] {
@@ -241,18 +253,12 @@ foreach inst [lsort -unique [lmap iterm $macro_clock_pins { $iterm getInst }]] {
     if {$nearest eq ""} {
         error "[$inst getName]: no port flop on a buffered leaf"
     }
-    set parent [[$nearest findITerm A] getNet]
+    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
 
-    foreach iterm $clock_iterms {
-        $iterm connect $parent
-    }
     set macro_box [$inst getBBox]
     set west [expr {$pin_x < [ord::dbu_to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]}]
-    set x [expr {$west ? $pin_x - 2.0 : $pin_x + 1.0}]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
-        -load_pins [lmap iterm $clock_iterms { get_pins [$inst getName]/[[$iterm getMTerm] getName] }] \
-        -buffer_name macro_clock -net_name macro_clock -location [list $x $pin_y]
-    lappend macro_leaves [format "%s %s %.1f um" [$inst getName] [$nearest getName] $best]
+    place_at $gate [expr {$west ? $pin_x - 2.0 : $pin_x + 1.0}] $pin_y
+    lappend macro_leaves [format "%s %s %s %.1f um" [$inst getName] $gate_name [$nearest getName] $best]
 }
 detailed_placement
 estimate_parasitics -placement
@@ -261,7 +267,7 @@ estimate_parasitics -placement
 set_propagated_clock [all_clocks]
 report_clock_trees $::env(FLOW_OUTPUT)_tree.txt
 set report [open $::env(FLOW_OUTPUT)_tree.txt a]
-puts $report "macro, leaf buffer beside which it hangs, distance"
+puts $report "macro, its clock gate, leaf buffer beside which the gate hangs, distance"
 puts $report [join $macro_leaves \n]
 close $report
 
