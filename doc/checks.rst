@@ -1,13 +1,47 @@
 Project checks
 ==============
 
-Three short checks cover what the sign-off command does not measure: the lane
-write latency, a four-state reset, and a scan shift through every chain. Each
-has a make target, and a twin target that must fail on a bad input kept in
-``tests/cases/``. ``make checks`` runs the three and ``make checks-fail`` the
-twins. Builds and logs go to ``build/checks/``. The figures below come from these
-targets run on the RTL of commit ``6a303c6`` and on the netlist after global
-placement that its flow builds (chain list and netlist from one run).
+The sign-off command does not measure the lane write latency, a four-state
+reset, a scan shift through every chain, the core reset pulse or the benches of
+the second design review, so the project checks them itself. Each check has a
+make target, and a twin target that must fail on a bad input kept in
+``tests/cases/``. The twin passes only when the run ends with the check's FAIL
+line. Builds and logs go to ``build/checks/``. Unless told otherwise, the lane
+and core reset netlist targets read ``build/ranging_rx/final.v`` and the scan
+check reads the netlist after global placement.
+
+================================ ==================================================================
+target                           bad inputs of the twin
+================================ ==================================================================
+``lane-latency``                 late FIFO write (``lane_write_late.patch``), sync word ready at
+                                 any age (``learn_ready_any_age.patch``)
+``lane-latency-netlist``         lane 0 write pointer bits swapped (``wptr_bits_swapped.tcl``)
+``reset-x``                      lane gates closed in reset, CTRL without its reset
+``scan-shift``                   one scan input left open (``scan_cut.tcl``)
+``partner-reset``                ``partner_reset_fast_assert.patch``
+``accumulator-share``            beam job in a TRS entry (``beam_job_in_trs_entry.patch``), lane
+                                 gate closed in the add stage (``lane_gate_misses_add_stage.patch``)
+``search-window``                ``search_drops_prefix.patch``
+``ahb-release``                  ``ahb_write_lost_in_reset.patch``
+``meas-overflow``                ``meas_record_split.patch``
+``core-reset-pulse``             settle of 4 cycles, settle of 11 cycles
+``core-reset-pulse-netlist``     none
+================================ ==================================================================
+
+``make checks`` runs the targets of the first column and ``make checks-fail``
+their twins. The second bad input of the accumulator bench must also be reported
+by the RTL assertion "accumulator entry gate open while the lane gate is
+closed", so that assertion is seen to fail once. The benches that take clock
+gates read the project's model of ``ICGx8DC_ASAP7_75t_SL``
+(``tests/models/ICGx8DC_ASAP7_75t_SL.v``).
+
+The RTL in ``rtl/`` is that of release 2.0. It holds the two fixes of ECO 1,
+which release 1.1 applied as patches to a copy of release 1.0's RTL, and the
+clock gates of the power plan. Each figure below names the run, commit or
+working tree that made it, and none of them was made on release 2.0's RTL.
+Figures without a run of their own come from the RTL of commit ``6a303c6`` and
+the netlist after global placement that its flow built (chain list and netlist
+from one run).
 
 Lane latency
 ------------
@@ -26,11 +60,11 @@ waiting, and every sample was written 1.50 lane cycles after its last bit.
 The second bench (``tests/timestamp_latency_tb.sv``) drives the whole receiver
 at its lane pins and follows each sample to the core's sample time. Both lanes
 carry the same samples, lane 1 1.3 ns behind lane 0 unless ``+lane1_skew_ns``
-sets another delay, with a sync sample every 37. Each of 16 runs resets the receiver, enables both lanes through CTRL over
-the bus, releases the lane resets as sample 12 starts and sends 640 samples.
-The runs differ in the lane rate, the phase of ``clk_core`` at the start, and
-the delay of the core reset release, which moves the period boundaries against
-the samples.
+sets another delay, with a sync sample every 37. Each of 16 runs resets the
+receiver, enables both lanes through CTRL over the bus, releases the lane resets
+as sample 12 starts and sends 640 samples. The runs differ in the lane rate, the
+phase of ``clk_core`` at the start, and the delay of the core reset release,
+which moves the period boundaries against the samples.
 
 ============== ====== ============================ ====================== ===============
 lane rate      runs   ``clk_core`` phase (cycles)  core reset delay       phase walk
@@ -73,66 +107,25 @@ release (38.75 ``clk_core`` cycles at the nominal rate). The sample is written
 1.50 lane cycles after its last bit, and the core time of the period that takes
 it is ``ts`` less the offset.
 
-On release 1.0, all 16 runs passed, on the RTL and on the routed netlist of run r08 (frozen RTL, commit ``1de33ce``)
-(``LANE_NETLIST`` set to its ``final.v``), whose printed results are identical. On the routed netlist of r10
-they passed again, and the netlist's bad input failed (3.9 minutes for both with 4 threads).
-The constant was 7.75 lane cycles in every run, and all 20,032 writes came 2
-rising edges after unit interval 6. Every slot and phase pair was written (64 of
-64 for each lane and sign).
+The target runs the second bench in two passes. The first pass is the 16 runs
+above with ``+no_learning_miss``, under which a lane must be ready at the first
+period start after it learns. A period missed between learning and the first
+ready word fails, and the four lane counter registers must read 0. The second
+pass sets ``+lane1_skew_ns=20``, which puts lane 1 more than a sample (16.28 ns)
+behind lane 0. Lane 0 then learns and takes its sync sample first, and lane 1
+learns from it at age 1 or 2. By the specification (FIFO read and pairing) lane
+1 must then drop its sync word, and it misses periods while it catches up, so
+this pass runs without ``+no_learning_miss``. It is the pass that exercises the
+age test of the learning fix, since lane 1 learns from lane 0's sync sample at
+age 0 in every run of the first pass.
 
-============ ================ ================= ====== ==================== ==========================
-lane rate    written, taken   periods of 19,    most   last bit to period   periods missed at learning
-             per lane         20, 21 to 24      words  start (core cycles)  (lane 1)
-============ ================ ================= ====== ==================== ==========================
-+-100 ppm    626, 601 to 602  0, 5,020, 2       2      17.06 to 29.36       1 in 2 of 8 runs
-+-1000 ppm   626, 601 to 602  0, 2,499, 10      2      14.31 to 37.06       none
-+-10000 ppm  626, 600 to 602  174, 2,159, 175   3      12.58 to 51.03       1 in 1 of 4 runs
-============ ================ ================= ====== ==================== ==========================
+Results
+~~~~~~~
 
-The period that takes a sample starts 12.6 to 51.0 core cycles after its last
-bit, depending on the pacing and the FIFO depth, while the timestamp does not
-move, so the timestamp latency is the same at every FIFO pointer phase.
-
-A weakness was found. In 3 runs (+100 ppm with the core reset 14 cycles late,
--100 ppm with 15, +10000 ppm with 4), the sync sample reached the read sides
-late in a period. Lane 0 learned its offset at ``c`` = 16 to 19 and was ready
-only at ``c = 24``. Lane 1, whose decisions are held for 3 cycles after the
-other lane's learning, learned from lane 0 at ``c`` = 20 to 23, and the period
-was then forced at ``c = 24``. Lane 1's sync word had the time of that period,
-so by the specification's rules it was ready, but the read side holds its
-decisions for 3 cycles after its own learning as well, and the period started
-without it. Lane 1 was zero for that period, its sync word was dropped in the
-next, and LANE1_COUNTS read missing 1 and dropped 1, and LANE1_ERRORS late 1.
-The bench accepts such periods only between a lane's learning and its first
-ready word, prints them, and requires the counters to show exactly them. ECO 1
-fixes this (below).
-
-There are two bad inputs. The patch that delays the write and the entry by one
-edge fails both benches: the first at 3 edges (2.50 cycles) for every sample,
-and the second with all 1,252 writes of every run at 3 edges. Its timestamps and
-core times stayed right, since a late write does not change the count, so only
-the write check sees it. For the netlist, ``tests/cases/wptr_bits_swapped.tcl``
-swaps the D nets of the first synchronizer stage of bits 0 and 1 of lane 0's
-Gray write pointer at the core. After the first write the read side took three
-words for one and read entries not yet written. The unknown values spread
-through the read pointer, the core time and lane 1's read side to both lanes'
-write pointers, and every run failed (first failure: lane 0 slot 2 holds no
-sample that was sent, at 288.5 ns).
-
-With 4 threads, ``make lane-latency`` and its twin took about 5 s each, and
-``make lane-latency-netlist`` and its twin 84 to 111 s each over four runs,
-compilation included.
-
-ECO 1
-~~~~~
-
-``make lane-latency-eco`` runs the second bench twice on the RTL of ECO 1 (the
-patched copy that ``make eco-rtl`` makes). The first pass is the 16 runs above
-with ``+no_learning_miss``, under which a lane must be ready at the first period
-start after it learns. A period missed between learning and the first ready
-word fails, and the four lane counter registers must read 0. We ran it at the
-working tree of 2026-12-23. All 16 runs passed, with no period missed at
-learning on either lane and every counter at 0:
+We ran both passes on release 1.1's RTL (ECO 1's patched copy) at the working
+tree of 2026-12-23, with the ECO's targets of the time. All 16 runs of the
+first pass passed, with no period missed at learning on either lane and every
+counter at 0:
 
 ============ ================ ================= ====== ==================== ==========================
 lane rate    written, taken   periods of 19,    most   last bit to period   periods missed at learning
@@ -143,55 +136,77 @@ lane rate    written, taken   periods of 19,    most   last bit to period   peri
 +-10000 ppm  626, 601 to 602  172, 2,160, 176   3      12.58 to 51.03       none
 ============ ================ ================= ====== ==================== ==========================
 
-The other rules held as before (constant 7.75 lane cycles, every write 2 rising
-edges after unit interval 6, 64 of 64 slot and phase pairs). In a copy of the
-bench that printed each learning, lane 1 learned from lane 0's sync sample of
-the coming period in 13 runs, in the three runs above at ``c`` = 20 to 23, and
-was ready at once, so the period that followed took its sync word.
+The constant was 7.75 lane cycles in every run, every write came 2 rising edges
+after unit interval 6, and every slot and phase pair was written (64 of 64 for
+each lane and sign). The period that takes a sample starts 12.6 to 51.0 core
+cycles after its last bit, depending on the pacing and the FIFO depth, while the
+timestamp does not move, so the timestamp latency is the same at every FIFO
+pointer phase. In a copy of the bench that printed each learning, lane 1
+learned from lane 0's sync sample of the coming period in 13 runs, and was
+ready at once, so the period that followed took its sync word.
 
-The bad input of the new rule is release 1.0 itself. We ran the bench by hand
-on release 1.0's RTL with ``+no_learning_miss``, and exactly the 3 runs above
-failed, each with the missed period and LANE1_COUNTS and LANE1_ERRORS reading
-0x00010001 and 0x00000001 instead of 0 (9 failures). ``make lane-latency`` does
-not set the plusarg, and at the same working tree it passed and printed the same
-table as before the bench change, and its twin failed as before.
+In the second pass lane 1 learned at age 1 (14 runs) or 2 (2 runs), at ``c`` =
+4 to 19. All 16 runs passed. Lane 1 missed 1 to 5 periods at learning in every
+run (49 in all) and took 594 to 599 words, lane 0 took 601, and the counters
+showed exactly the misses and the words dropped.
 
-Lane 1 learns from lane 0's sync sample at age 0 in every one of those runs, so
-the patch's age test is never exercised there, and a copy without it
-(``learn && use_other`` alone) passes them. The second pass therefore sets
-``+lane1_skew_ns=20``, which puts lane 1 more than a sample (16.28 ns) behind
-lane 0. Lane 0 learns and takes its sync sample first, and lane 1 learns from
-it at age 1 (14 runs) or 2 (2 runs), at ``c`` = 4 to 19. By the
-specification (FIFO read and pairing) lane 1 must then drop its sync word, and
-it misses periods while it catches up, so this pass runs without
-``+no_learning_miss``. All 16 runs passed. Lane 1 missed 1 to 5 periods at
-learning in every run (49 in all) and took 594 to 599 words, lane 0 took 601,
-and the counters showed exactly the misses and the words dropped. The same pass
-by hand on release 1.0's RTL passed with an identical table, as it should,
-since the patch changes only learning at age 0.
+There are two bad inputs for the RTL, each of which must fail with the bench's
+FAIL line:
 
-``make lane-latency-eco-fails`` has two bad inputs on the patched copy, each of
-which must fail with the bench's FAIL line:
+* ``tests/cases/lane_write_late.patch`` on ``rtl/lane_rx.sv`` delays the write
+  and the entry by one edge. It fails the first bench at 3 edges (2.50 cycles)
+  for every sample, and the first pass with all 1,252 writes of every run at 3
+  edges. Its timestamps and core times stay right, since a late write does not
+  change the count, so only the write check sees it.
+* ``tests/cases/learn_ready_any_age.patch`` on ``rtl/fifo_read.sv`` removes the
+  age test, in the second pass. On release 1.1's patched copy 6 of 16 runs
+  failed (55 failures). In each, lane 1's stale sync word was marked ready and
+  taken at the next period, with the wrong timestamp and paired with the next
+  sample of lane 0, and lane 1 then missed 4 or 5 periods (first failure: lane 1
+  sample 37, timestamp 24, core time 39, at 672.0 ns).
 
-* ``tests/cases/lane_write_late.patch`` on ``lane_rx.sv``, in the first pass. It
-  failed with all 1,252 writes of every run at 3 edges, as on release 1.0.
-* ``tests/cases/learn_ready_any_age.patch`` removes the age test, in the second
-  pass. 6 of 16 runs failed (55 failures). In each, lane 1's stale sync word was
-  marked ready and taken at the next period, with the wrong timestamp and paired
-  with the next sample of lane 0, and lane 1 then missed 4 or 5 periods (first
-  failure: lane 1 sample 37, timestamp 24, core time 39, at 672.0 ns).
+``make lane-latency-netlist`` runs both passes on a routed netlist
+(``LANE_NETLIST``, by default ``build/ranging_rx/final.v``) with the scan
+check's cell models. ``make lane-latency-netlist-fails`` runs the first pass on
+the same netlist with ``tests/cases/wptr_bits_swapped.tcl``, which swaps the D
+nets of the first synchronizer stage of bits 0 and 1 of lane 0's Gray write
+pointer at the core. On release 1.1's routed netlist, at the working tree of
+2026-12-23, both passes passed and printed results identical line for line to
+the RTL's. With the swap every run failed (164 failures), first with lane 0 slot
+2 holding no sample that was sent, at 288.5 ns, as on release 1.0's netlist.
+There, after the first write, the read side took three words for one and read
+entries not yet written, and the unknown values spread through the read
+pointer, the core time and lane 1's read side to both lanes' write pointers.
 
-``make lane-latency-eco-netlist`` runs both passes on the ECO's routed netlist
-(``LANE_ECO_NETLIST``, by default ``build/eco1/final.v``). At the working tree
-of 2026-12-23 both passed, and their printed results were identical line for
-line to the RTL's. ``make lane-latency-eco-netlist-fails`` swaps lane 0's
-write pointer bits in that netlist as above and runs the first pass. Every run
-failed (164 failures), first with lane 0 slot 2 holding no sample that was sent,
-at 288.5 ns, as on release 1.0's netlist.
-
-With 4 threads, ``make lane-latency-eco`` and its twin took about 7 s each, and
-``make lane-latency-eco-netlist`` 200 s for both passes and its twin 72 s,
+With 4 threads, the two passes on the RTL and their twin took about 7 s each on
+release 1.1, and the netlist target 200 s for both passes and its twin 72 s,
 compilation included, on a machine shared with other simulations.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0's ``make lane-latency`` ran the second bench once, without
+``+no_learning_miss``. All 16 runs passed on its RTL and on the routed netlist of
+r08 (frozen RTL, commit ``1de33ce``), whose printed results are identical, and
+again on the routed netlist of r10, where the netlist's bad input failed (3.9
+minutes for both with 4 threads). The single-pass targets took about 5 s each on
+the RTL and 84 to 111 s each on the netlist over four runs.
+
+============ ================ ================= ====== ==================== ==========================
+lane rate    written, taken   periods of 19,    most   last bit to period   periods missed at learning
+             per lane         20, 21 to 24      words  start (core cycles)  (lane 1)
+============ ================ ================= ====== ==================== ==========================
++-100 ppm    626, 601 to 602  0, 5,020, 2       2      17.06 to 29.36       1 in 2 of 8 runs
++-1000 ppm   626, 601 to 602  0, 2,499, 10      2      14.31 to 37.06       none
++-10000 ppm  626, 600 to 602  174, 2,159, 175   3      12.58 to 51.03       1 in 1 of 4 runs
+============ ================ ================= ====== ==================== ==========================
+
+In 3 of those runs lane 1 learned late in a period, was held for 3 cycles after
+its learning and missed the period that followed, so LANE1_COUNTS read missing 1
+and dropped 1 and LANE1_ERRORS late 1. Run by hand with ``+no_learning_miss``,
+release 1.0's RTL failed exactly those 3 runs (9 failures), which showed that the
+first pass catches the fault. By hand in the second pass it gave the same table
+as release 1.1, since the fix changes only learning at age 0.
 
 Not covered
 ~~~~~~~~~~~
@@ -202,11 +217,11 @@ The benches do not cover:
   modelled, so each synchronizer passes a clean value after 2 or 3 edges.
 * a full FIFO (at most 3 words were seen at the core), a lane or core reset in
   traffic, a lane disabled or enabled in traffic, or a sync mismatch.
-* the rate of 20 ppm itself, a lane skew other than 1.3 ns and 20 ns (ECO 1's
-  second pass), lane 1 ahead of lane 0, or another release point of the lane
-  reset (the constant depends on it).
-* the age test of ECO 1 in the first pass, which a copy without the test
-  passes. Only the second pass fails that copy.
+* the rate of 20 ppm itself, a lane skew other than 1.3 ns and 20 ns, lane 1
+  ahead of lane 0, or another release point of the lane reset (the constant
+  depends on it).
+* the age test of the learning fix in the first pass, which a copy without the
+  test passes. Only the second pass fails that copy.
 * the broadcast and decimators after the samples taken.
 
 The netlist bench reads register bits inside the netlist by name and takes each
@@ -224,7 +239,8 @@ edge and ``strm_valid`` and ``scan_out`` at every ``clk_core`` edge. It then
 reads ID, CTRL, CP_LEN, STATUS, CORE_TIME, MEAS_COUNT, PSS_PEAK_0 and
 PSS_PEAK_1, each of which must answer OKAY with its reset value from the
 interface notes (Global registers), and CORE_TIME with a known value. The clock
-gates use the kit's cell model.
+gates use the project's model of ``ICGx8DC_ASAP7_75t_SL``. The run below was
+made before that cell replaced the earlier gate.
 
 An unknown gated clock counts as an edge in four-state simulation, so flops
 behind a clock gate with an unknown enable still take their reset here, and no
@@ -251,7 +267,8 @@ netlist. Every listed flop must be a scan flop of the netlist with the same cell
 listed once, and every scan flop of the netlist must be listed. It then runs
 a bench of the stitched netlist (``SCAN_NETLIST``, by default the netlist after
 global placement) in the simulator, in four states from unknown flop states,
-with cell models made from the kit's typical Liberty. The clock gate's model is written in ``tests/models/`` because the
+with cell models made from the kit's typical Liberty. The clock gate cell
+(``ICGx8DC_ASAP7_75t_SL``) is modelled in ``tests/models/``, because the
 Liberty reading leaves it out. With ``test_mode`` and ``scan_en`` high, the
 bench shifts a random pattern through all 16 chains for 3,179 ``scan_clk``
 cycles and compares each ``scan_out`` with its ``scan_in`` delayed and inverted
@@ -275,7 +292,8 @@ chains             flops   shift cycles    polarity
 ================== ======= =============== ==================
 
 The figures come from the routed netlist of run r06 (``SCAN_NETLIST`` set to its
-``final.v``), which has 39,179 scan flops, all listed. The bad input is the same
+``final.v``), which has 39,179 scan flops, all listed. Its clock gates were the
+earlier ``ICGx2_ASAP7_75t_R``. The bad input is the same
 netlist with the scan input of flop 1000 of chain 3 left open.
 
 The bench matched every chain with no mismatch, and the measured delays equal
@@ -438,86 +456,16 @@ counts are the interface notes' (Resets of one domain), with the earlier and
 the later of each pair. For a netlist the bench finds the first stages by
 name and forces their QN outputs.
 
-Release 1.0
-~~~~~~~~~~~
+Results
+~~~~~~~
 
-``make core-reset-pulse`` runs on release 1.0's RTL with every synchronizer at
-its earlier edge. We ran it at the working tree of 2026-12-23, and it fails, a
-listed miss of release 1.0. The trials with ``core_rst_n`` alone gave the
-replays below for each access, and of all of them those whose address phase came
-after the pin fall and those that had ended OKAY. The last column counts the
-OKAY reads that returned 0 in place of the register's value:
-
-========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
-pulse      trials OKAY  CP_LEN DMRS  PSS_CTRL SEARCH_CTRL MEAS_LO CP_LEN DMRS   of these, of these, read 0
-                        write  write                              read   read   in reset  OKAY
-========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
-0.4 ns     896    207   92     108   93       98          93      70     86     143       33        61
-0.8 ns     896    209   92     102   86       96          92      61     79     156       9         63
-1.2 ns     896    210   90     99    93       83          87      61     79     129       4         57
-1.6 ns     896    195   87     89    86       86          88      56     78     130       0         62
-2.0 ns     896    179   80     92    81       91          89      60     69     114       0         53
-2.5 ns     896    179   80     88    78       77          77      49     62     134       0         53
-3.0 ns     896    181   78     71    75       71          74      53     54     119       0         61
-3.5 ns     896    173   56     57    51       53          53      38     39     94        0         55
-4.0 ns     896    177   11     9     10       9           19      12     6      17        0         52
-4.25-12 ns 7,168  1,387 0      0     0        0           0       0      0      0         0         473
-========== ====== ===== ====== ===== ======== =========== ======= ====== ====== ========= ========= ======
-
-The run failed on 3,300 pending accesses that ended with ERROR and were carried
-out after the reset, 1,036 address phases after the pin fall with an effect (the
-latest 2.499 ns after the fall, so all at the first ``hclk`` edge), 46 OKAY
-accesses carried out after the reset (pin fall 7.521 to 13.135 ns after the
-address phase) and 601 accesses carried out twice. Every access kind replayed,
-the commands and the reads as often as the register write. The 8,568 trials
-with ``hresetn`` alone or with both resets gave no replay at any width, since
-the AHB side drops its request at the first ``hclk`` edge of its own reset.
-
-The two newer rules failed too:
-
-* 1,014 OKAY reads returned 0 in place of the register's value, 990 with
-  ``core_rst_n`` alone at every width and 24 with staggered pulses. The three
-  that the log shows ended their data phase 5.3 to 7.2 ns after the pin fall.
-  The acknowledge was already crossing, so the read ended OKAY before the AHB
-  side saw the reset, while the reset had cleared ``hs_rdata`` at the next
-  ``clk_core`` edge. Of 1,838 OKAY reads of CP_LEN and the DMRS word with a pin
-  fall in their data phase, 1,014 returned 0.
-* 301 accesses were taken by the core side at an edge at which it had already
-  seen ``hresetn``.
-
-Widths from 4.25 ns up had no replay but failed on the read data.
-
-The twin, ``make core-reset-pulse-fails``, runs with ``+bound_ns=2.0`` and must
-fail with the bound's count line. It found 1,972 replays from 2.0 to 4.0 ns.
-Each of the two took about 1 minute, compilation included.
-
-Two runs of the bench on release 1.0's RTL by hand, with ``+late_edges`` and
-with ``+late_edges=hclk`` (not make targets), show what the later edge adds.
-They were made before the bench had its two reads, with five accesses and
-17,000 trials, and the first row is the earlier-edge run of that bench. Replays
-then reached 6.5 ns, and none came at 7.0 ns or wider:
-
-=================== ======== ======== ============ ========= ======= ======
-run                 replays  widest   replays at   in reset  OKAY    twice
-                                      the widest
-=================== ======== ======== ============ ========= ======= ======
-earlier edge        3,383    4.0 ns   48           845       14      390
-later edge          6,312    6.5 ns   44           1,740     187     612
-later edge, hclk    6,266    6.5 ns   39           1,734     181     914
-=================== ======== ======== ============ ========= ======= ======
-
-This bears out the 6.7 ns that the edge counts gave for the later edge at the
-AHB side, and the 10 ns that the integration notes ask for.
-
-Patched RTL
-~~~~~~~~~~~
-
-``make core-reset-pulse-eco`` runs the same bench on the RTL of ECO 1 (the
-patched copy that ``make eco-rtl`` makes) three times: with every synchronizer at
-its earlier edge, with every one at its later edge, and with the later edge on
-the ``hclk`` side only, which leaves the AHB side's request up longest against
-the earliest release of the core side. We ran it at the working tree of
-2026-12-23, and all three runs passed, each with no replay at any width:
+``make core-reset-pulse`` runs the bench on the RTL three times: with every
+synchronizer at its earlier edge, with every one at its later edge, and with the
+later edge on the ``hclk`` side only, which leaves the AHB side's request up
+longest against the earliest release of the core side. We ran the three modes on
+release 1.1's RTL (ECO 1's patched copy, whose ``reg_bank.sv`` is the one in
+``rtl/``) at the working tree of 2026-12-23, with the ECO's target of the time.
+All three runs passed, each with no replay at any width:
 
 ==================== ======= ============= ======== =============== ============ ============
 run                  trials  OKAY, core    replays  longest data    DMRS writes  OKAY reads
@@ -535,8 +483,9 @@ after it had seen ``hresetn``. The last column counts the OKAY reads of CP_LEN
 and the DMRS word whose data phase the first pin fall met. The three runs took
 about 3 minutes 15 s together, compilation included.
 
-The twin, ``make core-reset-pulse-eco-fails``, has two bad inputs on the patched
-copy, each of which must fail with the bench's FAIL line:
+The twin, ``make core-reset-pulse-fails``, has two bad inputs on
+``rtl/reg_bank.sv``, each of which must fail with the bench's FAIL line. The
+figures are those of the same working tree, on the patched copy:
 
 * ``tests/cases/settle_four_cycles.patch`` arms the core side from the 4th
   cycle again (``settle_count`` at 4 or more), as in release 1.0, and keeps the
@@ -553,24 +502,25 @@ the ``hresetn`` term passed in the earlier-edge mode and with
 ``+late_edges=clk_core``, and failed with ``+late_edges=hclk`` (196 pending
 accesses, 83 in the reset, widest 0.8 ns). A copy armed at the 12th cycle passed
 in all three of the target's modes. So only the later edge at the AHB side finds
-a settle of 11 cycles, and the patched RTL's 16 cycles are 4 cycles, 3.3 ns,
-above the shortest settle that the bench passed. The twin took 2 minutes 10 s.
+a settle of 11 cycles, and the RTL's 16 cycles are 4 cycles, 3.3 ns, above the
+shortest settle that the bench passed. The twin took 2 minutes 10 s.
 
 Netlist
 ~~~~~~~
 
-``make core-reset-pulse-eco-netlist`` runs the bench on a routed netlist
-(``NETLIST``, by default ``final.v`` of the ECO's build) with the scan check's
+``make core-reset-pulse-netlist`` runs the bench on a routed netlist
+(``NETLIST``, by default ``build/ranging_rx/final.v``) with the scan check's
 cell models, at the earlier and then at the later edge, with 16 trials per width
 and access for ``core_rst_n`` alone and 4 for each other kind (3,332 trials). The
 simulator runs with ``THREADS`` threads (4 by default). ``tests/core_reset_probes.tcl``
 finds the logged registers, the synchronizer outputs and the six first stages in
 the netlist by name, as the lane bench does, and fails on any that it does not
-find. The flop that the ECO adds for ``settle_count[3]`` is not among them.
+find. The settle counter is not among them. The target has no twin.
 
-We ran it at the working tree of 2026-12-23 with 4 threads. On the ECO's routed
-netlist both runs passed, and each was identical line for line to a run by hand
-on the patched copy with the same trials:
+We ran it on release 1.1's routed netlist at the
+working tree of 2026-12-23 with 4 threads. Both runs passed, and each was
+identical line for line to a run by hand on the patched copy with the same
+trials:
 
 ================ ======= ======== =============== ============ ============
 run              trials  replays  wrong read data DMRS writes  OKAY reads
@@ -583,17 +533,24 @@ later edge       3,332   0        0               40           204
 
 The two took 2 minutes 40 s, compilation included.
 
-On release 1.0's routed netlist (``NETLIST=build/ranging_rx/final.v``) the
-earlier-edge run failed, as on the RTL, and the target stopped there. Its
-results were identical line for line to a run by hand on release 1.0's RTL with
-the same trials: 386 pending accesses and 129 address phases in the reset
-carried out after it, 7 OKAY accesses carried out after it, 52 carried out
-twice, 127 OKAY reads that returned 0 and 51 accesses taken after the core side
-had seen ``hresetn``, widest pulse 4.0 ns. It took 1 minute 27 s. A later-edge
-run by hand on the same netlist, made before the bench had its two reads (2,380
-trials), was again identical to the RTL (552, 223, 21 and 83, widest 6.5 ns),
-with each synchronizer one edge later, which shows that the forcing works in the
-netlist.
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 armed the core side from the 4th cycle and reset ``hs_rdata``, and
+its ``make core-reset-pulse`` (earlier edge only) failed as a listed miss. At the
+working tree of 2026-12-23 its RTL gave 3,300 pending accesses that ended with
+ERROR and were carried out after the reset, 1,036 address phases in the reset
+with an effect, 46 OKAY accesses carried out after it and 601 carried out twice,
+up to 4.0 ns. At every width 1,014 OKAY reads returned 0, and 301 accesses were
+taken after the core side had seen ``hresetn``. Its twin ran with
+``+bound_ns=2.0`` and found 1,972 replays from 2.0 to 4.0 ns.
+
+Runs by hand with the later edge, made before the bench had its two reads
+(17,000 trials), moved the widest replay from 4.0 to 6.5 ns, which bears out
+the 10 ns of ``core_rst_n`` that release 1.0 asked for. Its routed netlist
+failed the earlier-edge run with results identical line for line to its RTL
+with the same trials, and a later-edge run by hand there shows that the forcing
+works in the netlist.
 
 Not covered
 ~~~~~~~~~~~
@@ -1008,7 +965,8 @@ A test for this mutant would therefore have to require one of two things:
 Neither rule is in the documents, so we wrote no test, and the mutant stays a
 survivor.
 
-On the RTL of ECO 1 the second draw caught only 25 of 30, because
+On release 1.1's RTL (ECO 1's patched copy) the second draw caught only 25 of
+30, because
 ``host_port.sv:130`` survived there. The mutant inverts bit 14 of the merge
 register ``rep_wdata`` on its hold path, so the bit toggles in every core cycle
 after the word is loaded. The replica port registers the write enable but not
@@ -1020,7 +978,7 @@ pair wait with the same parity, the bit is flipped twice and the word comes out
 right. A monitor of the host port's write state, taken outside the bench, showed
 that on release 1.0 the high half of word 2 of beam 12 waited 3 cycles for a
 lane fetch and its low half none, the only pair of unequal parity. With the
-ECO's later first AHB access, none of the 1,296 replica writes of the windows
+later first AHB access of the reset fix, none of the 1,296 replica writes of the windows
 run waited before this change.
 
 The windows run now writes two TRS replica words of beam 13 after reset, before
@@ -1033,20 +991,21 @@ read back with bit 14 wrong. Which of the writes of beam 12 during the bursts
 wait for a lane fetch still depends on the AHB timing.
 
 ======================== ====================== ======================
-mutants on ECO 1         before the change      after the change
+mutants on release 1.1   before the change      after the change
 ======================== ====================== ======================
 second draw              25 of 30, 16 of 20     26 of 30, 16 of 20
 ======================== ====================== ======================
 
-Under the default draw the ECO's bench caught 28 of 30 and 16 of 20 control
+Under the default draw release 1.1's bench caught 28 of 30 and 16 of 20 control
 mutants in the mutants check of its release run (r15, at ``612335f``).
 
-After the change the design, bench and coverage checks passed on the ECO, and
-the bench and coverage checks passed on release 1.0. The seven runs took 20.6 s
-together on the ECO and 20.8 s on release 1.0, and the windows run still
+After the change the design, bench and coverage checks passed on release 1.1,
+and the bench and coverage checks passed on release 1.0. The seven runs took
+20.6 s together on release 1.1 and 20.8 s on release 1.0, and the windows run still
 simulates 534 µs. These are sign-off command runs with ``--only``, on the
-working tree after commit ``622cc90``. The survivors of the second draw on the
-ECO are now the four that also survive on release 1.0 and are argued above.
+working tree after commit ``622cc90``. The survivors of the second draw on
+release 1.1 are now the four that also survive on release 1.0 and are argued
+above.
 
 The three survivors of the second draw that were still open on the bench
 (``burst_buffer_port.sv:45``, ``burst_buffer_port.sv:123`` and
@@ -1062,20 +1021,23 @@ configuration draw           caught     control    seven runs   mutants check
 ============= ============== ========== ========== ============ ==============
 release 1.0   second         26 of 30   16 of 20   18.6 s       1,180 s
 release 1.0   default        28 of 30   16 of 20   18.3 s       1,169 s
-ECO 1         second         26 of 30   16 of 20   18.2 s       1,215 s
-ECO 1         default        28 of 30   16 of 20   18.1 s       1,178 s
+release 1.1   second         26 of 30   16 of 20   18.2 s       1,215 s
+release 1.1   default        28 of 30   16 of 20   18.1 s       1,178 s
 ============= ============== ========== ========== ============ ==============
 
 Each draw leaves the same survivors on both configurations. The second draw's
-``fifo_read.sv`` survivor is at line 205 on release 1.0 and at line 210 on the
-ECO, whose patch moves that line.
+``fifo_read.sv`` survivor is at line 205 on release 1.0 and at line 210 on
+release 1.1, whose learning fix moves that line. ``rtl/fifo_read.sv`` has the
+fix, so the line is 210 there too.
 
 On commit ``98f064d``, ``signoff run signoff/ranging_rx.toml --only
 design,bench,coverage -j 2`` passed, and the seven runs took 18.9 s together.
-After ``make eco-rtl``, the same run of ``signoff/ranging_rx_eco1.toml`` passed,
-and its seven runs took 18.9 s. On the same commit ``bash
+The same run of ECO 1's configuration on its patched copy passed, and its
+seven runs took 18.9 s. The fold removed that configuration, and
+``signoff/ranging_rx.toml`` now judges the RTL of release 2.0. On the same commit ``bash
 tests/mutant_proof.sh`` passed (325 s with the mutants check running beside it),
 and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s. ``make
 mutant-proof`` and ``make mutant-proof-fails`` run the same two commands.
 
-The seeds beyond 2 were not tried.
+The seeds beyond 2 were not tried. These notes record no mutants run on release
+2.0's RTL.

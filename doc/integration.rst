@@ -117,15 +117,15 @@ clock that stops through a core reset takes the core reset only when it starts
 again, after the core side of its FIFO has left reset, and the two sides of that
 FIFO are then out of step.
 
-Release 1.1 (the ECO) takes any ``core_rst_n`` or ``hresetn`` pulse of at least
-0.3 ns. A shorter pulse can reset one side of the AHB handshake without the
-other side's synchronizer seeing it, and a pending access can then be carried
-out twice (Ranging receiver specification, section "Handshake across a reset").
-Release 1.0 needs ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods),
-because its core side can carry out a pending access again after a shorter
-pulse. At any width, a read whose acknowledge is crossing back when the pin
-falls can end OKAY with data 0, so the host must not trust a read that ends
-around a core reset (Project checks, section "Core reset pulse").
+The block takes any ``core_rst_n`` or ``hresetn`` pulse of at least 0.3 ns. A
+shorter pulse can reset one side of the AHB handshake without the other side's
+synchronizer seeing it, and a pending access can then be carried out twice
+(Ranging receiver specification, section "Handshake across a reset"). A read
+that ends OKAY across a core reset returns its register's data. Release 1.1
+brought both with ECO 1, and the RTL of release 2.0 holds the same fixes. Release
+1.0 needed ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods), and at
+any width a read whose acknowledge was crossing back when the pin fell could end
+OKAY with data 0 (Project checks, section "Core reset pulse").
 
 Each reset may be asserted alone. The outcomes at the ports, and the first AHB
 accesses after each release, are given in Ranging receiver interface, section
@@ -182,14 +182,17 @@ Lane capture margins
 --------------------
 
 The table gives the slack of each capture flop at the lane pins, on the routed
-layout of release 1.1 (ECO 1, run r15) with extracted wires, the constraints' 5% derates, and 85 ps of
-setup and 8 ps of hold uncertainty. The lane budgets are the specification's:
-data and frame valid 300 ps either side of every clock edge at the pins. Every
-margin is positive, and the smallest are 221.5 ps of setup and 177.3 ps of hold,
-both at SS on falling-edge flops. The ECO does not reach the lanes, and
-every entry equals release 1.0's (r10, r13). ``make eco-checks`` rebuilds the
-table for the ECO (``lane_margins.txt`` and ``.csv`` in
-``build/eco1/checks/lane-margins``) and ``make lane-margins`` for release 1.0. Its bad
+layout of release 1.1 (run r15) with extracted wires, the constraints' 5%
+derates, and 85 ps of setup and 8 ps of hold uncertainty. The lane budgets are
+the specification's: data and frame valid 300 ps either side of every clock edge
+at the pins. Every margin is positive, and the smallest are 221.5 ps of setup
+and 177.3 ps of hold, both at SS on falling-edge flops. ECO 1 did not reach the
+lanes, and every entry equals release 1.0's (r10, r13). The table has not been
+rebuilt on a layout of release 2.0.
+
+``make lane-margins`` rebuilds it from the routed design
+(``build/ranging_rx/final.def`` unless ``ROUTED_DEF`` names another), into
+``lane_margins.txt`` and ``.csv`` in ``build/checks/lane-margins``. Its bad
 input raises lane 0's maximum input delay by 300 ps, which closes the valid
 window before each edge, and every lane 0 setup item then fails.
 
@@ -357,11 +360,9 @@ estimates. LVT cells are not limited.
 Hand-off views
 --------------
 
-``make eco-handoff`` writes the views of release 1.1 into
-``build/eco1/handoff``, and ``make handoff`` those of release 1.0 into
-``build/ranging_rx/handoff``, in the same way. It first
-makes the routed design and its GDS, rerunning only the flow stages whose inputs
-have changed, and copies the routed database, netlist and GDS. It then writes
+``make handoff`` writes the views of the routed design into
+``build/ranging_rx/handoff``. It first makes the routed design and its GDS,
+rerunning only the flow stages whose inputs have changed, and copies the routed database, netlist and GDS. It then writes
 the other views from that routed database. Each corner's views are written in a
 session of their own, because a session with both corners loaded would give the
 fast view the slow clock-to-output. Last, ``make handoff-sdc`` reads each
@@ -400,20 +401,26 @@ raised budget and the project's shift constraints copied as they stand, failed.
 Sign-off state
 --------------
 
-The hand-off is release 1.1, commit ``612335f``: ECO 1 on release 1.0's routed
-database. Its whole sign-off run from a clean checkout (r15, with the release
-bars) gave SIGNOFF PASS on the ECO's configuration, and the ECO's project checks
-passed. Its views were built with ``make eco-handoff`` (2.0 minutes with 4
-threads), and the hand-off constraints check passed for both modes with the
-same item counts as release 1.0. The ECO changes no port, pin, outline, placed
-released cell, clock tree or M8 and M9 shape (the frozen check in r15), so the
-LEF view and the pin positions are those of release 1.0. In r15 the worst slew
-at SS is 0.319 ns against 0.32 ns, at an input of a gate that the ECO placed.
+The RTL in ``rtl/`` is that of release 2.0. It holds ECO 1's two fixes, the
+core reset settle and the lane learning, and adds the clock gates of the power
+plan. ``make gds`` and ``make handoff`` build it with the ordinary flow, and no
+sign-off run of release 2.0 is recorded yet.
 
-Release 1.0, commit ``c98d0a0``, was signed off in r13 and stays buildable with
-``make gds``. It differs from release 1.1 at the ports only in the reset
-behaviour above. The limits of release 1.1 are listed in the README under
-"Open items".
+The last hand-off signed off is release 1.1, commit ``612335f``: ECO 1 on
+release 1.0's routed database. Its whole sign-off run from a clean checkout
+(r15, with the release bars) gave SIGNOFF PASS on the ECO's configuration, and
+the ECO's project checks passed. Its views were built with the ECO's hand-off
+target of that commit (2.0 minutes with 4 threads), and the hand-off
+constraints check passed for both modes with the same item counts as release
+1.0. ECO 1 changed no port, pin, outline, placed released cell, clock tree or M8
+and M9 shape (the frozen check in r15), so its LEF view and pin positions are
+those of release 1.0. In r15 the worst slew at SS is 0.319 ns against 0.32 ns,
+at an input of a gate that the ECO placed.
+
+Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
+1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
+from their own commits, since the make targets now build release 2.0. The
+limits of release 1.1 are listed in the README under "Open items".
 
 What must not change
 --------------------
