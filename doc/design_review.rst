@@ -267,7 +267,7 @@ pulse, and E4 was a wrong sentence.
      - serious
      - ``hs_rdata`` has no reset. It is loaded only when an access completes and
        read only after an acknowledge.
-     - ``make core-reset-pulse-eco``, whose read trials require every OKAY
+     - ``make core-reset-pulse``, whose read trials require every OKAY
        read to return the register's value.
    * - E2
      - An ``hresetn`` pulse of under about 0.2 ns resets the AHB side but is
@@ -297,15 +297,15 @@ pulse, and E4 was a wrong sentence.
      - minor
      - The text now says so. The request is dropped by the 4th edge, before the
        core side is armed.
-     - ``make core-reset-pulse-eco`` draws address phases at those edges.
+     - ``make core-reset-pulse`` draws address phases at those edges.
    * - E5
      - The first text counted the first level taken as sampled at the 15th or
        16th edge after the rise. It is the 16th or 17th, and the bound holds
        for ``hclk`` periods up to about 3.0 ns, not 2.8 ns.
      - minor, on the safe side
      - Text corrected.
-     - ``make core-reset-pulse-eco`` with ``+late_edges``; an 11-cycle count
-       fails it (``make core-reset-pulse-eco-fails``).
+     - ``make core-reset-pulse`` with ``+late_edges``; an 11-cycle count
+       fails it (``make core-reset-pulse-fails``).
    * - E6
      - The core takes a request at the very edge at which it first sees
        ``hresetn``, which then abandons it: the access is carried out and its
@@ -313,7 +313,7 @@ pulse, and E4 was a wrong sentence.
        is taken after it (50 of 1,500 ``hresetn`` pulses).
      - minor
      - ``request_armed`` also needs the core's view of ``hresetn`` released.
-     - ``make core-reset-pulse-eco`` (``hresetn`` trials).
+     - ``make core-reset-pulse`` (``hresetn`` trials).
 
 Review of the power plan
 ------------------------
