@@ -92,3 +92,9 @@ reason = "SEQ and NONSEQ transfers are handled alike; htrans[1] alone marks an a
 # The workload run puts hclk on the core clock's grid at 2.44 ns; power runs it at its own 2.5 ns.
 [power]
 workload = "test=workload +hclk_ns=2.5"
+
+# Release 2.0 lowers the power under the same workload, mode and corner by 20%, from release 1.1's 193.2 mW (run r16)
+# to at most 155 mW.
+[[goal]]
+figure = "power_mw"
+max = 155
