@@ -59,12 +59,12 @@ r14b     ``98e8dc4`` ECO 1            sign-off, part    +18.8       0          +
 r15      ``612335f`` clean clone      sign-off, release +18.8       0          +16.2     none      0 judged  177,355       44,122 in use, 59%
 r15      ``612335f`` release 1.0      sign-off, release +18.8       0          +16.5     none      0 judged  177,434       44,125 in use, 59%
 r16      ``612335f`` clean clone      power check alone n/a         n/a        n/a       n/a       n/a       177,355       44,122 in use, 59%
-r17      ``439bab9``               synthesis         not timed   not timed  n/a       n/a       n/a       113,702       19,919 cells
-r17      ``439bab9``               placement         +34.9       0          -5.6      n/a       n/a       not counted   40,503 in use, 57%
-r17      ``439bab9``               clock trees       +14.2       0          +10.2     n/a       n/a       not counted   41,466 in use, 59%
-r17      ``439bab9``               global route      +10.5       0          +10.4     none hard n/a       not counted   41,841 in use, 59%
-r17      ``439bab9``               detailed route    +11.1       0          +4.3      none      0         not counted   41,841 in use, 59%
-r17      ``439bab9``               ECO               +11.1       0          +11.7     none      0         143,746       42,345 in use, 60%
+r17      ``439bab9``                  synthesis         not timed   not timed  n/a       n/a       n/a       113,702       19,919 cells
+r17      ``439bab9``                  placement         +34.9       0          -5.6      n/a       n/a       not counted   40,503 in use, 57%
+r17      ``439bab9``                  clock trees       +14.2       0          +10.2     n/a       n/a       not counted   41,466 in use, 59%
+r17      ``439bab9``                  global route      +10.5       0          +10.4     none hard n/a       not counted   41,841 in use, 59%
+r17      ``439bab9``                  detailed route    +11.1       0          +4.3      none      0         not counted   41,841 in use, 59%
+r17      ``439bab9``                  ECO               +11.1       0          +11.7     none      0         143,746       42,345 in use, 60%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -88,3 +88,4 @@ Records:
   breakdown that the power plan of release 2.0 starts from.
 * :doc:`r17_gating`: the clock gates of release 2.0 on their first layout, with the power check at 103.3 mW
   against r16's 193.2 mW, and the slack and electrical checks.
+
