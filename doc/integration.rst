@@ -340,7 +340,8 @@ active, and the chip must budget its grid for the rest.
 =================================== ================================================== ======
 figure                              value                                              run
 =================================== ================================================== ======
-power at TT, under the workload     193.16 mW                                          r11
+power at TT, under the workload     103.27 mW, release 2.0                             r17
+power at TT, under the workload     193.16 mW, releases 1.0 and 1.1                    r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
 static IR drop, VDD and VSS         1.774% (12.4 mV), 1.894% (13.3 mV), limit 2.5%     r11
 SLVT share of standard cells        7.1% of 165,493, limit 32%                         r10
@@ -355,7 +356,26 @@ command's power and IR checks in r11, which feed each rail at its 42 M9 straps
 as ideal supplies. The worst drop on ``VDD`` is at a macro clock buffer on the
 east side and on ``VSS`` at a clock leaf near the north edge. The SRAM and
 register file views are typical-only, so the power and IR figures are
-estimates. LVT cells are not limited.
+estimates. LVT cells are not limited. The IR figures are release 1.1's; release
+2.0 draws less current through the same grid, and its IR check has not run yet.
+
+Clock gating
+~~~~~~~~~~~~
+
+Release 2.0 gates the clocks of registers that hold their value most of the
+time, and the clock pins of the SRAMs while they are not enabled (specification,
+section "Power"). The gates are inside the block and change nothing at its pins.
+
+* ``clk_core`` still enters at one pin and loads one buffer. Its insertion to the
+  registers stays within 350 ps (331.2 ps at SS, r17).
+* In ``shift`` (``scan_en`` high) every gate is open, so every flop shifts as
+  before. In capture the gates follow their functional enables, so a pattern
+  generator must model the gates, which are ``ICGx8DC_ASAP7_75t_SL`` cells with
+  ``scan_en`` on their test enable.
+* An SRAM is clocked only in cycles in which it is enabled. The grid is still
+  sized with every SRAM at its stated power and always active.
+* The block's current now follows its activity more closely: it draws about
+  half of release 1.1's power under the workload, and less while beams are idle.
 
 Hand-off views
 --------------
