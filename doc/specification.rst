@@ -781,3 +781,12 @@ more than one cluster, the tree builder may copy the gate.
 
 The SRAM gates take the place of the buffer that hung each macro's clock pins on
 its port flops' branch: the gate's clock pin is hung there instead.
+
+Measured
+~~~~~~~~
+
+The first layout of the gated RTL (r17) gives 103.3 mW under the workload. The
+SRAM clocks saved 60.3 mW, the register gates 24.0 mW and the clock tree 4.8 mW,
+each within about 1 mW of its estimate but the tree, which saved 6.4 mW in its
+buffers against 8 mW and spent 1.6 mW in the gates. The tree builder put a
+small buffer level below most gates, and the insertion stayed at 331 ps.
