@@ -786,7 +786,8 @@ Measured
 ~~~~~~~~
 
 The first layout of the gated RTL (r17) gives 103.3 mW under the workload. The
-SRAM clocks saved 60.3 mW, the register gates 24.0 mW and the clock tree 4.8 mW,
-each within about 1 mW of its estimate but the tree, which saved 6.4 mW in its
-buffers against 8 mW and spent 1.6 mW in the gates. The tree builder put a
+SRAM clocks saved 60.3 mW against 60 estimated, the register gates 24.0 mW
+against 27.1 (the lanes 7.5 mW of the 10, since their pipeline registers and
+leaf buffers still clock while the lane gate is open), and the clock tree 4.8 mW,
+which saved 6.4 mW in its buffers against 8 mW and spent 1.6 mW in the gates. The tree builder put a
 small buffer level below most gates, and the insertion stayed at 331 ps.

@@ -72,8 +72,9 @@ clock gates                       0.04      1.60      +1.5
 front end, loop update, others    20.95     20.84
 ================================= ========= ========= ================
 
-Every group came within about 1 mW of its estimate but the clock tree, which saved 6.4 mW against 8. Its leaf
-buffers under open gates and the ungated front end, loop update and lane pipeline flops keep clocking. The lanes
+The SRAM gates and the loop processor's groups came within about 1 mW of their estimates. The lanes saved 7.5 mW
+of the 10 estimated and the clock tree 6.4 mW of 8, because the leaf buffers under open gates and the ungated front
+end, loop update and lane pipeline flops keep clocking. The lanes
 still take 7.8 mW in their pipeline registers while their lane gates are open. The workload is the same run as
 r16 (226.7 µs), and the macro figures rest on the typical-only abstract views, so they are estimates.
 
