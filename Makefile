@@ -14,13 +14,14 @@ all: place
 # Targets that the floorplan, the scan chains and the router must keep; the floorplan check reads the same values.
 export DESIGN
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
-export CORE_UTILIZATION := 56
-export CORE_ASPECT := 1.5
+# The core outline is frozen with the RTL at release 1.0's size (56% at its floorplan, 1.5:1).
+export CORE_WIDTH := 335.070
+export CORE_HEIGHT := 223.290
 export SCAN_CHAINS := 16
 export MAX_ROUTING_LAYER := M7
 export THREADS
 
-FLOW_SETTINGS := $(DESIGN) $(PLATFORM_DIR) $(CORE_UTILIZATION) $(CORE_ASPECT) $(SCAN_CHAINS) $(MAX_ROUTING_LAYER) $(SYNTH_EFFORT)
+FLOW_SETTINGS := $(DESIGN) $(PLATFORM_DIR) $(CORE_WIDTH) $(CORE_HEIGHT) $(SCAN_CHAINS) $(MAX_ROUTING_LAYER) $(SYNTH_EFFORT)
 
 # CONTENT STAMPS
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage reruns on a

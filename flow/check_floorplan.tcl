@@ -1,6 +1,6 @@
 # TARGETS
 # The specification's floorplan and scan targets. The flow's own settings are held to them too.
-set target_utilization 56.0
+set target_core {335.070 223.290}
 set target_aspect 1.5
 set target_chains 16
 set target_top_layer M7
@@ -30,8 +30,7 @@ set core_width [expr {$core_right - $core_left}]
 set core_height [expr {$core_top - $core_bottom}]
 
 # SETTINGS
-verdict settings:utilization [expr {$::env(CORE_UTILIZATION) == $target_utilization}] "CORE_UTILIZATION $::env(CORE_UTILIZATION)"
-verdict settings:aspect [expr {$::env(CORE_ASPECT) == $target_aspect}] "CORE_ASPECT $::env(CORE_ASPECT)"
+verdict settings:outline [expr {[list $::env(CORE_WIDTH) $::env(CORE_HEIGHT)] eq $target_core}] "CORE_WIDTH $::env(CORE_WIDTH), CORE_HEIGHT $::env(CORE_HEIGHT)"
 verdict settings:chains [expr {$::env(SCAN_CHAINS) == $target_chains}] "SCAN_CHAINS $::env(SCAN_CHAINS)"
 verdict settings:top_layer [expr {$::env(MAX_ROUTING_LAYER) eq $target_top_layer}] "MAX_ROUTING_LAYER $::env(MAX_ROUTING_LAYER)"
 
@@ -51,8 +50,11 @@ while {[gets $floorplan line] >= 0} {
     }
 }
 close $floorplan
+# The outline is frozen, so the utilization follows the netlist and is reported, not held to 56%.
 set utilization [expr {100.0 * $used / ($core_width * $core_height)}]
-verdict utilization [expr {abs($utilization - $target_utilization) <= 1.0}] [format "%.2f%% (target %.0f%% within 1 point)" $utilization $target_utilization]
+puts [format "INFO utilization: %.2f%% at the frozen outline" $utilization]
+verdict outline [expr {abs($core_width - [lindex $target_core 0]) < 0.001 && abs($core_height - [lindex $target_core 1]) < 0.001}] \
+    [format "core %.3f x %.3f um (frozen at %s x %s um)" $core_width $core_height {*}$target_core]
 set aspect [expr {$core_width / $core_height}]
 verdict aspect [expr {abs($aspect / $target_aspect - 1.0) <= 0.02}] [format "%.4f (target %.2f within 2%%)" $aspect $target_aspect]
 

@@ -5,8 +5,8 @@ set site_width 0.054
 set row_height 0.270
 
 # CELL AREA
-# The core is sized for the scan netlist: each flop counts at the area of the scan twin it gets after the floorplan.
-# Macros count at their LEF size.
+# Each flop counts at the area of the scan twin it gets after the floorplan, and macros at their LEF size, for the
+# report below.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,13 +25,10 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Core from the target utilization and aspect ratio, snapped to whole rows and sites. The margin leaves room for
-# the pins' wiring at the die edge.
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect $::env(CORE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width [expr {round($core_area / $core_height / $site_width) * $site_width}]
+# The core was sized for release 1.0's scan netlist at 56% utilization and a 1.5:1 aspect, and is frozen with the
+# RTL, so that later releases drop into the same place. The margin leaves room for the pins' wiring at the die edge.
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin [expr {8 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
