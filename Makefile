@@ -263,9 +263,9 @@ CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
 checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
-  meas-overflow core-reset-pulse core-reset-pulse-netlist
+  meas-overflow core-reset-pulse core-reset-pulse-netlist gates-bench
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
-  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails
+  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails gates-bench-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
@@ -452,6 +452,24 @@ meas-overflow:
 
 meas-overflow-fails:
 	@$(call unit_bench_fails,meas,meas_overflow_tb,-nospecify -v $(CLOCK_GATE_MODEL) $(MEAS_FILES),MEAS OVERFLOW,rtl/meas_stream.sv,tests/cases/meas_record_split.patch)
+
+# GATED REGISTERS BENCH
+# The receiver's clock-gated registers read back after host writes and after a core reset, the scheduler's
+# references after skipped windows, and PSS_PEAK for a peak on each correlator lane in turn. The bad inputs drop the
+# core reset from beam 14's loop words, and stop lane 12 writing its job entries.
+.PHONY: gates-bench gates-bench-fails
+GATES_FILES = -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) tb/model/ranging_model_pkg.sv tb/ranging_tb_pkg.sv \
+  tb/lane_source.sv tb/ahb_master.sv tests/gates_tb.sv
+
+gates-bench:
+	@$(call unit_bench,gates/registers,gates_tb,$(GATES_FILES) +test=registers,BENCH)
+	@$(call unit_bench,gates/search,gates_tb,$(GATES_FILES) +test=search,BENCH)
+
+gates-bench-fails:
+	@$(call unit_bench_fails,gates/registers,gates_tb,$(GATES_FILES) +test=registers,BENCH,rtl/loop_state.sv,tests/cases/loop_words_miss_core_reset.patch)
+	grep -m 3 '^FAIL' $(CHECKS)/gates/registers/bad/run.log
+	@$(call unit_bench_fails,gates/search,gates_tb,$(GATES_FILES) +test=search,BENCH,rtl/corr_lane.sv,tests/cases/lane_job_entries_unwritten.patch)
+	grep -m 3 '^FAIL' $(CHECKS)/gates/search/bad/run.log
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.
