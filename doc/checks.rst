@@ -26,6 +26,9 @@ target                           bad inputs of the twin
 ``meas-overflow``                ``meas_record_split.patch``
 ``core-reset-pulse``             settle of 4 cycles, settle of 11 cycles
 ``core-reset-pulse-netlist``     none
+``gates-bench``                  beam 14's loop words without the core reset
+                                 (``loop_words_miss_core_reset.patch``), lane 12's job entries
+                                 never written (``lane_job_entries_unwritten.patch``)
 ================================ ==================================================================
 
 ``make checks`` runs the targets of the first column and ``make checks-fail``
@@ -34,6 +37,21 @@ by the RTL assertion "accumulator entry gate open while the lane gate is
 closed", so that assertion is seen to fail once. The benches that take clock
 gates read the project's model of ``ICGx8DC_ASAP7_75t_SL``
 (``tests/models/ICGx8DC_ASAP7_75t_SL.v``).
+
+The gated registers bench (``tests/gates_tb.sv``) is also an extra bench of the
+sign-off command, so its two runs count for coverage and mutants. The run
+``+test=registers`` writes a value of its own into every beam's configuration,
+TRS and SSB reference, seven loop words and status word, and reads them all back
+before and after a core reset with every beam enabled. It also enables every
+beam with both references just past, and expects each to advance by its period
+after the skipped window. The run ``+test=search`` fills one slot in SSB mode
+with a placed PSS and reads the slot back. It then runs one pass for each of the
+48 hypotheses, with the PSS on that hypothesis, and PSS_PEAK must match the
+specification's arithmetic (section "Job engine") on the samples read back.
+Beams 4 and 13 run one TRS burst while the slot fills, and the burst count in
+their FLAGS must go up by one from the value that the host wrote. A core reset
+in the middle of a search must clear the peaks, the PSS replica and the loop
+state, and leave the slot unchanged for the passes of lanes 6 and 12 that follow.
 
 The RTL in ``rtl/`` is that of release 2.0. It holds the two fixes of ECO 1,
 which release 1.1 applied as patches to a copy of release 1.0's RTL, and the

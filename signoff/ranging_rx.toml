@@ -92,3 +92,9 @@ reason = "SEQ and NONSEQ transfers are handled alike; htrans[1] alone marks an a
 # The workload run puts hclk on the core clock's grid at 2.44 ns; power runs it at its own 2.5 ns.
 [power]
 workload = "test=workload +hclk_ns=2.5"
+
+# Gated registers read back after host writes and a core reset, and PSS_PEAK for a peak on each lane
+[[extra_bench]]
+top = "gates_tb"
+files = ["tb/model/ranging_model_pkg.sv", "tb/ranging_tb_pkg.sv", "tb/lane_source.sv", "tb/ahb_master.sv", "tests/gates_tb.sv"]
+plusargs = ["+test=registers", "+test=search"]
