@@ -98,3 +98,9 @@ workload = "test=workload +hclk_ns=2.5"
 [[goal]]
 figure = "power_mw"
 max = 155
+
+# Gated registers read back after host writes and a core reset, and PSS_PEAK for a peak on each lane
+[[extra_bench]]
+top = "gates_tb"
+files = ["tb/model/ranging_model_pkg.sv", "tb/ranging_tb_pkg.sv", "tb/lane_source.sv", "tb/ahb_master.sv", "tests/gates_tb.sv"]
+plusargs = ["+test=registers", "+test=search"]
