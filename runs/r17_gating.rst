@@ -6,6 +6,11 @@ accumulator entries, the loop state, the job results, the scheduler references, 
 the CORDIC and NCO stages, all on ``ICGx8DC_ASAP7_75t_SL`` after review row P1. The flow is release 1.1's, with
 one change at the clock tree: each SRAM's gate is hung beside its macro where the macro clock buffer stood.
 
+This layout is not release 1.1's outline. The floorplan still sized the core from the netlist at 56%, and the
+smaller netlist gave a die of 329.562 × 221.130 µm in place of 339.390 × 227.610 µm, which the comparison of the
+hand-off LEFs showed. The outline was then frozen in the flow (r18). The figures below are those of the smaller
+die.
+
 The run
 -------
 
@@ -83,4 +88,4 @@ Open after r17
 
 * Mutants: 27 of 30 and 11 of 20 control mutants caught by the locked bench (``--only mutants``, 13 minutes).
   Six control survivors sit in the new gate enables (listed in ``signoff/pending``).
-* Not yet run on this layout: the whole sign-off command, DRC, LVS, IR and the project's own checks.
+* The outline, which r18 restores.
