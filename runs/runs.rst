@@ -65,6 +65,12 @@ r17      ``439bab9``                  clock trees       +14.2       0          +
 r17      ``439bab9``                  global route      +10.5       0          +10.4     none hard n/a       not counted   41,841 in use, 59%
 r17      ``439bab9``                  detailed route    +11.1       0          +4.3      none      0         not counted   41,841 in use, 59%
 r17      ``439bab9``                  ECO               +11.1       0          +11.7     none      0         143,746       42,345 in use, 60%
+r18      ``137fdbf``                  floorplan         n/a         n/a        n/a       n/a       n/a       not counted   74,818 core, 52.8%
+r18      ``137fdbf``                  placement         +26.6       0          -4.7      n/a       n/a       not counted   40,535 in use, 54%
+r18      ``137fdbf``                  clock trees       +13.6       0          +10.1     n/a       n/a       not counted   41,761 in use, 56%
+r18      ``137fdbf``                  global route      +8.3        0          +10.0     none hard n/a       not counted   42,086 in use, 56%
+r18      ``137fdbf``                  detailed route    +6.9        0          +5.0      none      0         not counted   42,086 in use, 56%
+r18      ``137fdbf``                  ECO               +6.9        0          +10.4     none      0         146,504       42,596 in use, 57%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -88,4 +94,5 @@ Records:
   breakdown that the power plan of release 2.0 starts from.
 * :doc:`r17_gating`: the clock gates of release 2.0 on their first layout, with the power check at 103.3 mW
   against r16's 193.2 mW, and the slack and electrical checks.
-
+* :doc:`r18_outline`: release 2.0 on release 1.1's frozen outline: 103.6 mW, the clk_core insertion 2.6 ps over its
+  limit after three attempts, and the VSS drop over its limit in one channel.
