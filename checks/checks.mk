@@ -118,3 +118,18 @@ handoff-sdc-fails:
 	! $(call handoff_read,$(HANDOFF_CHECKS)/bad/copied,shift,$(HANDOFF_CHECKS)/bad/copied/$(DESIGN)_shift.sdc)
 	@$(call verdicts,$(HANDOFF_CHECKS)/bad/copied)
 	@$(call expect_item_fail,$(HANDOFF_CHECKS)/bad/copied,shift:self_contained)
+
+# HAND-OFF OUTLINE AND PINS
+# The hand-off LEF must keep the size and every signal pin (name, direction, layer and shape) of a reference LEF,
+# release 1.1's by default: make eco-handoff in a clean clone of 612335f writes it to build/eco1/handoff, and it is
+# copied to the folder below. The bad input moves one pin by 0.5 um.
+.PHONY: lef-compare lef-compare-fails
+REFERENCE_LEF ?= $(BUILD)/release11/ranging_rx.lef
+
+lef-compare: $(HANDOFF)/$(DESIGN).lef
+	python3 checks/lef_compare.py $(REFERENCE_LEF) $(HANDOFF)/$(DESIGN).lef
+
+lef-compare-fails: $(HANDOFF)/$(DESIGN).lef
+	@mkdir -p $(LAYOUT_CHECKS)/lef-compare
+	python3 tests/cases/lef_pin_moved.py $(HANDOFF)/$(DESIGN).lef $(LAYOUT_CHECKS)/lef-compare/moved.lef
+	! python3 checks/lef_compare.py $(REFERENCE_LEF) $(LAYOUT_CHECKS)/lef-compare/moved.lef

@@ -39,6 +39,16 @@ this layout (``--only``, one ``--out``)::
 A whole sign-off run was started on this layout and stopped after 40 minutes, when the outline was found wrong;
 its checks up to then ran on r17's layout.
 
+The hand-off views of r18 (``make handoff``) were compared with release 1.1's, written by ``make eco-handoff`` in
+the clean clone of ``612335f`` from r16, by ``make lef-compare``; its bad input, one pin moved by 0.5 µm, fails::
+
+    size ('339.39', '227.61') ('339.39', '227.61') equal
+    signal pins 207 207
+    pins that differ in name, direction, layer or shape: 0 []
+    supply pins ['VDD', 'VSS'] ['VDD', 'VSS']
+
+The same comparison found r17's die smaller. The hand-off constraints check passed in both modes.
+
 Insertion
 ---------
 
