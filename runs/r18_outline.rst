@@ -35,6 +35,14 @@ this layout (``--only``, one ``--out``)::
     PASS  slack        42 of 42 items passed, 3664 s
     FAIL  ir           1 of 2 items passed, 3818 s
             fail drop/VSS: 3.5347 % (at most 2.5), 24.7 mV at _136352_ (269.649, 147.96)
+    PASS  clocks       19 of 19 items passed, 5398 s
+    PASS  macros       15 of 15 items passed, 5679 s
+    PASS  routing      5 of 5 items passed, 5962 s
+    figures: wire_length_um=1.1501e+06 power_mw=103.62 period_ns=0.8138 setup_slack_ns=0.011283 hold_slack_ns=0.012418
+
+The goals check passed ``power_mw`` (103.62, at most 155) and could not judge the bench and die figures, which this
+subset does not measure. Setup is +11.3 ps at SS and hold +12.4 ps at FF in ``func``, and hold +14.0 ps in ``shift``
+at FF; the clock-pin slew at TT is 36.8 ps at worst.
 
 A whole sign-off run was started on this layout and stopped after 40 minutes, when the outline was found wrong;
 its checks up to then ran on r17's layout.
@@ -85,5 +93,5 @@ power, with no clock root in the channel. Not fixed in this run.
 Not run on this layout
 ----------------------
 
-The whole sign-off command, DRC (both draws), LVS, gatesim, equivalence of the final netlist, the clocks check and
-the project's benches on the routed netlist.
+The whole sign-off command, DRC (both draws), LVS, gatesim, equivalence of the final netlist, mutants and the
+project's benches on the routed netlist.
