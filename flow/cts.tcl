@@ -87,6 +87,28 @@ foreach port {rx0_clk rx1_clk} {
     place_at [clock_mux_of $port] [expr {$core_left + $fence_depth + 0.5}] $y
 }
 
+# CORE CLOCK MUX
+# Synthesis builds each clock mux as an OA222x2, with the consensus term that keeps the output free of glitches while
+# the select changes. Its rising edge takes 34 ps at SS. test_mode is static in each mode, so the core mux is rebuilt
+# as an AO22x2 on the same select inverter, 23 ps, because the core tree is within 3 ps of its insertion limit (r18).
+set old_mux [clock_mux_of clk_core]
+if {![string match OA222x2_* [[$old_mux getMaster] getName]]} {
+    error "[$old_mux getName] is [[$old_mux getMaster] getName], not the OA222x2 that synthesis gives a clock mux"
+}
+foreach pin {A1 A2 B1 B2 C1 C2 Y} {
+    set mux_pin_net($pin) [[$old_mux findITerm $pin] getNet]
+}
+if {$mux_pin_net(C1) ne $mux_pin_net(A2) || $mux_pin_net(C2) ne $mux_pin_net(B2)} {
+    error "[$old_mux getName] is not a mux with its consensus term"
+}
+set mux_name [$old_mux getName]
+lassign [location_of $old_mux] x y
+odb::dbInst_destroy $old_mux
+set new_mux [new_buffer AO22x2_ASAP7_75t_SL $mux_name $x $y]
+foreach {pin from} {A1 B1 A2 A2 B1 A1 B2 B2 Y Y} {
+    [$new_mux findITerm $pin] connect $mux_pin_net($from)
+}
+
 # LANE CAPTURE BRANCHES
 # Behind each lane's mux, one buffer inside the fence drives the eight capture flops, and a second one beside the
 # mux drives the rest of the lane domain, whose tree the tree builder makes below it. Both buffers and the mux net
@@ -224,6 +246,35 @@ proc centre_of {iterm} {
     list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Leaf buffers of the core tree, for the gates whose port flops lie far from the macro.
+set far_leaf 20.0
+set core_leaves {}
+foreach cell [all_registers -clock clk_core -cells] {
+    set clock_iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+    set driver [[$clock_iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        dict set core_leaves [[$driver getInst] getName] 1
+    }
+}
+
+# A leaf counts only if no clock gate lies between it and the root.
+proc ungated {inst} {
+    while {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 1
+        }
+        set inst [$driver getInst]
+    }
+    return [expr {![string match ICG* [[$inst getMaster] getName]]}]
+}
+dict for {name unused} $core_leaves {
+    if {![ungated [$block findInst $name]]} {
+        dict unset core_leaves $name
+    }
+}
+
 set macro_leaves {}
 dict for {gate_name hook} $macro_gates {
     lassign $hook inst clock_iterm
@@ -253,13 +304,83 @@ dict for {gate_name hook} $macro_gates {
     if {$nearest eq ""} {
         error "[$inst getName]: no port flop on a buffered leaf"
     }
+    # Where the port flops' leaves lie far from the pin, the long wire to the gate slowed the edge on the whole leaf
+    # net; the macros hung 60 to 74 um away were among the latest core sinks (r18). The gate then hangs on the parent
+    # of the nearest ungated leaf, which the tree holds within its skew of the port flops.
+    if {$best > $far_leaf} {
+        foreach name [dict keys $core_leaves] {
+            set driver [$block findInst $name]
+            lassign [location_of $driver] x y
+            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $driver
+            }
+        }
+    }
     [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
 
     set macro_box [$inst getBBox]
     set west [expr {$pin_x < [ord::dbu_to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]}]
     place_at $gate [expr {$west ? $pin_x - 2.0 : $pin_x + 1.0}] $pin_y
+
     lappend macro_leaves [format "%s %s %s %.1f um" [$inst getName] $gate_name [$nearest getName] $best]
 }
+
+# CLOCK CELLS OUT OF THE CHANNEL MOUTHS
+# The rails in a channel between two macros reach the grid only through the stacks of the one or two M9 straps that
+# cross it. The tree builder moves each loop-state gate to the centre of its word's flops, which for all 160 words is
+# the mouth of the channel between burst buffers 6 and 7; with the leaf buffers that drive them, the VSS drop there
+# was 3.53% (r18). Each gate and clock buffer within 15 um of a channel's mouth moves out past it, except the SRAM
+# gates and the buffers whose loads all lie in the channel.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }]
+    }
+}
+
+# The rows of the macros on both sides, if a point lies in a channel of at most 14 um between them.
+proc channel_of {x y} {
+    global macro_boxes
+    set left ""
+    set right ""
+    foreach box $macro_boxes {
+        lassign $box x1 y1 x2 y2
+        if {$y < $y1 || $y > $y2} continue
+        if {$x2 <= $x && $x - $x2 < 14.0} { set left [list $y1 $y2] }
+        if {$x1 >= $x && $x1 - $x < 14.0} { set right [list $y1 $y2] }
+    }
+    if {$left eq "" || $right eq ""} {
+        return ""
+    }
+    return $left
+}
+
+set mouth_zone 15.0
+set core_middle [expr {($core_bottom + $core_top) / 2}]
+set moved_clock_cells 0
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master] && ![string match clkbuf_* [$inst getName]]} continue
+    if {[dict exists $macro_gates [$inst getName]]} continue
+    lassign [location_of $inst] x y
+    set band [channel_of $x $y]
+    if {$band eq ""} continue
+    lassign $band band_bottom band_top
+    if {$band_bottom > $core_middle ? $y > $band_bottom + $mouth_zone : $y < $band_top - $mouth_zone} continue
+    set outside 0
+    foreach iterm [[output_net $inst] getITerms] {
+        if {[$iterm isInputSignal] && [channel_of {*}[location_of [$iterm getInst]]] eq ""} {
+            incr outside
+        }
+    }
+    if {!$outside && ![string match ICG* $master]} continue
+    place_at $inst $x [expr {$band_bottom > $core_middle ? $band_bottom - 3.0 : $band_top + 3.0}]
+    incr moved_clock_cells
+}
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -269,6 +390,7 @@ report_clock_trees $::env(FLOW_OUTPUT)_tree.txt
 set report [open $::env(FLOW_OUTPUT)_tree.txt a]
 puts $report "macro, its clock gate, leaf buffer beside which the gate hangs, distance"
 puts $report [join $macro_leaves \n]
+puts $report "clock cells moved out of channel mouths: $moved_clock_cells"
 close $report
 
 # PORT BUDGETS
