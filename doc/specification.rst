@@ -780,7 +780,13 @@ reach. Gates are placed with their registers; where a group's flops spread over
 more than one cluster, the tree builder may copy the gate.
 
 The SRAM gates take the place of the buffer that hung each macro's clock pins on
-its port flops' branch: the gate's clock pin is hung there instead.
+its port flops' branch: the gate's clock pin is hung there instead. Where those
+leaves lie more than 20 µm from the macro, the gate hangs on the nearest
+ungated leaf of the core tree.
+
+Registers that load on clocks of their own are declared as packed arrays, one
+element for each clock. The sign-off command's reader maps an unpacked array
+to registers only when a single clock writes it.
 
 Measured
 ~~~~~~~~

@@ -70,8 +70,9 @@ module burst_sched #(
   localparam logic [1:0] RUNNING = 2'd3;
 
   // per-beam state
-  logic [31:0] reference_trs [BEAMS];
-  logic [31:0] reference_ssb [BEAMS];
+  // Packed, because each beam's references load on a clock of their own
+  logic [BEAMS-1:0][31:0] reference_trs;
+  logic [BEAMS-1:0][31:0] reference_ssb;
   logic [31:0] correction [BEAMS];
 
   // scan

@@ -31,12 +31,13 @@ module cordic #(
     20'h00029, 20'h00014, 20'h0000a, 20'h00005
   };
 
-  logic                 valid_q  [STAGES+1];
-  logic                 vector_q [STAGES+1];
-  logic [23:0]          x_q      [STAGES+1];
-  logic [23:0]          y_q      [STAGES+1];
-  logic [19:0]          z_q      [STAGES+1];
-  logic [TAG_WIDTH-1:0] tag_q    [STAGES+1];
+  // Packed, because the stages load on clocks of their own
+  logic [STAGES:0]                valid_q;
+  logic [STAGES:0]                vector_q;
+  logic [STAGES:0][23:0]          x_q;
+  logic [STAGES:0][23:0]          y_q;
+  logic [STAGES:0][19:0]          z_q;
+  logic [STAGES:0][TAG_WIDTH-1:0] tag_q;
 
   // QUADRANT FOLD
 

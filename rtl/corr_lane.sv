@@ -429,10 +429,12 @@ module corr_lane #(
   end
 
   // ACCUMULATOR FILE
-  logic signed [15:0] trs_i_q [16];
-  logic signed [15:0] trs_q_q [16];
-  logic signed [19:0] job_i_q [4];
-  logic signed [19:0] job_q_q [4];
+  // Packed, because each entry loads on a clock of their own; the entries
+  // are signed and read through $signed.
+  logic [15:0][15:0]  trs_i_q;
+  logic [15:0][15:0]  trs_q_q;
+  logic [3:0][19:0]   job_i_q;
+  logic [3:0][19:0]   job_q_q;
   logic signed [19:0] read_i;
   logic signed [19:0] read_q;
 
@@ -441,8 +443,8 @@ module corr_lane #(
       read_i = job_i_q[mac_slot_q[1:0]];
       read_q = job_q_q[mac_slot_q[1:0]];
     end else begin
-      read_i = 20'(trs_i_q[mac_slot_q[3:0]]);
-      read_q = 20'(trs_q_q[mac_slot_q[3:0]]);
+      read_i = 20'($signed(trs_i_q[mac_slot_q[3:0]]));
+      read_q = 20'($signed(trs_q_q[mac_slot_q[3:0]]));
     end
     if (mac_restart_q) begin
       read_i = 20'sd0;

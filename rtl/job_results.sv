@@ -27,7 +27,7 @@ module job_results #(
 
   logic [15:0] peak_magnitude  [2];
   logic [15:0] peak_hypothesis [2];
-  logic [31:0] beam_result     [BEAMS][3];
+  logic [BEAMS-1:0][2:0][31:0] beam_result;   // packed: a clock per beam
 
   // PSS PEAKS
 

@@ -46,19 +46,21 @@ module loop_state #(
   input  logic [63:0] prompt_word
 );
 
-  logic [31:0] theta0           [BEAMS];
-  logic [31:0] frequency        [BEAMS];
-  logic [31:0] carrier_integral [BEAMS];
-  logic [31:0] tau0             [BEAMS];
-  logic [31:0] code_rate        [BEAMS];
-  logic [31:0] code_integral    [BEAMS];
-  logic [31:0] time0            [BEAMS];
-  logic        locked           [BEAMS];
-  logic        pll              [BEAMS];
-  logic [7:0]  coast_count      [BEAMS];
-  logic [7:0]  burst_count      [BEAMS];
-  logic [63:0] prompt_0         [BEAMS];
-  logic [63:0] prompt_1         [BEAMS];
+  // Packed, because each beam's words load on a clock of their own, and
+  // readers of the RTL map an unpacked array only with a single write clock.
+  logic [BEAMS-1:0][31:0] theta0;
+  logic [BEAMS-1:0][31:0] frequency;
+  logic [BEAMS-1:0][31:0] carrier_integral;
+  logic [BEAMS-1:0][31:0] tau0;
+  logic [BEAMS-1:0][31:0] code_rate;
+  logic [BEAMS-1:0][31:0] code_integral;
+  logic [BEAMS-1:0][31:0] time0;
+  logic [BEAMS-1:0]       locked;
+  logic [BEAMS-1:0]       pll;
+  logic [BEAMS-1:0][7:0]  coast_count;
+  logic [BEAMS-1:0][7:0]  burst_count;
+  logic [BEAMS-1:0][63:0] prompt_0;
+  logic [BEAMS-1:0][63:0] prompt_1;
 
   // REGISTERS
   // The host writes a beam only while it is disabled and the update engine

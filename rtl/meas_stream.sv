@@ -21,7 +21,7 @@ module meas_stream (
   output logic        host_done
 );
 
-  logic [63:0] entry [16];
+  logic [15:0][63:0] entry;   // packed: a clock per entry
   logic [4:0]  write_ptr;
   logic [4:0]  stream_ptr;             // word held by the output register, or the next word when it is empty
   logic [4:0]  present_ptr;

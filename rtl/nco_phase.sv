@@ -23,9 +23,10 @@ module nco_phase #(
   localparam int STAGES = 5;
 
   logic                  valid_q [STAGES];
-  logic [SIDE_WIDTH-1:0] side_q  [STAGES];
-  logic                  code_q  [STAGES-1];
-  logic [31:0]           base_q  [STAGES-1];
+  // Packed, because the stages load on clocks of their own
+  logic [STAGES-1:0][SIDE_WIDTH-1:0] side_q;
+  logic [STAGES-2:0]                 code_q;
+  logic [STAGES-2:0][31:0]           base_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
