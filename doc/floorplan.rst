@@ -185,7 +185,11 @@ Clock trees
   112 µm, drawn three times the minimum width on M5 to M7 at twice the spacing,
   takes it to its clock mux at the centre of the core, which is the root of the
   tree. From the east edge the trunk was 168 µm at the stock width, and its RC
-  alone cost 29 ps and left a 93 ps edge at the mux (r08). The tree is routed on
+  alone cost 29 ps and left a 93 ps edge at the mux (r08). Synthesis builds the
+  mux as an ``OA222x2``, whose glitch-free form takes 34 ps on a rising edge at
+  SS. Since ``test_mode`` is static in each mode, the clock tree stage rebuilds
+  the core mux as an ``AO22x2`` on the same select inverter, which takes 23 ps
+  (r19). The tree is routed on
   M5 and M6 with strong buffers, for at most 350 ps of insertion and 80 ps of
   skew at the registers. Its farthest sinks lie in the core corners, up to
   280 µm from the root along the routing directions.
@@ -199,7 +203,19 @@ Clock trees
   gated branches against the rest counting the gate's delay. The lane
   accumulator gates take the core clock directly, not the lane gate's output.
   Each SRAM's gate stands beside its clock pins and is hung on its port flops'
-  branch, as the macro clock buffer was before.
+  branch, as the macro clock buffer was before. Where the nearest of those
+  leaves is more than 20 µm from the pins, as for burst buffers 6 and 7 and TRS
+  replica 3, the gate hangs on the nearest ungated leaf of the core tree
+  instead, since a long wire to the gate slowed the edge on the whole leaf net
+  (r19).
+* The tree builder moves each gate to the centre of its flops. The 160
+  loop-state words all have their centre at the mouth of the channel between
+  burst buffers 6 and 7, where the rails reach the grid only through the one or
+  two M9 straps that cross the channel. The gates and the leaf buffers that
+  drive them raised the ``VSS`` drop there to 3.53% (r18). The clock tree stage
+  therefore moves every clock gate and clock buffer that stands within 15 µm of
+  a channel's mouth out past it, except the SRAM gates and the buffers whose
+  loads all lie in the channel.
 * Registers on the stream and AHB port paths sit within 5% of the period of the
   mean arrival of their clock, which is 40 ps on ``clk_core``.
 * Each lane clock goes from its pin through its clock mux and one buffer level
@@ -212,9 +228,9 @@ Clock trees
 ================ ===================== =========== ======== ===================================
 clock            sinks                 insertion   skew     measured
 ================ ===================== =========== ======== ===================================
-``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  333.3 ps, 39.1 ps at SS (r10)
-``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.5 ps, 4.2 ps at SS (r10)
-``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  128.8 ps, 4.1 ps at SS (r10)
+``clk_core``     core registers, SRAMs ≤ 350 ps    ≤ 80 ps  321.2 ps, 60.2 ps at SS (r19)
+``rx0_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  128.3 ps, 4.0 ps at SS (r19)
+``rx1_clk``      eight capture flops   ≤ 200 ps    ≤ 15 ps  129.5 ps, 4.0 ps at SS (r19)
 ================ ===================== =========== ======== ===================================
 
 Power grid
