@@ -471,6 +471,8 @@ gates-bench-fails:
 	grep -m 3 '^FAIL' $(CHECKS)/gates/registers/bad/run.log
 	@$(call unit_bench_fails,gates/search,gates_tb,$(GATES_FILES) +test=search,BENCH,rtl/corr_lane.sv,tests/cases/lane_job_entries_unwritten.patch)
 	grep -m 3 '^FAIL' $(CHECKS)/gates/search/bad/run.log
+	@$(call unit_bench_fails,gates/search_q,gates_tb,$(GATES_FILES) +test=search,BENCH,rtl/corr_lane.sv,tests/cases/job_q_entry_misread.patch)
+	grep -m 3 '^FAIL' $(CHECKS)/gates/search_q/bad/run.log
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.

@@ -558,6 +558,19 @@ module gates_tb;
     end
     check_tracked_bursts();
 
+    // The placed PSS correlates in phase with its replica, so every sum above lies in I. Against the replica
+    // turned by 90 degrees the same slot puts each hypothesis's sum in Q.
+    for (int i = 0; i < 128; i++) begin
+      int turned_i;
+      turned_i = 3 - stim.pss_q[i];
+      stim.pss_q[i] = stim.pss_i[i];
+      stim.pss_i[i] = turned_i;
+    end
+    write_pss_replica();
+    for (int j = 0; j < 3 * corr_lanes && j < 48; j++) begin
+      search_on_hypothesis(j, " with the replica turned");
+    end
+
     // core reset in the middle of a search; the slot keeps its contents, and the searches run again without lanes
     write_reg(REG_PSS_START, 32'(PSS_AT - 36));
     write_reg(REG_PSS_CTRL, {16'd0, 8'd2, 8'(SEARCH_SLOT)});
