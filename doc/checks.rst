@@ -48,6 +48,12 @@ after the skipped window. The run ``+test=search`` fills one slot in SSB mode
 with a placed PSS and reads the slot back. It then runs one pass for each of the
 48 hypotheses, with the PSS on that hypothesis, and PSS_PEAK must match the
 specification's arithmetic (section "Job engine") on the samples read back.
+The placed PSS correlates in phase with its replica, so all those sums lie in I.
+The 48 passes are then repeated against the replica turned by 90 degrees, which
+puts each sum in Q. Without that repeat a job entry whose Q was read from
+another entry went unseen (mutant ``corr_lane.sv:444``). Its bad input,
+``tests/cases/job_q_entry_misread.patch``, makes that misread in every lane and
+fails only in the repeat.
 Beams 4 and 13 run one TRS burst while the slot fills, and the burst count in
 their FLAGS must go up by one from the value that the host wrote. A core reset
 in the middle of a search must clear the peaks, the PSS replica and the loop
