@@ -71,6 +71,17 @@ r18      ``137fdbf``                  clock trees       +13.6       0          +
 r18      ``137fdbf``                  global route      +8.3        0          +10.0     none hard n/a       not counted   42,086 in use, 56%
 r18      ``137fdbf``                  detailed route    +6.9        0          +5.0      none      0         not counted   42,086 in use, 56%
 r18      ``137fdbf``                  ECO               +6.9        0          +10.4     none      0         146,504       42,596 in use, 57%
+r19      ``e0e1906``                  clock trees       +14.0       0          +9.8      n/a       n/a       not counted   41,512 in use, 55%
+r19      ``e0e1906``                  global route      +11.5       0          +10.0     none hard n/a       not counted   41,862 in use, 56%
+r19      ``e0e1906``                  detailed route    +12.0       0          +0.4      none      0         not counted   41,862 in use, 56%
+r19      ``e0e1906``                  ECO               +11.9       0          +12.3     none      0         140,237       42,137 in use, 56%
+r19      ``e2e37d2``                  synthesis         not timed   not timed  n/a       n/a       n/a       113,702       19,919 cells
+r19      ``e2e37d2``                  placement         +33.7       0          -5.5      n/a       n/a       not counted   40,617 in use, 54%
+r19      ``e2e37d2``                  clock trees       +17.6       0          +9.1      n/a       n/a       not counted   41,323 in use, 55%
+r19      ``e2e37d2``                  global route      +25.6       0          +10.1     none hard n/a       not counted   41,698 in use, 56%
+r19      ``e2e37d2``                  detailed route    +28.5       0          +2.9      none      0         not counted   41,698 in use, 56%
+r19      ``e2e37d2``                  ECO               +28.5       0          +14.8     none      0         139,351       42,039 in use, 56%
+r19      ``e2e37d2``                  sign-off, record  +34.9       0          +8.9      none      0 judged  139,351       42,039 in use, 56%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -96,3 +107,6 @@ Records:
   against r16's 193.2 mW, and the slack and electrical checks.
 * :doc:`r18_outline`: release 2.0 on release 1.1's frozen outline: 103.6 mW, the clk_core insertion 2.6 ps over its
   limit after three attempts, and the VSS drop over its limit in one channel.
+* :doc:`r19_clock_tree`: the core clock mux, the far SRAM gates and the clock cells at the channel mouths, which
+  bring the clk_core insertion to 321.2 ps, the packed arrays that the sign-off command's RTL reader needs, and the
+  recorded whole run on the layout of ``e2e37d2``.
