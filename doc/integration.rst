@@ -268,8 +268,8 @@ modes.
 
 In ``func``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0
 and have no budget. The chip's side of each path must fit within the delays
-above. The block's clock insertion at its registers at SS is 320.7 to 358.3 ps on
-``clk_core`` and 179.2 to 181.7 ps on ``hclk`` (r06, derates off).
+above. The block's clock insertion at its registers at SS is 261.0 to 321.2 ps on
+``clk_core`` and 170.3 to 184.0 ps on ``hclk`` (r19, derates off).
 
 Scan and tester timing
 ----------------------
@@ -281,11 +281,11 @@ are bypassed, so every domain is out of reset. With ``scan_en`` also high the
 chains shift and every clock gate is open. Shift is timed at 100 MHz. Capture is
 not a timed mode. The reset synchronizer flops are not on any chain.
 
-Chain 2 holds the 86 ``hclk`` flops. Chains 0, 1, 3 to 8 and 11 to 15 hold the
-``clk_core`` flops, 2,921 in chain 0 and 2,923 in each of the others. Chain 9
-holds the 548 flops of ``rx0_clk`` and chain 10 the 548 of ``rx1_clk``. The
+Chain 2 holds the 86 ``hclk`` flops. Chains 0, 1, 3 to 7 and 10 to 15 hold the
+``clk_core`` flops, 2,922 in chain 0 and 2,923 in each of the others. Chain 8
+holds the 548 flops of ``rx0_clk`` and chain 9 the 548 of ``rx1_clk``. The
 stages drive inverted outputs, so the ``clk_core`` chains invert their data and
-the others do not (r06, chain list checked against the routed netlist by
+the others do not (r19, chain list checked against the routed netlist by
 ``make scan-shift``).
 
 The shift constraints assume this of the tester:
@@ -340,11 +340,11 @@ active, and the chip must budget its grid for the rest.
 =================================== ================================================== ======
 figure                              value                                              run
 =================================== ================================================== ======
-power at TT, under the workload     103.27 mW, release 2.0                             r17
+power at TT, under the workload     103.14 mW, release 2.0                             r19
 power at TT, under the workload     193.16 mW, releases 1.0 and 1.1                    r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
-static IR drop, VDD and VSS         1.774% (12.4 mV), 1.894% (13.3 mV), limit 2.5%     r11
-SLVT share of standard cells        7.1% of 165,493, limit 32%                         r10
+static IR drop, VDD and VSS         1.362% (9.54 mV), 1.491% (10.4 mV), limit 2.5%     r19
+SLVT share of standard cells        6.3% of 139,351, limit 32%                         r19
 =================================== ================================================== ======
 
 The workload is the testbench's sustained peak (``+test=workload``) with
@@ -352,12 +352,12 @@ The workload is the testbench's sustained peak (``+test=workload``) with
 period, with comb phases 0 to 3, while a PSS search and a beam job run through
 the last TRS symbol. The lane clocks are 12 ppm off nominal and the stream sink
 is ready 70% of the time. The power and IR figures come from the sign-off
-command's power and IR checks in r11, which feed each rail at its 42 M9 straps
-as ideal supplies. The worst drop on ``VDD`` is at a macro clock buffer on the
-east side and on ``VSS`` at a clock leaf near the north edge. The SRAM and
-register file views are typical-only, so the power and IR figures are
-estimates. LVT cells are not limited. The IR figures are release 1.1's; release
-2.0 draws less current through the same grid, and its IR check has not run yet.
+command's power and IR checks in r19, which feed each rail at its 42 M9 straps
+as ideal supplies. The worst drops are at clock leaf buffers among the burst
+buffers: on ``VSS`` 21 µm inside the channel of burst buffers 2 and 3, on
+``VDD`` in the gap between burst buffers 1 and 2. The SRAM and register file views are
+typical-only, so the power and IR figures are estimates. LVT cells are not
+limited. Release 1.1 drew 193.16 mW with drops of 1.774% and 1.894% (r11).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -367,7 +367,7 @@ time, and the clock pins of the SRAMs while they are not enabled (specification,
 section "Power"). The gates are inside the block and change nothing at its pins.
 
 * ``clk_core`` still enters at one pin and loads one buffer. Its insertion to the
-  registers stays within 350 ps (331.2 ps at SS, r17).
+  registers stays within 350 ps (321.2 ps at SS, r19).
 * In ``shift`` (``scan_en`` high) every gate is open, so every flop shifts as
   before. In capture the gates follow their functional enables, so a pattern
   generator must model the gates, which are ``ICGx8DC_ASAP7_75t_SL`` cells with

@@ -124,8 +124,9 @@ clock-pin slew at TT             36.8 ps                                 41.2 ps
 DRC, judged markers              not run                                 0 (158,770 in stock classes)
 ================================ ======================================= =======================================
 
-The largest drops now sit at clock leaves in the open core (``VSS`` at (146.0, 162.5) µm, ``VDD`` at
-(117.3, 206.6) µm), no longer in a channel. The new figures are in ``runs/signoff.csv``; the rows of the ECO 1
+The largest drops now sit at clock leaf buffers among the burst buffers: on ``VSS`` at (146.0, 162.5) µm, 21 µm
+inside the channel of burst buffers 2 and 3, beyond the zone that the move clears, and on ``VDD`` at
+(117.3, 206.6) µm, in the gap between burst buffers 1 and 2. The new figures are in ``runs/signoff.csv``; the rows of the ECO 1
 configuration, which left the tree with the fold, are dropped from it.
 
 Mutants
