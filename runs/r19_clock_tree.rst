@@ -150,4 +150,14 @@ Not run
 -------
 
 The release bars (``--release``), a run from a clean checkout, and the rebuild of release 1.1 belong to the
-release run. DRC with ``--seed 2`` is in the section below.
+release run. The windows that neither draw covered were not checked.
+
+DRC, second draw
+----------------
+
+``signoff run signoff/ranging_rx.toml --only drc --seed 2 -j 2 --out build/signoff/drc_seed2`` on the same
+layout::
+
+    PASS  drc          3 of 3 items passed, 2826 s
+            note: the deck ran on 157 of the die's 782 windows; --seed draws others
+            note: 152232 markers lie in 17 rules that stock blocks break too, and are not judged
