@@ -82,6 +82,8 @@ r19      ``e2e37d2``                  global route      +25.6       0          +
 r19      ``e2e37d2``                  detailed route    +28.5       0          +2.9      none      0         not counted   41,698 in use, 56%
 r19      ``e2e37d2``                  ECO               +28.5       0          +14.8     none      0         139,351       42,039 in use, 56%
 r19      ``e2e37d2``                  sign-off, record  +34.9       0          +8.9      none      0 judged  139,351       42,039 in use, 56%
+r20      ``fcd75ef`` clean clone      sign-off, release +34.9       0          +8.9      none      0 judged  139,351       42,039 in use, 56%
+r20      ``612335f`` clean clone      ECO, rebuilt      +15.8       0          +17.1     none      0         177,355       44,122 in use, 59%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -110,3 +112,5 @@ Records:
 * :doc:`r19_clock_tree`: the core clock mux, the far SRAM gates and the clock cells at the channel mouths, which
   bring the clk_core insertion to 321.2 ps, the packed arrays that the sign-off command's RTL reader needs, and the
   recorded whole run on the layout of ``e2e37d2``.
+* :doc:`r20_release20`: release 2.0's release run from a clean checkout at ``fcd75ef``, which failed only on the
+  control mutants of the locked bench (12 of 20, bar 14), and release 1.1 rebuilt unchanged in a clean clone.
