@@ -6,8 +6,8 @@ I/Q at 61.44 Msps from the RF transceiver, tracks up to 16 gNB beams by their SS
 and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
-valid/ready stream. The core runs at 1228.8 MHz. The block has 17 SRAM macros and
-144,196 standard cells at synthesis (r06), 165,494 after routing (r13), and it is
+valid/ready stream. The core runs at 1228.8 MHz. Release 2.0 has 17 SRAM macros
+and 113,702 standard cells at synthesis, 139,351 after routing (r20), and it is
 delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
@@ -182,13 +182,12 @@ Lane capture margins
 --------------------
 
 The table gives the slack of each capture flop at the lane pins, on the routed
-layout of release 1.1 (run r15) with extracted wires, the constraints' 5%
-derates, and 85 ps of setup and 8 ps of hold uncertainty. The lane budgets are
-the specification's: data and frame valid 300 ps either side of every clock edge
-at the pins. Every margin is positive, and the smallest are 221.5 ps of setup
-and 177.3 ps of hold, both at SS on falling-edge flops. ECO 1 did not reach the
-lanes, and every entry equals release 1.0's (r10, r13). The table has not been
-rebuilt on a layout of release 2.0.
+layout of release 2.0 (release run r20) with extracted wires, the constraints'
+5% derates, and 85 ps of setup and 8 ps of hold uncertainty. The lane budgets
+are the specification's: data and frame valid 300 ps either side of every clock
+edge at the pins. Every margin is positive. The smallest are 226.91 ps of setup
+(rx0, falling edge, FF) and 166.60 ps of hold (rx1, falling edge, SS). Release
+1.1's smallest were 221.5 ps and 177.3 ps (r15).
 
 ``make lane-margins`` rebuilds it from the routed design
 (``build/ranging_rx/final.def`` unless ``ROUTED_DEF`` names another), into
@@ -199,22 +198,22 @@ window before each edge, and every lane 0 setup item then fails.
 ===== ====== ======= =========== ========== =========== ==========
 lane  edge   flop    setup SS    hold SS    setup FF    hold FF
 ===== ====== ======= =========== ========== =========== ==========
-rx0   rise   data0     241.52 ps  194.91 ps   235.35 ps  236.95 ps
-rx0   rise   data1     240.99 ps  195.34 ps   235.12 ps  237.17 ps
-rx0   rise   data2     240.12 ps  195.91 ps   234.83 ps  237.30 ps
-rx0   rise   frame     240.81 ps  195.34 ps   235.16 ps  236.96 ps
-rx0   fall   data0     222.60 ps  180.30 ps   222.42 ps  233.11 ps
-rx0   fall   data1     222.15 ps  180.80 ps   222.19 ps  233.34 ps
-rx0   fall   data2     221.50 ps  181.43 ps   221.97 ps  233.43 ps
-rx0   fall   frame     230.11 ps  180.82 ps   225.30 ps  233.30 ps
-rx1   rise   data0     244.89 ps  191.45 ps   236.68 ps  235.76 ps
-rx1   rise   data1     245.23 ps  191.18 ps   236.84 ps  235.63 ps
-rx1   rise   data2     244.15 ps  192.11 ps   236.19 ps  236.26 ps
-rx1   rise   frame     244.21 ps  192.05 ps   236.28 ps  236.16 ps
-rx1   fall   data0     226.31 ps  177.61 ps   223.70 ps  232.12 ps
-rx1   fall   data1     226.66 ps  177.25 ps   223.93 ps  231.90 ps
-rx1   fall   data2     225.72 ps  178.24 ps   223.30 ps  232.52 ps
-rx1   fall   frame     233.86 ps  178.19 ps   226.35 ps  232.71 ps
+rx0   rise   data0     255.89 ps  182.04 ps   240.01 ps  232.98 ps
+rx0   rise   data1     255.60 ps  182.30 ps   239.85 ps  233.14 ps
+rx0   rise   data2     255.55 ps  182.33 ps   239.79 ps  233.18 ps
+rx0   rise   frame     255.80 ps  182.10 ps   239.95 ps  233.01 ps
+rx0   fall   data0     237.20 ps  168.10 ps   227.11 ps  229.29 ps
+rx0   fall   data1     236.94 ps  168.34 ps   226.96 ps  229.40 ps
+rx0   fall   data2     236.91 ps  168.34 ps   226.91 ps  229.42 ps
+rx0   fall   frame     245.18 ps  168.17 ps   229.99 ps  229.60 ps
+rx1   rise   data0     257.50 ps  180.55 ps   240.69 ps  232.31 ps
+rx1   rise   data1     257.24 ps  180.78 ps   240.55 ps  232.44 ps
+rx1   rise   data2     256.48 ps  181.37 ps   240.14 ps  232.78 ps
+rx1   rise   frame     257.19 ps  180.78 ps   240.55 ps  232.41 ps
+rx1   fall   data0     238.45 ps  166.60 ps   227.67 ps  228.58 ps
+rx1   fall   data1     238.21 ps  166.84 ps   227.53 ps  228.72 ps
+rx1   fall   data2     237.52 ps  167.48 ps   227.10 ps  229.05 ps
+rx1   fall   frame     246.27 ps  166.82 ps   230.52 ps  228.93 ps
 ===== ====== ======= =========== ========== =========== ==========
 
 Port budgets
@@ -269,7 +268,8 @@ modes.
 In ``func``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0
 and have no budget. The chip's side of each path must fit within the delays
 above. The block's clock insertion at its registers at SS is 261.0 to 321.2 ps on
-``clk_core`` and 170.3 to 184.0 ps on ``hclk`` (r19, derates off).
+``clk_core`` and 170.3 to 184.0 ps on ``hclk`` (r19, derates off, on the layout
+that r20 rebuilt exactly).
 
 Scan and tester timing
 ----------------------
@@ -285,7 +285,7 @@ Chain 2 holds the 86 ``hclk`` flops. Chains 0, 1, 3 to 7 and 10 to 15 hold the
 ``clk_core`` flops, 2,922 in chain 0 and 2,923 in each of the others. Chain 8
 holds the 548 flops of ``rx0_clk`` and chain 9 the 548 of ``rx1_clk``. The
 stages drive inverted outputs, so the ``clk_core`` chains invert their data and
-the others do not (r19, chain list checked against the routed netlist by
+the others do not (r19 and r20, chain list checked against the routed netlist by
 ``make scan-shift``).
 
 The shift constraints assume this of the tester:
@@ -340,11 +340,11 @@ active, and the chip must budget its grid for the rest.
 =================================== ================================================== ======
 figure                              value                                              run
 =================================== ================================================== ======
-power at TT, under the workload     103.14 mW, release 2.0                             r19
+power at TT, under the workload     103.14 mW, release 2.0                             r20
 power at TT, under the workload     193.16 mW, releases 1.0 and 1.1                    r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
-static IR drop, VDD and VSS         1.362% (9.54 mV), 1.491% (10.4 mV), limit 2.5%     r19
-SLVT share of standard cells        6.3% of 139,351, limit 32%                         r19
+static IR drop, VDD and VSS         1.362% (9.54 mV), 1.491% (10.4 mV), limit 2.5%     r20
+SLVT share of standard cells        6.3% of 139,351, limit 32%                         r20
 =================================== ================================================== ======
 
 The workload is the testbench's sustained peak (``+test=workload``) with
@@ -352,8 +352,10 @@ The workload is the testbench's sustained peak (``+test=workload``) with
 period, with comb phases 0 to 3, while a PSS search and a beam job run through
 the last TRS symbol. The lane clocks are 12 ppm off nominal and the stream sink
 is ready 70% of the time. The power and IR figures come from the sign-off
-command's power and IR checks in r19, which feed each rail at its 42 M9 straps
-as ideal supplies. The worst drops are at clock leaf buffers among the burst
+command's power and IR checks in release 2.0's release run (r20), which feed
+each rail at its 42 M9 straps as ideal supplies. Of the 103.14 mW, the macros
+take 58.19 mW, flops 24.56 mW, the clock tree 14.95 mW, logic 5.44 mW and
+leakage 2.42 mW. The worst drops are at clock leaf buffers among the burst
 buffers: on ``VSS`` 21 µm inside the channel of burst buffers 2 and 3, on
 ``VDD`` in the gap between burst buffers 1 and 2. The SRAM and register file views are
 typical-only, so the power and IR figures are estimates. LVT cells are not
@@ -367,7 +369,7 @@ time, and the clock pins of the SRAMs while they are not enabled (specification,
 section "Power"). The gates are inside the block and change nothing at its pins.
 
 * ``clk_core`` still enters at one pin and loads one buffer. Its insertion to the
-  registers stays within 350 ps (321.2 ps at SS, r19).
+  registers stays within 350 ps (321.2 ps at SS, r20).
 * In ``shift`` (``scan_en`` high) every gate is open, so every flop shifts as
   before. In capture the gates follow their functional enables, so a pattern
   generator must model the gates, which are ``ICGx8DC_ASAP7_75t_SL`` cells with
@@ -376,6 +378,10 @@ section "Power"). The gates are inside the block and change nothing at its pins.
   sized with every SRAM at its stated power and always active.
 * The block's current now follows its activity more closely: it draws about
   half of release 1.1's power under the workload, and less while beams are idle.
+* The pins, the LEF view, the port budgets and the supply pins are those of
+  release 1.1. The clock insertion at the registers is not, so the chip's tree
+  must be balanced again to the mean insertion that release 2.0's Liberty views
+  give for ``clk_core`` and ``hclk``.
 
 Hand-off views
 --------------
@@ -412,30 +418,36 @@ that the views give for paths through an SRAM is an estimate. The timing models
 leave out the exceptions that end at a register (``set_max_delay -to`` on the
 clock crossings), as the flow's model writer warns, so paths that cross clock
 domains inside the block are not in them. ASAP7 has one set of extraction
-rules, so the SS and FF SPEF files hold the same parasitics. On r10 the views
-were built in 2.4 minutes with 4 threads, and ``make handoff-sdc`` passed for
-both modes (func: 32 clock, 292 input delay, 396 output delay and 19 case
-analysis items equal; shift: 4, 332, 460 and 6), while its two bad inputs, a
-raised budget and the project's shift constraints copied as they stand, failed.
+rules, so the SS and FF SPEF files hold the same parasitics. Release 2.0's
+views were built in the clean clone of its release run (r20), and ``make
+handoff-sdc`` passed for both modes (func: 32 clock, 292 input delay, 396 output
+delay and 19 case analysis items equal; shift: 4, 332, 460 and 6), while its
+bad inputs, a raised budget and the project's shift constraints copied as they
+stand, failed. ``make lef-compare`` found the LEF view's size and all 207
+signal pins, with their layers and shapes, equal to release 1.1's, so release
+2.0 drops into the same place.
 
 Sign-off state
 --------------
 
-The RTL in ``rtl/`` is that of release 2.0. It holds ECO 1's two fixes, the
-core reset settle and the lane learning, and adds the clock gates of the power
-plan. ``make gds`` and ``make handoff`` build it with the ordinary flow, and no
-sign-off run of release 2.0 is recorded yet.
+The RTL in ``rtl/`` is that of release 2.0, commit ``fcd75ef``. It holds ECO 1's
+two fixes, the core reset settle and the lane learning, and adds the clock gates
+of the power plan. ``make gds`` and ``make handoff`` build it with the ordinary
+flow. Its release run from a clean checkout (r20) passed every check of the
+sign-off command but one, and every project check. The one miss is the control
+mutants at the release bar: the locked testbench alone catches 12 of 20, against
+14, because it does not yet read back the gated registers. Release 2.0 is
+therefore not signed off until that testbench is renewed and the release run
+repeated. Its layout, timing, power and hand-off views are final, and they do
+not change when the testbench does.
 
 The last hand-off signed off is release 1.1, commit ``612335f``: ECO 1 on
 release 1.0's routed database. Its whole sign-off run from a clean checkout
 (r15, with the release bars) gave SIGNOFF PASS on the ECO's configuration, and
-the ECO's project checks passed. Its views were built with the ECO's hand-off
-target of that commit (2.0 minutes with 4 threads), and the hand-off
-constraints check passed for both modes with the same item counts as release
-1.0. ECO 1 changed no port, pin, outline, placed released cell, clock tree or M8
-and M9 shape (the frozen check in r15), so its LEF view and pin positions are
-those of release 1.0. In r15 the worst slew at SS is 0.319 ns against 0.32 ns,
-at an input of a gate that the ECO placed.
+the ECO's project checks passed. Its flow, rebuilt in a clean clone of its
+commit, gave the same databases in r20. Its LEF view and pin positions are those
+of release 1.0 and 2.0. In r15 the worst slew at SS is 0.319 ns against
+0.32 ns, at an input of a gate that the ECO placed.
 
 Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
 1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
