@@ -174,6 +174,15 @@ In the second pass lane 1 learned at age 1 (14 runs) or 2 (2 runs), at ``c`` =
 run (49 in all) and took 594 to 599 words, lane 0 took 601, and the counters
 showed exactly the misses and the words dropped.
 
+Release 2.0's release run (r20) ran both passes on its RTL and on its routed
+netlist in the clean clone. All 16 runs of each pass passed on both, and every
+figure of the table above came out the same: 626 written and 601 or 602 taken
+per lane, the same period counts, at most 3 words waiting, 12.58 to 51.03 core
+cycles from the last bit to the period start, no period missed at learning, and
+the constant at 7.75 lane cycles in every run. In the second pass lane 1 again
+missed 49 periods in all and took 594 to 599 words. The clock gates of release
+2.0 are all in ``clk_core`` behind the FIFOs, so this was expected.
+
 There are two bad inputs for the RTL, each of which must fail with the bench's
 FAIL line:
 
