@@ -516,15 +516,18 @@ scan-shift-fails: $(CHECKS)/scan/cut/scan_chains.svh tests/scan_shift_tb.sv $(SC
 
 include checks/checks.mk
 
-# MUTANT PROOF
-# The survivor burst_buffer_port.sv:123 proved to change no output of channel P's read path; the bad input lets a
-# search start while one runs, and the proof must then fail.
+# MUTANT PROOFS
+# The survivor burst_buffer_port.sv:123 proved to change no output of channel P's read path, and front_end.sv:152
+# none of the sample broadcast. Their bad inputs let a search start while one runs, and let the broadcast load in
+# every cycle, and each proof must then fail.
 .PHONY: mutant-proof mutant-proof-fails
 mutant-proof:
 	bash tests/mutant_proof.sh
+	bash tests/broadcast_proof.sh
 
 mutant-proof-fails:
 	! bash tests/mutant_proof.sh --bad
+	! bash tests/broadcast_proof.sh --bad
 
 # SIGN-OFF
 # The layout rebuilt to GDS, the whole sign-off command on it, then the project's own checks on its RTL, final

@@ -834,9 +834,9 @@ macro, one cycle each and at most 4 in 64 periods, can delay that read. Every
 strobe in a pass therefore finds the step ready.
 
 Four of the 20 control mutants survive too. Three change a register only in
-cycles where nothing reads it (``front_end.sv:152``, ``loop_update.sv:595``, and
-``loop_update.sv:412`` unless an update waits in the queue when the one before
-it ends, which 4 periods between lanes rule out). The fourth
+cycles where nothing reads it (``front_end.sv:152``, which is proved below,
+``loop_update.sv:595``, and ``loop_update.sv:412`` unless an update waits in the
+queue when the one before it ends, which 4 periods between lanes rule out). The fourth
 (``job_engine.sv:260``) lets channel B read the DMRS replica again while it
 waits, and the read before each step still lands last with the right word, so
 only the wait states of host reads of that replica can change.
@@ -932,9 +932,31 @@ proved every output equal in every cycle. The burst-buffer read
 data of channel P go only to the job engine, so no output of the block can
 change either. With ``--bad`` the job engine may start a search while one runs
 (``tests/cases/search_start_while_busy.patch``), and the proof fails with a
-trace. Equivalence checking gave no answer on the same pair, as the tools notes
+trace. The proof first ran PDR alone, which passed in 325 s at commit
+``98f064d`` but had not ended at its 1,200 s limit when it was run again after
+commit ``cb07016``. It now merges the registers that both copies hold equal by
+signal correspondence first, as the proof below does, and then passed in 4 s,
+while its bad input failed in 3 s. Equivalence checking gave no answer on the same pair, as the tools notes
 record. The mutant still counts as a survivor in the sign-off command's figures,
 because its own proof on the whole design does not decide it.
+
+``front_end.sv:152`` loads lane 1's period sample (``taken1_q``) in every cycle
+instead of only at a period start. Only lane 1's two requantizers read that
+register, and the broadcast takes their result only in the cycle after a period
+start's sample has passed through them, when both copies hold the same word.
+``tests/broadcast_proof.sh`` proves this. It builds a miter of the front end
+against its mutant (``tests/cases/taken1_every_cycle.patch``) that compares the
+four broadcast outputs, from a start of zeros under any inputs and resets, with
+undefined values taken as zero in both copies. Signal correspondence merges the
+registers that both copies hold equal (655 of 1,480 remain), and a PDR run then
+proves the broadcast equal in every cycle. The decimator and window writer read
+only the broadcast registers and ports that the mutant leaves alone, so the
+other outputs of the front end are equal too. That last step is read from the
+code, not proved. With ``--bad`` the broadcast loads its sample in every cycle
+(``tests/cases/broadcast_every_cycle.patch``), and the proof fails with a trace
+at frame 19. This mutant, too, still counts as a survivor in the sign-off
+command's figures. On the working tree after commit ``cb07016`` the proof
+passed in 61 s, and its bad input failed as it should, in 59 s.
 
 ``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
 ``test_mode`` low, the lanes take their reset from the second flop of the core
@@ -1070,7 +1092,8 @@ seven runs took 18.9 s. The fold removed that configuration, and
 ``signoff/ranging_rx.toml`` now judges the RTL of release 2.0. On the same commit ``bash
 tests/mutant_proof.sh`` passed (325 s with the mutants check running beside it),
 and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s. ``make
-mutant-proof`` and ``make mutant-proof-fails`` run the same two commands.
+mutant-proof`` runs both proofs of this section, and ``make mutant-proof-fails``
+both bad inputs.
 
 The seeds beyond 2 were not tried. These notes record no mutants run on release
 2.0's RTL.

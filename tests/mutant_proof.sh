@@ -12,7 +12,7 @@ mode=good
 out=$root/build/checks/mutant_proof/$mode
 label="MUTANT PROOF"
 
-for tool in yosys sby yosys-abc; do
+for tool in yosys yosys-abc patch; do
     command -v $tool > /dev/null || { echo "$label FAIL: $tool is not on the path"; exit 1; }
 done
 
@@ -41,35 +41,35 @@ miter -equiv -flatten -make_assert golden mutant miter
 hierarchy -top miter
 memory_map; opt -fast
 setundef -undriven -anyseq
-write_rtlil miter.il
+techmap; opt -fast; setundef -zero; opt_clean
+setundef -init -zero
+async2sync; dffunmap; simplemap; aigmap
+delete -output; opt_clean
+write_aiger -zinit miter.aig
 YS
 
-cat > "$out/proof.sby" <<SBY
-[options]
-mode prove
-
-[engines]
-abc pdr
-
-[script]
-read_rtlil miter.il
-setundef -init -zero
-prep -top miter
-
-[files]
-miter.il
-SBY
-
+# PROOF
+# Signal correspondence merges the registers that both copies hold equal, then the property is proved by PDR.
 cd "$out"
 TMPDIR=/tmp yosys -q -s miter.ys > miter.log 2>&1 || { tail -5 miter.log; echo "$label FAIL: the miter was not built"; exit 1; }
-timeout 1200 sby -f proof.sby > proof.log 2>&1
-status=$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' proof.log | tail -1)
+start=$(date +%s)
+timeout 1200 yosys-abc -c "read_aiger miter.aig; print_stats; scorr; print_stats; pdr" > proof.log 2>&1
+status=$?
+seconds=$(( $(date +%s) - start ))
 
 # VERDICT
-echo "proof $mode: ${status:-no result} ($(grep -o 'Elapsed clock time.*' proof.log | tail -1))"
-if [[ $status == PASS ]]; then
+grep 'lat =' proof.log | sed 's/\x1b\[[0-9;]*m//g'
+properties=$(grep -m1 'i/o =' proof.log | sed 's/.*i\/o = *[0-9]*\/ *\([0-9]*\).*/\1/')
+if [[ ${properties:-0} -lt 1 ]]; then
+    echo "$label FAIL: the miter holds no property"
+    exit 1
+fi
+if [[ $status -eq 0 ]] && grep -q '^Property proved' proof.log && ! grep -qi 'asserted\|not equivalent\|undecided\|timeout' proof.log; then
+    echo "proof $mode: proved in $seconds s"
     echo "$label PASS"
     exit 0
 fi
-echo "$label FAIL: the mutant is not proved harmless (${status:-no result}); a trace is in $out/proof when one was found"
+grep -i 'asserted\|not equivalent\|undecided\|timeout' proof.log | head -3
+echo "proof $mode: not proved after $seconds s (exit $status)"
+echo "$label FAIL: the mutant is not proved harmless; the log is $out/proof.log"
 exit 1
