@@ -517,17 +517,20 @@ scan-shift-fails: $(CHECKS)/scan/cut/scan_chains.svh tests/scan_shift_tb.sv $(SC
 include checks/checks.mk
 
 # MUTANT PROOFS
-# The survivor burst_buffer_port.sv:123 proved to change no output of channel P's read path, and front_end.sv:152
-# none of the sample broadcast. Their bad inputs let a search start while one runs, and let the broadcast load in
-# every cycle, and each proof must then fail.
+# The survivor burst_buffer_port.sv:123 proved to change no output of channel P's read path, front_end.sv:152 none
+# of the sample broadcast, and loop_update.sv:595 no timing correction that is read. Their bad inputs let a search
+# start while one runs, let the broadcast load in every cycle, and raise the update flag while the engine is idle,
+# and each proof must then fail.
 .PHONY: mutant-proof mutant-proof-fails
 mutant-proof:
 	bash tests/mutant_proof.sh
 	bash tests/broadcast_proof.sh
+	bash tests/timing_proof.sh
 
 mutant-proof-fails:
 	! bash tests/mutant_proof.sh --bad
 	! bash tests/broadcast_proof.sh --bad
+	! bash tests/timing_proof.sh --bad
 
 # SIGN-OFF
 # The layout rebuilt to GDS, the whole sign-off command on it, then the project's own checks on its RTL, final

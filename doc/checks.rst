@@ -834,8 +834,8 @@ macro, one cycle each and at most 4 in 64 periods, can delay that read. Every
 strobe in a pass therefore finds the step ready.
 
 Four of the 20 control mutants survive too. Three change a register only in
-cycles where nothing reads it (``front_end.sv:152``, which is proved below,
-``loop_update.sv:595``, and ``loop_update.sv:412`` unless an update waits in the
+cycles where nothing reads it (``front_end.sv:152`` and ``loop_update.sv:595``,
+which are proved below, and ``loop_update.sv:412`` unless an update waits in the
 queue when the one before it ends, which 4 periods between lanes rule out). The fourth
 (``job_engine.sv:260``) lets channel B read the DMRS replica again while it
 waits, and the read before each step still lands last with the right word, so
@@ -957,6 +957,26 @@ code, not proved. With ``--bad`` the broadcast loads its sample in every cycle
 at frame 19. This mutant, too, still counts as a survivor in the sign-off
 command's figures. On the working tree after commit ``cb07016`` the proof
 passed in 61 s, and its bad input failed as it should, in 59 s.
+
+``loop_update.sv:595`` loads ``timing_correction`` in every cycle except the one
+in which the update engine writes a beam's loop state, instead of only in that
+cycle. The scheduler reads the correction only with ``timing_valid``, one cycle
+after the write (``burst_sched.sv``, read from the code). The mutant then holds
+the correction of the cycle before the write, which is the same whenever the
+write flag was low in that cycle and the engine's tau did not change across it.
+``tests/timing_proof.sh`` proves that property on the whole loop processor. It
+adds the check to a copy of ``loop_update.sv`` (``tests/timing_hold_check.patch``)
+and reads the beam-state register files with free read data
+(``tests/regfile_free.sv``). The clock gates keep their latches, from the model
+of the reset bench, so the clocks are sampled signals in the model (22,596
+registers). A PDR run proves the check from a start of zeros under any inputs
+and resets. With ``--bad`` the write flag is also raised while the engine is idle
+(``tests/cases/update_write_in_idle.patch``), and the check fails at frame 1. A
+bad input that raised the flag while the engine gathers found no trace within
+the 1,800 s limit, because the engine reaches that state only after a whole
+dump has passed through the NCO, the CORDIC and the accumulator. The proof, too,
+does not change the sign-off command's figures. On the working tree after commit
+``8db82c3`` it passed in 207 s, and its bad input failed in 2 s.
 
 ``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
 ``test_mode`` low, the lanes take their reset from the second flop of the core
@@ -1092,8 +1112,8 @@ seven runs took 18.9 s. The fold removed that configuration, and
 ``signoff/ranging_rx.toml`` now judges the RTL of release 2.0. On the same commit ``bash
 tests/mutant_proof.sh`` passed (325 s with the mutants check running beside it),
 and ``bash tests/mutant_proof.sh --bad`` failed as it should, in 8 s. ``make
-mutant-proof`` runs both proofs of this section, and ``make mutant-proof-fails``
-both bad inputs.
+mutant-proof`` runs the three proofs of this section, and ``make
+mutant-proof-fails`` their bad inputs.
 
 The seeds beyond 2 were not tried. These notes record no mutants run on release
 2.0's RTL.
