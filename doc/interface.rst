@@ -217,7 +217,7 @@ offset   name               access bits reset        fields
 0x024    P_SSB              RW     32   1228800      [31:0] SSB period in samples
 0x028    LEAD               RW     16   256          [15:0] how far ahead a window is opened
 0x02C    DISC_SHIFT         RW     4    0            [3:0] beam-state shift before vectoring
-0x030    DLL_SHIFT          RW     5    0            [4:0] shift of the early-late power difference
+0x030    DLL_SHIFT          RW     5    0            [4:0] shift of the late-minus-early power difference
 0x034    KP_C               RW     5    0            [4:0] carrier proportional gain, as a left shift
 0x038    KI_C               RW     5    0            [4:0] carrier integral gain
 0x03C    CLAMP_C            RW     31   0x7FFFFFFF   [30:0] carrier integrator limit
@@ -400,7 +400,7 @@ word  fields
       [47:32] prompt magnitude of the reference antenna, [31:0] T_end
 1     [63:32] tau0 after the update, [31:0] rho after the update
 2     [63:32] theta0 after the update, [31:0] f after the update
-3     [63:48] PLL error, [47:32] FLL error, [31:16] DLL error, [15:0] prompt magnitude of the other antenna
+3     [63:48] PLL error, [47:32] FLL error, [31:16] DLL error (late minus early), [15:0] prompt magnitude of the other antenna
 ===== ===============================================================================================
 
 The four words of a record reach the measurement FIFO on four consecutive

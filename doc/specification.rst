@@ -476,7 +476,7 @@ record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
 #. FLL error ``ef`` = phase of ``v(S_e,4 - P1_e)`` minus phase of ``v(P1_e)``, signed
    16 bits. The two halves of the burst are 0.5 ms apart, which gives about
    plus or minus 1 kHz of pull-in.
-#. DLL error ``ed = sat16((E - L) >>> DLL_SHIFT)`` with
+#. DLL error ``ed = sat16((L - E) >>> DLL_SHIFT)`` with
    ``E = m_0,3^2 + m_1,3^2`` and ``L = m_0,5^2 + m_1,5^2``.
 #. Lock test. When ``m_e,4 < LOCK_MIN`` the beam coasts: the coast count goes up
    (saturating at 255), *locked* clears once it exceeds ``COAST_LIMIT``, and steps 6

@@ -291,7 +291,7 @@ module loop_update (
   assign vector_x = vector_buffer_x[vector_index];
   assign vector_y = vector_buffer_y[vector_index];
 
-  // EARLY-LATE POWER
+  // LATE-MINUS-EARLY POWER
   // Each 16-bit magnitude is squared as three 8-bit products, summed in the next cycle.
 
   logic        magnitude_valid;
@@ -319,7 +319,7 @@ module loop_update (
   end
 
   always_ff @(posedge clk) begin
-    magnitude_subtract <= vector_result_index[1];
+    magnitude_subtract <= !vector_result_index[1];
     magnitude <= vector_magnitude;
     square_subtract <= magnitude_subtract;
     square_high <= magnitude[15:8] * magnitude[15:8];

@@ -927,7 +927,7 @@ package ranging_model;
       error_fll = second_phase - first_phase;
       early = longint'(tap_magnitude[0][0]) * tap_magnitude[0][0] + longint'(tap_magnitude[1][0]) * tap_magnitude[1][0];
       late = longint'(tap_magnitude[0][2]) * tap_magnitude[0][2] + longint'(tap_magnitude[1][2]) * tap_magnitude[1][2];
-      error_dll = 16'(clamp((early - late) >>> (cfg.dll_shift & 31), -32768, 32767));
+      error_dll = 16'(clamp((late - early) >>> (cfg.dll_shift & 31), -32768, 32767));
 
       // NCOs at the burst end with the old rates
       theta_end = carrier_phase(beam, t_end);
