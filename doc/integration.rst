@@ -88,14 +88,14 @@ clock           frequency    source                side   notes
 ``clk_core``    1228.8 MHz   chip PLL              south  20 times the nominal sample rate
 ``rx0_clk``     245.76 MHz   RF transceiver        west   forwarded with lane 0, both edges used
 ``rx1_clk``     245.76 MHz   RF transceiver        west   forwarded with lane 1, both edges used
-``hclk``        400 MHz      fabric                east   AHB-Lite clock
+``hclk``        400 MHz      fabric                east   AHB-Lite clock, period 2.5 to 3.0 ns
 ``scan_clk``    100 MHz      scan test             south  scan shift only
 =============== ============ ===================== ====== =====================================================
 
 The four functional clocks are asynchronous to each other, and the block needs
 no phase relation between them. The two lane clocks come from one transceiver
-and have the same rate, but that rate may differ slightly from 1/20 of
-``clk_core``. The core paces its sample periods by the lane FIFOs, so it follows
+and have the same rate, but that rate may differ from 1/20 of ``clk_core`` by
+at most 300 ppm. The core paces its sample periods by the lane FIFOs, so it follows
 such a difference without losing samples (Ranging receiver specification,
 section "Sample period pacing").
 
@@ -168,9 +168,11 @@ The block relies on these properties of the lanes:
   the format of Ranging receiver interface, section "Lane format".
 * The transceiver sends a sync sample on both lanes at the same ADC instant at
   every 10 ms radio frame boundary. The block aligns the two antennas only by
-  these samples. A lane that was reset, or whose clock stopped, reads as zero
-  until its next sync sample, so it returns within one radio frame once its clock
-  runs again.
+  these samples. The two lanes deliver the samples of one ADC instant within one
+  sample period (16.3 ns) of each other. While a lane clock is stopped, the
+  samples of those ADC instants are not sent. A lane that was reset, or whose
+  clock stopped, reads as zero until its next sync sample, so it returns within
+  one radio frame once its clock runs again.
 * The timing holds at the block's pins. The unit interval is 2034.5 ps, and data
   and frame are valid 300 ps either side of every clock edge at those pins. Any
   skew in the chip's routing from the package to these pins must therefore come

@@ -45,8 +45,9 @@ port                         dir   width clock        reset value use
 ============================ ===== ===== ============ =========== ==================================================
 
 The reset value of an AHB output is the value it takes on the first ``hclk``
-edge of ``hresetn``, and that of a stream output on the first ``clk_core`` edge
-of ``core_rst_n``. Before those edges the outputs are unknown.
+edge of ``hresetn``, except that ``hresp`` takes its reset value on the second
+edge (section "``hresetn`` alone"). A stream output takes its reset value on
+the first ``clk_core`` edge of ``core_rst_n``. Before those edges the outputs are unknown.
 
 In functional use ``test_mode`` and ``scan_en`` are held low. In the RTL
 ``scan_out`` is tied to 0. The chains are stitched in the layout, so in the
@@ -137,8 +138,8 @@ access waits for a memory port, or for the acknowledge of the previous access
 to fall. The slave takes one access at a time.
 
 ``hrdata`` carries the read data in the cycle in which a read completes with
-OKAY. At other times it holds the last read data, or 0 after ``hresetn``. The
-responses are:
+OKAY. At other times it holds the last read data, or 0 after ``hresetn``.
+During an ERROR response ``hrdata`` may change. The responses are:
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +256,9 @@ offset   name               access bits reset        fields
 ======== ================== ====== ==== ============ ======================================================
 
 STATUS bit 0 is set from the start of a search until the second period start
-after its last step. The write channel bits show the four window writer channels, lowest first.
+after its last step. Bit 1 is set while a beam job runs, not while one waits in
+the queue. The write channel bits show the four window writer channels, lowest
+first. A window takes the lowest free channel.
 
 Counters
 ~~~~~~~~
@@ -269,7 +272,8 @@ above, so the host works with differences between reads.
 * Dropped counts words discarded because their time was below that of the next
   period.
 * Samples lost is the sum of the timestamp gaps between words taken in turn from
-  an enabled lane's FIFO. One gap adds at most 65535.
+  an enabled lane's FIFO. One gap adds at most 65535. A gap across a disable is
+  not counted.
 * Sync mismatches counts sync samples discarded after waiting 4 periods for the
   other lane's.
 * Late periods counts the periods that ended at cycle 24 while the lane was live
@@ -340,7 +344,8 @@ While a beam is enabled, its TRS and SSB windows open from R_TRS and R_SSB
 updates its loop state and gives one measurement record. Clearing its BEAM_EN bit
 opens no further window and drops the segment records of a burst still running,
 so the beam is not updated again. A beam job already queued for the beam still
-runs and writes its job results.
+runs and writes its job results, as do an SSB window already open and its beam
+job, which then free the slot.
 
 Job results, beam state, replicas and burst buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -402,6 +407,10 @@ word  fields
 2     [63:32] theta0 after the update, [31:0] f after the update
 3     [63:48] PLL error, [47:32] FLL error, [31:16] DLL error (late minus early), [15:0] prompt magnitude of the other antenna
 ===== ===============================================================================================
+
+The locked and pll flags and the burst count in word 0 are taken after the update,
+as words 1 and 2 are. The coasting flag is set when this burst's prompt magnitude
+was below LOCK_MIN.
 
 The four words of a record reach the measurement FIFO on four consecutive
 cycles, and records arrive in the order in which the loop processor finishes its
@@ -589,9 +598,12 @@ While a domain is in reset its ports accept no transfer.
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-* From the first ``hclk`` edge of the reset the AHB slave is idle, with
-  ``hreadyout`` high, ``hresp`` low and ``hrdata`` 0. A pending access is
-  abandoned, so the bus master is expected to be in reset too. An address phase
+* From the second ``hclk`` edge of the reset the AHB slave is idle, with
+  ``hreadyout`` high, ``hresp`` low and ``hrdata`` 0. At the first edge it is
+  idle too, except that an ERROR response whose first cycle came before that edge
+  gives its second cycle there (``hreadyout`` and ``hresp`` high), as AHB-Lite
+  requires. At power-up ``hresp`` can likewise be high at the first edge. A
+  pending access is abandoned, so the bus master is expected to be in reset too. An address phase
   taken during the reset gets a two-cycle ERROR.
 * The core side clears its half of the handshake. An access that the core had
   taken before it saw the reset is carried out, and its response is lost. From

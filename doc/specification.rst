@@ -14,12 +14,14 @@ and the 39,000 flops alone take about 80,000 cells. The planned size in the
 limits is 290,000 cells, twice the synthesized count, which leaves room for scan,
 the clock trees, hold buffers and repair. ``CORR_LANES`` stays at 16 because the
 throughput goal needs it. Each lane gives 16 TRS MACs and 3 PSS hypotheses per
-sample period, and channel B one more, so ``L`` lanes give ``19 L + 1`` checked
-MACs against the goal's ``16 L + 48``, which holds only for ``L >= 16``.
+sample period, and channel B one more, so ``L`` lanes give ``19 min(L, 16) + 1``
+checked MACs against the goal's ``16 min(L, 16) + 48``, which holds only for
+``L >= 16``.
 
 The only sizing parameter is ``CORR_LANES``, the number of correlator lanes (16,
 accepted range 12 to 24). Lane ``k`` tracks beam ``k``, so the number of beams is
-``BEAMS = min(CORR_LANES, 16)``. Lanes at index 16 and above serve burst jobs only.
+``BEAMS = min(CORR_LANES, 16)``. Lanes at index 16 and above do no work: they take
+part in no TRS burst, no PSS search and no beam job.
 
 Ports, registers, record formats and the rules for requests that meet on one
 resource are given in the interface notes. This document gives the units, their
@@ -32,7 +34,7 @@ Clocks, resets and modes
 =============== ============================ ============ =====================================================
 clock           source                       period       contents
 =============== ============================ ============ =====================================================
-``clk_core``    chip PLL, east edge          813.8 ps     FIFO read sides, front end, correlators, loop
+``clk_core``    chip PLL, south edge         813.8 ps     FIFO read sides, front end, correlators, loop
                                                           processor, scheduler, register bank, stream, SRAMs
 ``rx0_clk``     transceiver, west edge       4069 ps      lane 0 capture, deserializer, count, FIFO write
 ``rx1_clk``     transceiver, west edge       4069 ps      lane 1, as lane 0
@@ -241,7 +243,8 @@ whose input sequence is ``u``, the output taken at input index ``m`` is::
 
 Stage 1 takes the requantized samples, with input index ``T``, and gives an
 output when ``T[0] = 1``. Stage ``k`` gives an output when the low ``k`` bits of
-``T`` are all ones, using the last seven outputs of stage ``k-1``. The 7.68 Msps
+``T`` are all ones, using the last seven outputs of stage ``k-1``, including its
+output at the same ``T``. The 7.68 Msps
 stream is stage 3 (``T[2:0] = 7``) and the 3.84 Msps stream is stage 4
 (``T[3:0] = 15``). Each output is labelled with the ``T`` at which it is
 produced. The delay lines start at zero after a core reset.
@@ -294,8 +297,8 @@ TRS correlation
 
 The scheduler opens a TRS burst on lane ``k`` with a reference time ``W``. The
 burst has four symbols. Symbol ``q`` starts at ``W_q = W + TRS_OFFSET_q`` (the
-offsets are registers; consecutive offsets must differ by at least 2120, so that
-no segment holds two symbols). For the
+offsets are registers; each offset must exceed the one before by at least 2120,
+so that no segment holds two symbols). For the
 period with time ``T`` and symbol ``q``, tap ``d`` is active when
 ``n = T - W_q - d`` lies in 0 to 2047. It then adds ``x_a(T) * c_q(n)`` to entry
 ``8a + d``, where ``x_a`` is the broadcast sample of antenna ``a`` and ``c_q(n)`` is
@@ -347,7 +350,7 @@ steps. Its entry ends the pass with
     C(h0 + j) = sum over i = 0..127 of x(h0 + j + i) * p(i)
 
 and is dumped once it is final, after step ``h0 + j + 127``. A search of
-``PSS_PASSES`` passes uses ``h0 = PSS_START + 48 m``. The PSS replica is 128
+``PSS_PASSES`` passes uses ``h0 = (PSS_START + 48 m) mod 2^16``. The PSS replica is 128
 samples of 2-bit I and Q codes, where code ``v`` means the value ``2v - 3``, and is
 held in flops in the array. With fewer than 16 lanes, hypotheses ``j >= 3 x
 CORR_LANES`` do not exist and the search covers fewer per pass.
@@ -485,9 +488,11 @@ record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
    ``ec = ep`` when *pll* is set and ``ef`` otherwise.
    ``ic = clamp(ic + (ec <<< KI_C), -CLAMP_C, CLAMP_C)`` and
    ``f = sat32(ic + (ec <<< KP_C))``, with ``ec`` sign-extended to 32 bits, each
-   shift wrapping in 32 bits, and ``f`` taken from the new ``ic``.
+   shift wrapping in 32 bits, and ``f`` taken from the new ``ic``. Each sum is
+   exact, before the clamp or the saturation.
 #. Code filter. ``id = clamp(id + (ed <<< KI_D), -CLAMP_D, CLAMP_D)`` and
-   ``rho = sat32(id + (ed <<< KP_D))``. The coast count clears and *locked* sets.
+   ``rho = sat32(id + (ed <<< KP_D))``, each sum exact before the clamp or the
+   saturation, as in the carrier filter. The coast count clears and *locked* sets.
 #. In every case ``theta0 = theta(T_end)`` and ``tau0 = tau(T_end)`` with the old
    ``f`` and ``rho``, then ``T0 = T_end``, and the burst count goes up (wrapping).
 #. The four words of the measurement record go to the measurement FIFO, and the
@@ -531,7 +536,8 @@ PSS lies whole in one of them. A search of 19 passes from ``PSS_START = 0``
 covers hypotheses 0 to 896, the ones whose 128 samples lie in the slot.
 
 Windows that fall due in the same cycle open in beam order, one per cycle, and
-``LEAD`` leaves room for 16 beams.
+``LEAD`` leaves room for 16 beams. ``LEAD`` must be at least 1 while SSB windows
+are enabled.
 
 Host interface and stream
 -------------------------
