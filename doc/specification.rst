@@ -229,7 +229,9 @@ The broadcast carries a one-cycle strobe, ``T``, the live flags and the four
 8-bit components (antenna 0 I and Q, antenna 1 I and Q). It is registered at the
 front end and again at the middle of the correlator array, so the eastern lanes
 see each period one cycle after the western ones. Every lane uses ``T`` from the
-broadcast, never its own count, so this skew has no effect on the sums.
+broadcast, never its own count, so this skew has no effect on the sums. For the
+TRS taps the lanes take each period's samples and ``T`` three periods late (see
+TRS correlation).
 
 Decimators
 ~~~~~~~~~~
@@ -331,7 +333,21 @@ reset.
 
 The lane reads its replica words from ``u_trs_rep_<q>`` (address ``16 k`` plus
 ``(n mod 512) div 32``, 32 samples a word, sample ``j`` in bits ``2j+1`` (I) and
-``2j`` (Q)) through a read arbiter per macro, ahead of use.
+``2j`` (Q)) through a read arbiter per macro. It reads one value in its own turn of
+each period (interface notes, Replica memories), the one that tap 0 takes two
+periods later, and keeps the values of two periods apart by period parity.
+
+The array holds the broadcast samples for the TRS taps, so the lanes correlate
+the samples of period ``T`` in period ``T + 3`` and take ``T`` with them. The sums
+are those above, and each segment's records leave the lane three periods after
+its closing period. A burst reaches its lane at most 21 cycles after the strobe
+of the period in which the scheduler opens it, and its first sample is never
+earlier than that period (see Burst scheduler). The first replica value is
+therefore fetched after the burst has reached the lane, at every ``LEAD`` and
+``TRS_OFFSET_0``. The lane moves on to symbol ``q + 1`` at the first segment
+close after tap 7's last sample of symbol ``q``, which is at ``T = W_q + 2117`` at
+the latest, so with offsets at least 2120 apart the first value of the next
+symbol is fetched in time as well.
 
 Job engine
 ~~~~~~~~~~
@@ -512,13 +528,17 @@ It checks one beam per cycle, beams 0 to ``BEAMS - 1`` in turn, starting again a
 beam 0 whenever the sample time advances. The timing correction ``t`` of a beam is
 0 while it is disabled and takes the loop processor's value after each update.
 The correction therefore applies to windows opened after that update, and
-``P_TRS`` must exceed the burst length plus ``LEAD`` by enough for the update to
-finish (a few hundred cycles). For a beam with
+``P_TRS`` must exceed the burst length plus ``LEAD`` by enough for the last records,
+which leave the lane three periods after their samples, and the update to finish
+(a few hundred cycles). For a beam with
 timing correction ``t``, the next window is due at ``W = R + t``. When
 ``W - T <= LEAD`` (signed) it is opened and ``R`` advances by its period. A window
 with ``W - T < 0`` is already in the past and is skipped (counted), and ``R``
-advances. A reference whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not
-advance.
+advances. ``LEAD`` may take any value from 0 to 65535. A window that opens at
+``W - T = 0`` is opened in the period ``T = W`` itself, so with ``TRS_OFFSET_0 = 0``
+the sample of that period is the first of its TRS burst, and it is correlated
+like every later one. No TRS burst is opened after its first sample. A reference
+whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not advance.
 
 * A TRS burst opens on the beam's lane with reference ``W``.
 * An SSB window opens in SSB mode at ``W`` on the lowest free slot of the beam's

@@ -115,6 +115,32 @@ module corr_array #(
                       {2'd0, trs_offset1} - {2'd0, trs_offset0}};
   end
 
+  // TRS SAMPLE DELAY
+  // The lanes take each period's samples and time TRS_DELAY periods after
+  // the broadcast. A burst reaches its lane up to 21 cycles after the strobe
+  // of the period in which it is opened, and this puts its first sample far
+  // enough behind for the replica fetch two periods ahead. Each stage loads
+  // at the strobe, so in the strobe cycle the lanes take the stage before.
+  localparam int TRS_DELAY = 3;
+
+  logic [31:0] trs_sample_q [TRS_DELAY+1];
+  logic [31:0] trs_time_next_q;
+  logic [31:0] trs_time_q;
+  logic [31:0] trs_sample;
+  logic [31:0] trs_time;
+
+  always_ff @(posedge clk)
+    if (bc_strobe) begin
+      trs_sample_q[0] <= bc_sample;
+      for (int stage = 1; stage <= TRS_DELAY; stage++)
+        trs_sample_q[stage] <= trs_sample_q[stage-1];
+      trs_time_next_q <= bc_time - 32'(TRS_DELAY - 1);
+      trs_time_q      <= trs_time_next_q;
+    end
+
+  assign trs_sample = bc_strobe ? trs_sample_q[TRS_DELAY-1] : trs_sample_q[TRS_DELAY];
+  assign trs_time   = bc_strobe ? trs_time_next_q : trs_time_q;
+
   // JOB ENGINE
   logic        p_read;
   logic [2:0]  p_read_macro;
@@ -402,8 +428,8 @@ module corr_array #(
     end
 
   always_ff @(posedge clk) begin
-    east_time_q        <= bc_time;
-    east_sample_q      <= bc_sample;
+    east_time_q        <= trs_time;
+    east_sample_q      <= trs_sample;
     east_pss_sample_q  <= pss_sample;
     east_beam_index_q  <= beam_index;
     east_beam_sample_q <= beam_sample;
@@ -480,8 +506,8 @@ module corr_array #(
       assign lane_beam_symbol = east_beam_symbol_q;
     end else begin : g_west
       assign lane_strobe      = bc_strobe;
-      assign lane_time        = bc_time[21:0];
-      assign lane_sample      = bc_sample;
+      assign lane_time        = trs_time[21:0];
+      assign lane_sample      = trs_sample;
       assign lane_open        = open_q && open_lane_q == 5'(k);
       assign lane_open_start  = open_start_q;
       assign lane_pss_sample  = pss_sample;
