@@ -340,7 +340,8 @@ periods later, and keeps the values of two periods apart by period parity.
 The array holds the broadcast samples for the TRS taps, so the lanes correlate
 the samples of period ``T`` in period ``T + 3`` and take ``T`` with them. The sums
 are those above, and each segment's records leave the lane three periods after
-its closing period. A burst reaches its lane at most 21 cycles after the strobe
+its closing period. They are in the beam state before the sample time
+reaches ``T_close + 6``. A burst reaches its lane at most 21 cycles after the strobe
 of the period in which the scheduler opens it, and its first sample is never
 earlier than that period (see Burst scheduler). The first replica value is
 therefore fetched after the burst has reached the lane, at every ``LEAD`` and
