@@ -345,8 +345,8 @@ reaches ``T_close + 6``. A burst reaches its lane at most 21 cycles after the st
 of the period in which the scheduler opens it, and its first sample is never
 earlier than that period (see Burst scheduler). The first replica value is
 therefore fetched after the burst has reached the lane, at every ``LEAD`` and
-``TRS_OFFSET_0``. The lane moves on to symbol ``q + 1`` at the first segment
-close after tap 7's last sample of symbol ``q``, which is at ``T = W_q + 2117`` at
+``TRS_OFFSET_0``. The lane moves on to symbol ``q + 1`` when the segment that
+holds tap 7's last sample of symbol ``q`` closes, which is at ``T = W_q + 2117`` at
 the latest, so with offsets at least 2120 apart the first value of the next
 symbol is fetched in time as well.
 
