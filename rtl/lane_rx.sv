@@ -6,6 +6,8 @@ module lane_rx (
   input  logic [2:0]       data_in,
   input  logic             frame_in,
   input  logic             lane_enable,
+  input  logic             reset_request,
+  output logic             reset_ack,
   output logic [3:0]       wptr_gray,
   input  logic [3:0]       rptr_gray,
   output logic [8*57-1:0]  fifo_words
@@ -82,8 +84,36 @@ module lane_rx (
     end
   end
 
+  // FIFO RESET
+  logic fifo_rst_n;
+  logic request_sync;
+  logic reset_ack_q;
+
+  // The core's request holds the write side in reset, and the acknowledge rises at the edge that clears the write
+  // pointer. The lane's own reset clears the acknowledge at once, without a clock edge, so a lane whose clock has
+  // not run since its reset never acknowledges.
+  sync_2ff #(
+    .WIDTH (1)
+  ) u_sync_reset_request (
+    .clk   (rx_clk),
+    .rst_n (rx_rst_n),
+    .d     (reset_request),
+    .q     (request_sync)
+  );
+
+  assign fifo_rst_n = rx_rst_n && core_rst_in_rx_n && !request_sync;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_n) begin
+      reset_ack_q <= 1'b0;
+    end else begin
+      reset_ack_q <= request_sync;
+    end
+  end
+
+  assign reset_ack = reset_ack_q && rx_rst_n;
+
   // FIFO WRITE SIDE
-  logic       fifo_rst_n;
   logic       enable_sync;
   logic [3:0] rptr_sync;
   logic [3:0] wptr_bin_q;
@@ -92,8 +122,6 @@ module lane_rx (
   logic       full;
   logic       write;
   logic [56:0] entry_q [8];
-
-  assign fifo_rst_n = rx_rst_n && core_rst_in_rx_n;
 
   sync_2ff #(
     .WIDTH (1)

@@ -68,6 +68,8 @@ module ranging_rx #(
   logic [3:0]   lane_wptr_gray1;
   logic [3:0]   lane_rptr_gray0;
   logic [3:0]   lane_rptr_gray1;
+  logic [1:0]   lane_reset_request;
+  logic [1:0]   lane_reset_ack;
 
   // configuration
   logic        stream_enable;
@@ -314,6 +316,8 @@ module ranging_rx #(
     .data_in          (rx0_data),
     .frame_in         (rx0_frame),
     .lane_enable      (lane_enable[0]),
+    .reset_request    (lane_reset_request[0]),
+    .reset_ack        (lane_reset_ack[0]),
     .wptr_gray        (lane_wptr_gray0),
     .rptr_gray        (lane_rptr_gray0),
     .fifo_words       (lane_fifo_words0)
@@ -326,6 +330,8 @@ module ranging_rx #(
     .data_in          (rx1_data),
     .frame_in         (rx1_frame),
     .lane_enable      (lane_enable[1]),
+    .reset_request    (lane_reset_request[1]),
+    .reset_ack        (lane_reset_ack[1]),
     .wptr_gray        (lane_wptr_gray1),
     .rptr_gray        (lane_rptr_gray1),
     .fifo_words       (lane_fifo_words1)
@@ -336,6 +342,8 @@ module ranging_rx #(
     .clk                 (core_clock),
     .rst_n               (core_rst_n_sync),
     .lane_rst_in_core_n  ({rx1_rst_in_core_n, rx0_rst_in_core_n}),
+    .lane_reset_request  (lane_reset_request),
+    .lane_reset_ack      (lane_reset_ack),
     .lane_fifo_words0    (lane_fifo_words0),
     .lane_fifo_words1    (lane_fifo_words1),
     .lane_wptr_gray0     (lane_wptr_gray0),

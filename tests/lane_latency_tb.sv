@@ -26,6 +26,8 @@ module lane_latency_tb;
     .data_in          (data_in),
     .frame_in         (frame_in),
     .lane_enable      (1'b1),
+    .reset_request    (1'b0),
+    .reset_ack        (),
     .wptr_gray        (wptr_gray),
     .rptr_gray        (rptr_gray),
     .fifo_words       (fifo_words)
