@@ -55,8 +55,9 @@ set_output_delay {*}$stream_side -max 360 [get_ports {strm_data[*] strm_valid}]
 set_output_delay {*}$stream_side -min 0 [get_ports {strm_data[*] strm_valid}]
 
 # LANE TO CORE
-# FIFO Gray pointers, FIFO words and the lane reset cross through two-flop synchronizers into the core. The bound of
-# one core period keeps the pointer bits, and the words they qualify, within one core cycle of each other.
+# FIFO Gray pointers, FIFO words, the FIFO reset acknowledge and the lane reset cross through two-flop synchronizers
+# into the core. The bound of one core period keeps the pointer bits, and the words they qualify, within one core
+# cycle of each other.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks rx0_clk] -to [get_clocks clk_core]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks rx1_clk] -to [get_clocks clk_core]
 # Synchronized crossings have no hold relation between the two clocks.
@@ -64,8 +65,8 @@ set_false_path -hold -from [get_clocks rx0_clk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks rx1_clk] -to [get_clocks clk_core]
 
 # CORE TO LANE
-# The lane enable, the FIFO read pointer and the core reset cross through two-flop synchronizers, bounded by one
-# core period so a multi-bit pointer stays within one cycle of the faster side.
+# The lane enable, the FIFO read pointer, the FIFO reset request and the core reset cross through two-flop
+# synchronizers, bounded by one core period so a multi-bit pointer stays within one cycle of the faster side.
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx0_clk]
 set_max_delay 813.8 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks rx1_clk]
 # Synchronized crossings have no hold relation between the two clocks.

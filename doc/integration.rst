@@ -111,21 +111,28 @@ synchronizer in their own clock. The reset ports have no clock budget. Inside th
 block each reaches its synchronizers within one core period.
 
 Every register behind a synchronizer resets synchronously, so a clock must run
-while its own reset or a partner's reset is asserted. In particular both lane
-clocks must run during a core reset and ``clk_core`` during a lane reset. A lane
-clock that stops through a core reset takes the core reset only when it starts
-again, after the core side of its FIFO has left reset, and the two sides of that
-FIFO are then out of step.
+while its own reset or a partner's reset is asserted. In particular ``clk_core``
+must run during a lane reset. The read side of each lane FIFO stays in reset
+until its write side has taken the reset, through a request and acknowledge
+between the two clocks (Ranging receiver specification, section "Lane
+receiver"). A lane clock that is stopped through a core reset, or has not run
+since the lane's reset at power-up, therefore leaves that lane not live, with its
+antenna at zero, until the clock runs, the write side has taken the reset and the
+lane takes its next sync sample. The sample time runs on from the other lane, or
+from the pacer alone.
 
-The block takes any ``core_rst_n`` or ``hresetn`` pulse of at least 0.3 ns. A
-shorter pulse can reset one side of the AHB handshake without the other side's
-synchronizer seeing it, and a pending access can then be carried out twice
-(Ranging receiver specification, section "Handshake across a reset"). A read
-that ends OKAY across a core reset returns its register's data. Release 1.1
-brought both with ECO 1, and the RTL of release 2.0 holds the same fixes. Release
-1.0 needed ``core_rst_n`` low for at least 10 ns (four ``hclk`` periods), and at
-any width a read whose acknowledge was crossing back when the pin fell could end
-OKAY with data 0 (Project checks, section "Core reset pulse").
+The block takes any pulse of at least 0.3 ns on each of its four resets. A
+shorter ``core_rst_n`` or ``hresetn`` pulse can reset one side of the AHB
+handshake without the other side's synchronizer seeing it, and a pending access
+can then be carried out twice (Ranging receiver specification, section
+"Handshake across a reset"). A read that ends OKAY across a core reset returns
+its register's data. Release 1.1 brought both with ECO 1, and the RTL of release
+2.0 holds the same fixes. Release 1.0 needed ``core_rst_n`` low for at least
+10 ns (four ``hclk`` periods), and at any width a read whose acknowledge was
+crossing back when the pin fell could end OKAY with data 0 (Project checks,
+section "Core reset pulse"). A lane reset shorter than 0.3 ns can be missed by
+the core's partner synchronizer in the same way, and it then clears the lane
+FIFO's write pointer under a read side that was not reset.
 
 Each reset may be asserted alone. The outcomes at the ports, and the first AHB
 accesses after each release, are given in Ranging receiver interface, section

@@ -579,8 +579,16 @@ While a domain is in reset its ports accept no transfer.
   and counters are 0. The beam state, replicas and burst buffers keep their
   contents.
 * Both lane FIFOs are held in reset on both sides, and their contents are lost.
-  Each lane keeps its sample count. After the reset, each lane must be enabled
-  again and resynchronizes at its next sync sample.
+  Each read side stays in reset until its write side has taken the reset, so no
+  word written before the reset is taken after it (Ranging receiver
+  specification, section "Lane receiver"). Each lane keeps its sample count.
+  After the reset, each lane must be enabled again and resynchronizes at its next
+  sync sample.
+* A lane whose clock is stopped through the reset, or has not run since the
+  lane's reset at power-up, keeps its read side in reset until its clock runs
+  and its write side has taken the reset. Until then the lane is not live, its
+  antenna is zero and its registers read 0. The sample time runs on from the
+  other lane, or from the pacer alone if no lane is live.
 * An AHB access whose address phase falls in the reset ends with ERROR and has
   no effect. An access pending when the reset arrives ends with ERROR, and was
   carried out once before the reset or not at all. If its acknowledge reached
@@ -617,9 +625,13 @@ While a domain is in reset its ports accept no transfer.
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The lane's sample count, deserializer and FIFO write side are reset, and the
-  core holds the read side of its FIFO in reset, so the words in the FIFO are
-  lost. The lane's registers (LANEn_OFFSET to LANEn_ERRORS) read 0 and its
-  STATUS bits are clear.
+  core holds the read side of its FIFO in reset until the write side has taken
+  the reset, so the words in the FIFO are lost and none written before the reset
+  is taken after it. The lane's registers (LANEn_OFFSET to LANEn_ERRORS) read 0
+  and its STATUS bits are clear.
+* The lane's own synchronizer asserts the reset at once and the core's partner
+  synchronizer sees any pulse of at least 0.3 ns, so these outcomes hold for
+  such pulses at any phase of either clock.
 * The lane's antenna is zero from its reset until the lane relearns its offset.
   After the release the lane counts from its first frame start, so its timestamps
   start again from 0. It relearns its offset at its next sync sample, from the

@@ -138,14 +138,42 @@ FIFO pointer phase.
 The FIFO has 8 entries in flops, written in the lane clock and read in the core
 clock, with Gray-coded 4-bit pointers passed through ``sync_2ff``. When the FIFO
 is full, the new sample is dropped. The read side counts lost samples from the
-gaps in the timestamps, so no count has to cross the clock boundary. The lane enable is the only signal from the core to the lane and
-crosses through ``sync_2ff``. A disabled lane keeps counting samples but writes
-none.
+gaps in the timestamps, so no count has to cross the clock boundary. Besides the
+read pointer and the FIFO reset request below, the lane enable is the only signal
+from the core to the lane, and it crosses through ``sync_2ff``. A disabled lane
+keeps counting samples but writes none.
 
-A reset of either the lane or the core holds both sides of that FIFO in reset
-until both are released. The lane side sees ``core_rst_n`` through a reset
-synchronizer in the lane clock, and the read side sees the lane reset through one
-in the core clock.
+A reset of either the lane or the core holds both sides of that FIFO in reset,
+and the read side stays in reset until the write side has taken it. The write
+side sees ``core_rst_n`` through a reset synchronizer in the lane clock, and the
+read side sees the lane reset through one in the core clock. The two sides also
+pass a four-phase request and acknowledge, each level through ``sync_2ff``:
+
+* Either reset, seen in the core clock, raises the read side's request as soon
+  as the acknowledge is low. A reset that finds the request down and the
+  acknowledge still high is kept pending until the acknowledge falls.
+* The request holds the write side in reset. The lane raises the acknowledge at
+  the lane edge that clears the write pointer. The lane's own reset clears the
+  acknowledge at once, so a write side whose clock has not run since that reset
+  never acknowledges.
+* The read side drops the request once it sees the acknowledge with both resets
+  released, and leaves reset at the same edge. The write side leaves reset when
+  it sees the request fall, with both of its resets released.
+
+The read side therefore restarts only against a cleared write pointer, and no
+word written before a reset is taken after it. After a core reset the read side
+leaves reset up to five core and four lane edges (about 21 ns) after the pin
+falls, or one cycle after the rest of the core if that is later. After a lane
+reset it leaves reset up to six lane and four core edges (about 28 ns) after the
+pin rises. Either takes longer if the acknowledge of an earlier request is still
+high. A lane reset must be seen by the core side too, so it must be at least
+0.3 ns wide (see "Handshake across a reset").
+
+A lane whose clock is stopped, or has not yet run, does not acknowledge. Its
+read side stays in reset, so the lane is not live, its antenna is zero and its
+lane registers read 0 until its clock runs, the handshake ends and the lane takes
+its next sync sample. The sample time runs on, paced by the other lane or, with no
+lane live, by the pacer alone.
 
 Front end
 ---------
@@ -643,9 +671,11 @@ margin, can fall entirely between two samples. From the SS Liberty that is up
 to 140 ps, 40 ps and 84 ps, so a pulse of up to about 265 ps can be missed by
 the other side while its own domain is reset. A missed core reset lets a pending
 access be carried out again after the reset, and a missed ``hresetn`` can shift
-the responses of the following accesses by one. The integration notes therefore
-ask for pulses of at least 0.3 ns on both resets. The reset flops' own minimum
-pulse width is 35 to 63 ps at SS.
+the responses of the following accesses by one. The lane resets cross to the core
+through partner synchronizers of the same kind, and a lane reset that the core
+misses clears the write pointer of that lane's FIFO under a read side that was
+never reset. The integration notes therefore ask for pulses of at least 0.3 ns on
+all four resets. The reset flops' own minimum pulse width is 35 to 63 ps at SS.
 
 Measurements go into a 16-entry FIFO of 64-bit words. ``STREAM_EN`` selects
 whether the stream or AHB drains it. AHB reads an entry through a holding

@@ -62,6 +62,11 @@ from = ["u_reg_bank.ctrl"]
 reason = "lane enable into each lane clock through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_front_end.reset_request_q", "u_lane_rx0.reset_ack_q", "u_lane_rx1.reset_ack_q"]
+reason = "four-phase FIFO reset request and acknowledge levels between clk_core and each lane clock, each through a two-flop synchronizer. The acknowledge is gated by the lane's own synchronized reset."
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.hs_write", "u_ahb_slave.hs_addr", "u_ahb_slave.hs_wdata"]
 to = ["u_reg_bank.host_write", "u_reg_bank.host_addr", "u_reg_bank.host_wdata"]
@@ -77,7 +82,7 @@ reason = "held stable with the acknowledge; hclk loads it on the synchronized ac
 scheme = "qualified"
 from = ["u_lane_rx0.entry_q", "u_lane_rx1.entry_q"]
 to = ["u_front_end.u_fifo_read0.head_q", "u_front_end.u_fifo_read1.head_q"]
-reason = "FIFO words, written a cycle before the write pointer moves and read only behind the synchronized pointer"
+reason = "FIFO words, written at the same lane edge as the write pointer. The pointer's first synchronizer stage takes the new value at the next core edge at the earliest, and the head register is loaded with its valid flag two core edges later, so at least two core periods (1.63 ns) after the word was written, against a word path bounded to one core period. Each read side leaves reset only once its write pointer has been cleared."
 
 [[crossing]]
 scheme = "reset"
