@@ -3,8 +3,6 @@ module front_end (
   input  logic         clk,
   input  logic         rst_n,
   input  logic [1:0]   lane_rst_in_core_n,
-  output logic [1:0]   lane_reset_request,
-  input  logic [1:0]   lane_reset_ack,
   input  logic [455:0] lane_fifo_words0,
   input  logic [455:0] lane_fifo_words1,
   input  logic [3:0]   lane_wptr_gray0,
@@ -46,45 +44,8 @@ module front_end (
   output logic [127:0] bb_write_data
 );
 
-  // FIFO RESETS
-  logic [1:0] read_rst_n;
-  logic [1:0] fifo_reset;
-  logic [1:0] reset_ack_sync;
-  logic [1:0] reset_request_next;
-  logic [1:0] reset_request_q;
-  logic [1:0] reset_pending_q;
-
-  // Either reset of each lane FIFO
-  assign fifo_reset = ~({2{rst_n}} & lane_rst_in_core_n);
-
-  // The acknowledge takes no reset. Cleared by a core reset, it could stand for a request that the lane never saw.
-  sync_2ff #(
-    .WIDTH (2)
-  ) u_sync_reset_ack (
-    .clk   (clk),
-    .rst_n (1'b1),
-    .d     (lane_reset_ack),
-    .q     (reset_ack_sync)
-  );
-
-  // Four-phase request to each write side: raised only while the acknowledge is low, held through a reset, and
-  // dropped once acknowledged with both resets released. A reset that finds the request down and the acknowledge
-  // still high waits as pending. Neither flop has a reset, because a reset raises the request as soon as the
-  // acknowledge is low.
-  assign reset_request_next = (~reset_ack_sync & (reset_request_q | fifo_reset | reset_pending_q))
-                            | (reset_request_q & fifo_reset);
-
-  always_ff @(posedge clk) begin
-    reset_request_q <= reset_request_next;
-    reset_pending_q <= ~reset_request_next & (reset_pending_q | fifo_reset);
-  end
-
-  assign lane_reset_request = reset_request_q;
-
-  // Each read side stays in reset until its write side has taken the reset
-  assign read_rst_n = ~(fifo_reset | reset_request_q | reset_pending_q);
-
   // FIFO READ SIDES
+  logic [1:0]  read_rst_n;
   logic        period_start;
   logic        period_late;
   logic [31:0] next_time;
@@ -97,6 +58,9 @@ module front_end (
   logic [1:0]  state_event;
   logic [1:0]  sync_age0;
   logic [1:0]  sync_age1;
+
+  // Either side of a FIFO in reset holds its read side in reset
+  assign read_rst_n = {rst_n && lane_rst_in_core_n[1], rst_n && lane_rst_in_core_n[0]};
 
   fifo_read u_fifo_read0 (
     .clk             (clk),

@@ -61,6 +61,16 @@ module ranging_rx #(
   logic        rx1_rst_n_sync;
   logic        core_rst_in_rx1_n;
 
+  // lane FIFO resets
+  logic [1:0]  lane_reset_request;
+  logic [1:0]  lane_reset_ack;
+  logic [1:0]  lane_side_rst_in_core_n;
+  logic [1:0]  fifo_reset;
+  logic [1:0]  reset_ack_sync;
+  logic [1:0]  reset_request_next;
+  logic [1:0]  reset_request_q;
+  logic [1:0]  reset_pending_q;
+
   // lane FIFOs
   logic [455:0] lane_fifo_words0;
   logic [455:0] lane_fifo_words1;
@@ -68,8 +78,6 @@ module ranging_rx #(
   logic [3:0]   lane_wptr_gray1;
   logic [3:0]   lane_rptr_gray0;
   logic [3:0]   lane_rptr_gray1;
-  logic [1:0]   lane_reset_request;
-  logic [1:0]   lane_reset_ack;
 
   // configuration
   logic        stream_enable;
@@ -308,6 +316,37 @@ module ranging_rx #(
     .rst_n_out (core_rst_in_rx1_n)
   );
 
+  // FIFO RESET HANDSHAKE
+  // Either reset of each lane FIFO, in clk_core
+  assign fifo_reset = ~({2{core_rst_n_sync}} & {rx1_rst_in_core_n, rx0_rst_in_core_n});
+
+  // The acknowledge takes no reset. Cleared by a core reset, it could stand for a request that the lane never saw.
+  sync_2ff #(
+    .WIDTH (2)
+  ) u_sync_reset_ack (
+    .clk   (core_clock),
+    .rst_n (1'b1),
+    .d     (lane_reset_ack),
+    .q     (reset_ack_sync)
+  );
+
+  // Four-phase request to each write side: raised only while the acknowledge is low, held through a reset, and
+  // dropped once acknowledged with both resets released. A reset that finds the request down and the acknowledge
+  // still high waits as pending. Neither flop has a reset, because a reset raises the request as soon as the
+  // acknowledge is low.
+  assign reset_request_next = (~reset_ack_sync & (reset_request_q | fifo_reset | reset_pending_q))
+                            | (reset_request_q & fifo_reset);
+
+  always_ff @(posedge core_clock) begin
+    reset_request_q <= reset_request_next;
+    reset_pending_q <= ~reset_request_next & (reset_pending_q | fifo_reset);
+  end
+
+  assign lane_reset_request = reset_request_q;
+
+  // For its read side, the lane side of a FIFO is in reset until the write side has taken the reset
+  assign lane_side_rst_in_core_n = {rx1_rst_in_core_n, rx0_rst_in_core_n} & ~(reset_request_q | reset_pending_q);
+
   // LANE RECEIVERS
   lane_rx u_lane_rx0 (
     .rx_clk           (rx0_clock),
@@ -341,9 +380,7 @@ module ranging_rx #(
   front_end u_front_end (
     .clk                 (core_clock),
     .rst_n               (core_rst_n_sync),
-    .lane_rst_in_core_n  ({rx1_rst_in_core_n, rx0_rst_in_core_n}),
-    .lane_reset_request  (lane_reset_request),
-    .lane_reset_ack      (lane_reset_ack),
+    .lane_rst_in_core_n  (lane_side_rst_in_core_n),
     .lane_fifo_words0    (lane_fifo_words0),
     .lane_fifo_words1    (lane_fifo_words1),
     .lane_wptr_gray0     (lane_wptr_gray0),

@@ -63,7 +63,7 @@ reason = "lane enable into each lane clock through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_front_end.reset_request_q", "u_lane_rx0.reset_ack_q", "u_lane_rx1.reset_ack_q"]
+from = ["reset_request_q", "u_lane_rx0.reset_ack_q", "u_lane_rx1.reset_ack_q"]
 reason = "four-phase FIFO reset request and acknowledge levels between clk_core and each lane clock, each through a two-flop synchronizer. The acknowledge is gated by the lane's own synchronized reset."
 
 [[crossing]]
