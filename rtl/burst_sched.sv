@@ -299,7 +299,9 @@ module burst_sched #(
       win_t0 <= 32'd0;
       host_pending <= 1'b0;
     end else begin
-      trs_open <= trs_now;
+      // A window is not opened for a beam disabled in this cycle. Stage 4
+      // took the enable a cycle before, and the lane takes it a cycle after.
+      trs_open <= trs_now & beam_enable[stage4_beam];
       if (trs_now) begin
         trs_open_lane <= {1'b0, stage4_beam};
         trs_open_ref <= stage4_window_trs;

@@ -24,6 +24,7 @@ module corr_array #(
   input  logic [19:0]  trs_offset2,
   input  logic [19:0]  trs_offset3,
   input  logic [31:0]  comb_phase,
+  input  logic [15:0]  beam_enable,
 
   // TRS BURSTS
   input  logic         trs_open,
@@ -82,6 +83,16 @@ module corr_array #(
       reset_hold_q <= reset_hold_q - 3'd1;
 
   assign gate_force = !rst_n || reset_hold_q != 3'd0;
+
+  // BEAM ENABLES
+  // Taken on the ungated clock, so that each lane sees every cycle of a disable.
+  logic [BEAMS-1:0] beam_on_q;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      beam_on_q <= '0;
+    else
+      beam_on_q <= beam_enable[BEAMS-1:0];
 
   // WEST SLOT
   logic [4:0] west_slot_q;
@@ -399,8 +410,8 @@ module corr_array #(
   sram_256x64 u_dmrs_rep_2 (.clk(clk), .scan_en(scan_en), .ce(rep_ce[6]), .we(rep_we[6]), .addr(rep_address[55:48]), .wdata(rep_wdata), .rdata(rep_rdata[447:384]));
 
   // MIDDLE REGISTER
-  // The eastern half sees the broadcast, both job channels and the opens one
-  // cycle after the western half, as one registered bundle.
+  // The eastern half sees the broadcast, both job channels, the opens and the
+  // beam enables one cycle after the western half, as one registered bundle.
   logic        east_strobe_q;
   logic [31:0] east_time_q;
   logic [31:0] east_sample_q;
@@ -415,16 +426,19 @@ module corr_array #(
   logic        east_open_q;
   logic [4:0]  east_open_lane_q;
   logic [21:0] east_open_start_q;
+  logic [BEAMS-1:0] east_beam_on_q;
 
   always_ff @(posedge clk)
     if (!rst_n) begin
       east_strobe_q     <= 1'b0;
       east_beam_valid_q <= 1'b0;
       east_open_q       <= 1'b0;
+      east_beam_on_q    <= '0;
     end else begin
       east_strobe_q     <= bc_strobe;
       east_beam_valid_q <= beam_valid;
       east_open_q       <= open_q;
+      east_beam_on_q    <= beam_on_q;
     end
 
   always_ff @(posedge clk) begin
@@ -489,6 +503,7 @@ module corr_array #(
     logic        lane_fetch_parity;
     logic        lane_replica_valid;
     logic [1:0]  lane_comb_phase;
+    logic        lane_beam_on;
 
     if (EAST) begin : g_east
       assign lane_strobe      = east_strobe_q;
@@ -534,6 +549,7 @@ module corr_array #(
       assign lane_wake           = lane_open || pss_busy || (beam_job_busy && beam_index == 4'(k));
       assign lane_replica_valid  = replica_valid[k];
       assign lane_comb_phase     = comb_phase[2*k +: 2];
+      assign lane_beam_on        = EAST ? east_beam_on_q[k] : beam_on_q[k];
       assign fetch_valid[k]      = lane_fetch_valid;
       assign fetch_symbol[2*k +: 2] = lane_fetch_symbol;
       assign fetch_word[4*k +: 4]   = lane_fetch_word;
@@ -543,6 +559,7 @@ module corr_array #(
       assign lane_wake          = 1'b0;
       assign lane_replica_valid = 1'b0;
       assign lane_comb_phase    = 2'd0;
+      assign lane_beam_on       = 1'b0;
     end
 
     corr_lane #(
@@ -557,6 +574,7 @@ module corr_array #(
       .strobe            (lane_strobe),
       .sample_time       (lane_time),
       .sample            (lane_sample),
+      .beam_on           (lane_beam_on),
       .trs_open          (lane_open),
       .trs_start         (lane_open_start),
       .trs_step          (symbol_step_q),

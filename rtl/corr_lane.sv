@@ -15,6 +15,7 @@ module corr_lane #(
   input  logic [31:0] sample,
 
   // TRS BURSTS
+  input  logic        beam_on,         // BEAM_EN of this lane's beam, registered
   input  logic        trs_open,
   input  logic [21:0] trs_start,       // low bits of W + TRS_OFFSET_0
   input  logic [65:0] trs_step,        // W_q+1 - W_q for q = 0, 1, 2
@@ -154,6 +155,9 @@ module corr_lane #(
 
   assign start_low_sum = {1'b0, symbol_start_q[10:0]} + {1'b0, symbol_step[10:0]};
 
+  // A burst ends as soon as its beam is disabled, and an open that arrives
+  // while the beam is disabled is not taken. The lane gate is open while the
+  // burst is, so a disable of any length ends it.
   always_ff @(posedge clk_lane)
     if (!rst_n) begin
       burst_open_q     <= 1'b0;
@@ -161,7 +165,7 @@ module corr_lane #(
       burst_dumped_q   <= 1'b0;
       segment_active_q <= 1'b0;
       advance_q        <= 1'b0;
-    end else if (trs_open && TRACKS_BEAM) begin
+    end else if (trs_open && TRACKS_BEAM && beam_on) begin
       burst_open_q     <= 1'b1;
       symbol_q         <= 2'd0;
       burst_dumped_q   <= 1'b0;
@@ -179,6 +183,8 @@ module corr_lane #(
         if (symbol_q == 2'd3)
           burst_open_q <= 1'b0;
       end
+      if (!beam_on)
+        burst_open_q <= 1'b0;
     end
 
   always_ff @(posedge clk_lane) begin

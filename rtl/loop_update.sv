@@ -141,6 +141,22 @@ module loop_update (
     end
   end
 
+  // A request is dropped once its beam is disabled, even if the beam is
+  // enabled again before the request is served.
+  logic [QUEUE_DEPTH-1:0] queue_live;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (!rst_n) begin
+        queue_live[i] <= 1'b0;
+      end else if (queue_push && (queue_tail == 3'(i))) begin
+        queue_live[i] <= 1'b1;
+      end else if (!beam_enable[queue_beam[i]]) begin
+        queue_live[i] <= 1'b0;
+      end
+    end
+  end
+
   // WORKING STATE
 
   logic [3:0]  beam;
@@ -160,6 +176,7 @@ module loop_update (
   logic        coasting;
   logic        record_enable;
   logic        captured;
+  logic        cancelled;           // the beam was disabled after its request
 
   logic [3:0]  read_count;
   logic [3:0]  feed_count;
@@ -447,7 +464,11 @@ module loop_update (
           end
         end
         COMMIT: begin
-          state <= WRITE;
+          if (cancelled || !beam_enable[beam]) begin
+            state <= IDLE;
+          end else begin
+            state <= WRITE;
+          end
         end
         WRITE: begin
           record_enable <= beam_enable[beam];
@@ -470,9 +491,13 @@ module loop_update (
     if (!rst_n) begin
       beam <= 4'h0;
       antenna <= 1'b0;
+      cancelled <= 1'b0;
     end else if (queue_pop) begin
       beam <= queue_beam[queue_head];
       antenna <= ref_antenna[queue_beam[queue_head]];
+      cancelled <= !queue_live[queue_head] || !beam_enable[queue_beam[queue_head]];
+    end else if (!beam_enable[beam]) begin
+      cancelled <= 1'b1;
     end
   end
 

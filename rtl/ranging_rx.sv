@@ -440,6 +440,7 @@ module ranging_rx #(
     .trs_offset2     (trs_offset2),
     .trs_offset3     (trs_offset3),
     .comb_phase      (comb_phase),
+    .beam_enable     (beam_enable),
     .trs_open        (trs_open),
     .trs_open_lane   (trs_open_lane),
     .trs_open_ref    (trs_open_ref),

@@ -62,6 +62,7 @@ module accumulator_share_tb;
       .strobe            (strobe),
       .sample_time       (sample_time),
       .sample            (sample),
+      .beam_on           (1'b1),
       .trs_open          (trs_open && lane_trs[lane]),
       .trs_start         (22'(BURST_REFERENCE)),
       .trs_step          ({22'(TRS_SPACING), 22'(TRS_SPACING), 22'(TRS_SPACING)}),
