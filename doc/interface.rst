@@ -341,11 +341,25 @@ The scheduler advances R_TRS and R_SSB by their periods as it opens or skips
 windows, and the loop processor writes the loop state and the prompt copies.
 While a beam is enabled, its TRS and SSB windows open from R_TRS and R_SSB
 (when TRS_EN and SSB_EN are set), its timing correction starts from 0 and follows each update, and each of its bursts
-updates its loop state and gives one measurement record. Clearing its BEAM_EN bit
-opens no further window and drops the segment records of a burst still running,
-so the beam is not updated again. A beam job already queued for the beam still
-runs and writes its job results, as do an SSB window already open and its beam
-job, which then free the slot.
+updates its loop state and gives one measurement record.
+
+Clearing its BEAM_EN bit opens no further window and ends the beam's TRS burst
+that is running. Its lane dumps no further segment of that burst. A segment
+record of it that has not reached the beam-state accumulate before the bit
+clears is dropped, and so is a loop update of the beam that has not been
+written by then. Nothing of the cut burst reaches the beam afterwards, however
+soon the bit is set again: no sum is added, the prompt copies and the loop state
+are not written, and it gives no timing correction and no record.
+The taps keep what was added before the clear until the first segment of the
+beam's next burst writes them. An update written before the clear still sends
+its record.
+
+The host therefore reconfigures a beam by clearing its bit, writing its loop
+state and references, and setting the bit again. Its windows then open from
+R_TRS and R_SSB with the timing correction starting from 0, and its first update
+and record come from the first burst that opens after the enable. An SSB window
+of the beam that is already open is written to its end and queues its beam job,
+and a beam job queued for the beam still runs and writes its job results.
 
 Job results, beam state, replicas and burst buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -481,9 +495,8 @@ nothing else writes a replica in between, so no data is lost.
 A lane or channel B read granted before the write cycle gets the old word, and
 one granted after it the new word, with one half changed per AHB write. The order is free,
 so a burst or beam job in progress may use old, new and half-changed words. A
-beam's replicas are therefore changed only while the beam is disabled, no TRS
-burst of it is still running (one P_TRS after it was disabled) and no beam job of
-it is queued or running.
+beam's replicas are therefore changed only while the beam is disabled, which
+ends its TRS burst, and no beam job of it is queued or running.
 
 PSS replica
 ~~~~~~~~~~~
