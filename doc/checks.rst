@@ -967,16 +967,19 @@ write flag was low in that cycle and the engine's tau did not change across it.
 ``tests/timing_proof.sh`` proves that property on the whole loop processor. It
 adds the check to a copy of ``loop_update.sv`` (``tests/timing_hold_check.patch``)
 and reads the beam-state register files with free read data
-(``tests/regfile_free.sv``). The clock gates keep their latches, from the model
-of the reset bench, so the clocks are sampled signals in the model (22,596
-registers). A PDR run proves the check from a start of zeros under any inputs
-and resets. With ``--bad`` the write flag is also raised while the engine is idle
+(``tests/regfile_free.sv``). The per-beam test that drops the records of a burst
+cut by a disable (``beam_settled`` in ``loop_proc.sv``) is cut to a free signal,
+so the proof covers records dropped in any pattern. With the enable counters
+behind that test left in, PDR found no proof within the 1,800 s limit. The clock
+gates keep their latches, from the model of the reset bench, so the clocks are
+sampled signals in the model (22,614 registers). A PDR run proves the check from
+a start of zeros under any inputs and resets. With ``--bad`` the write flag is also raised while the engine is idle
 (``tests/cases/update_write_in_idle.patch``), and the check fails at frame 1. A
 bad input that raised the flag while the engine gathers found no trace within
 the 1,800 s limit, because the engine reaches that state only after a whole
 dump has passed through the NCO, the CORDIC and the accumulator. The proof, too,
 does not change the sign-off command's figures. On the working tree after commit
-``8db82c3`` it passed in 207 s, and its bad input failed in 2 s.
+``24a343c`` it passed in 8 s, and its bad input failed in under a second.
 
 ``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
 ``test_mode`` low, the lanes take their reset from the second flop of the core
