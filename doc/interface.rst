@@ -357,9 +357,9 @@ its record.
 The host therefore reconfigures a beam by clearing its bit, writing its loop
 state and references, and setting the bit again. Its windows then open from
 R_TRS and R_SSB with the timing correction starting from 0, and its first update
-and record come from the first burst that opens after the enable. An SSB window
-of the beam that is already open is written to its end and queues its beam job,
-and a beam job queued for the beam still runs and writes its job results.
+and record come from the first burst that opens after the enable. A beam job
+already queued for the beam still runs and writes its job results, as do an SSB
+window already open and its beam job, which then free the slot.
 
 Job results, beam state, replicas and burst buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
