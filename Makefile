@@ -264,9 +264,9 @@ CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
 checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
-  meas-overflow core-reset-pulse core-reset-pulse-netlist gates-bench
+  meas-overflow core-reset-pulse core-reset-pulse-netlist gates-bench repairs_beam
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
-  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails gates-bench-fails
+  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails gates-bench-fails repairs_beam-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
@@ -473,6 +473,23 @@ gates-bench-fails:
 	grep -m 3 '^FAIL' $(CHECKS)/gates/search/bad/run.log
 	@$(call unit_bench_fails,gates/search_q,gates_tb,$(GATES_FILES) +test=search,BENCH,rtl/corr_lane.sv,tests/cases/job_q_entry_misread.patch)
 	grep -m 3 '^FAIL' $(CHECKS)/gates/search_q/bad/run.log
+
+# BEAM REPAIRS BENCH
+# The code loop's sign for a signal one sample early and one late, beams enabled again before their cut bursts would
+# have ended, and the first segment of bursts opened fewer than three periods before their first sample. The bad
+# input brings back the early-minus-late DLL error.
+.PHONY: repairs_beam repairs_beam-fails
+BEAM_REPAIRS_FILES = -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) tb/model/ranging_model_pkg.sv tb/ranging_tb_pkg.sv \
+  tb/lane_source.sv tb/ahb_master.sv tests/repairs_beam_tb.sv
+
+repairs_beam:
+	@$(call unit_bench,beam/dll,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=dll,BEAM REPAIRS)
+	@$(call unit_bench,beam/reenable,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=reenable,BEAM REPAIRS)
+	@$(call unit_bench,beam/lead,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=lead,BEAM REPAIRS)
+
+repairs_beam-fails:
+	@$(call unit_bench_fails,beam/dll,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=dll,BEAM REPAIRS,rtl/loop_update.sv,tests/cases/dll_early_minus_late.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/beam/dll/bad/run.log
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.
