@@ -484,6 +484,7 @@ module repairs_beam_tb;
   localparam int CUT_AT [CUT_BEAMS] = '{640, 700, 1500, 900};    // samples into the symbol, up to the next close
   localparam int CUT_DELAY [CUT_BEAMS] = '{45, 62, 0, 76};
   localparam int P_TRS_CUT = 10460;
+  localparam int RECORDS_IN = 8;              // periods after a close by which its records are in the beam state
 
   task automatic run_reenable();
     longint w;
@@ -538,8 +539,9 @@ module repairs_beam_tb;
     // Cuts, in time order, each 12 periods before a close of the lane. The sums at the cut are read while the beam
     // is disabled and before the first close at which it is enabled again; both taps 4 are also read just before
     // the cut, so that a record taken while the beam was disabled shows too. Beam 14 has no time for that between
-    // its cut and its enable, so its sums are read in the segment before the cut, and its prompt copies are still
-    // at their reset value of 0 in symbol 1 of its first burst.
+    // its cut, 8 periods before a close, and its enable, so its sums are read in the segment before the cut once
+    // the last records are in, and its prompt copies are still at their reset value of 0 in symbol 1 of its first
+    // burst.
     for (int s = 0; s < CUT_BEAMS; s++) begin
       longint enable_from;
       longint enable_due;
@@ -550,19 +552,19 @@ module repairs_beam_tb;
       close = next_close(beam, w + MINIMAL_OFFSETS[CUT_SYMBOL[s]] + CUT_AT[s]);
 
       if (CUT_DELAY[s] == 0) begin
-        wait_time(close - 61);
+        wait_time(close - 64 + RECORDS_IN);
         read_beam_state(beam, cut_state[s]);
         for (int i = 8; i < 12; i++) begin
           prompts[s][i] = 0;
         end
-        wait_time(close - 12);
+        wait_time(close - 8);
         read_time(cut_from[s]);
         set_beam_enable(beam_enable & ~(16'd1 << beam));
         read_time(cut_to[s]);
         enable_from = cut_to[s];
         set_beam_enable(beam_enable | (16'd1 << beam));
         read_time(enable_to);
-        if (cut_from[s] < close - 20 || enable_to > close - 3) begin
+        if (enable_to > close - 2) begin
           fail(BENCH, $sformatf("bench: cut of beam %0d at core time %0d, enabled again by %0d, not both before its close at %0d",
                                 beam, cut_from[s], enable_to, close));
         end
