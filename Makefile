@@ -477,8 +477,9 @@ gates-bench-fails:
 # BEAM REPAIRS BENCH
 # The code loop's sign for a signal one sample early and one late, beams enabled again before their cut bursts would
 # have ended, and the first segment of bursts opened fewer than three periods before their first sample. The bad
-# inputs bring back the early-minus-late DLL error, and give lanes 0 to 7 the broadcast samples without the three
-# periods of delay that the TRS taps need; each run must fail on its own item.
+# inputs bring back the early-minus-late DLL error, let a lane run on with a burst whose beam was disabled, and give
+# lanes 0 to 7 the broadcast samples without the three periods of delay that the TRS taps need; each run must fail
+# on its own item.
 .PHONY: repairs_beam repairs_beam-fails
 BEAM_REPAIRS_FILES = -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) tb/model/ranging_model_pkg.sv tb/ranging_tb_pkg.sv \
   tb/lane_source.sv tb/ahb_master.sv tests/repairs_beam_tb.sv
@@ -492,6 +493,9 @@ repairs_beam-fails:
 	@$(call unit_bench_fails,beam/dll,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=dll,BEAM REPAIRS,rtl/loop_update.sv,tests/cases/dll_early_minus_late.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/beam/dll/bad/run.log
 	grep -q '^FAIL: [0-9]* updates with the signal at tap 3 that left RHO at zero or above' $(CHECKS)/beam/dll/bad/run.log
+	@$(call unit_bench_fails,beam/reenable,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=reenable,BEAM REPAIRS,rtl/corr_lane.sv,tests/cases/cut_burst_runs_on.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/beam/reenable/bad/run.log
+	grep -q '^FAIL: [0-9]* beam-state words or prompt copies changed between a cut and the new window' $(CHECKS)/beam/reenable/bad/run.log
 	@$(call unit_bench_fails,beam/lead,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=lead,BEAM REPAIRS,rtl/corr_array.sv,tests/cases/trs_samples_undelayed.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/beam/lead/bad/run.log
 	grep -q '^FAIL: [0-9]* first-segment taps at a small LEAD' $(CHECKS)/beam/lead/bad/run.log
