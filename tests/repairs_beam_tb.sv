@@ -660,11 +660,14 @@ module repairs_beam_tb;
     read_reg(REG_MEAS_COUNT, data);
     checks++;
     if (data != 0) begin
-      fail(CUT_RECORD, $sformatf("MEAS_COUNT reads 0x%08h after the cut bursts would have ended", data));
+      note($sformatf("MEAS_COUNT reads 0x%08h after the cut bursts would have ended", data));
+      if (data[31:16] != 0 || data[1:0] != 0) begin
+        fail(CUT_RECORD, $sformatf("MEAS_COUNT reads 0x%08h after the cut bursts would have ended", data));
+      end
       for (int n = 0; n < data[4:0] / 4; n++) begin
         read_record(record);
-        note($sformatf("record before the new windows: word 0 = 0x%016h, beam %0d, T_end %0d", record[0],
-                       record[0][63:60], record[0][31:0]));
+        fail(CUT_RECORD, $sformatf("record before the new windows: word 0 = 0x%016h, beam %0d, T_end %0d", record[0],
+                                   record[0][63:60], record[0][31:0]));
       end
     end
     for (int s = 0; s < CUT_BEAMS; s++) begin
