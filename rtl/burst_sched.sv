@@ -9,6 +9,7 @@ module burst_sched #(
 
   // configuration
   input  logic [15:0] beam_enable,
+  output logic [15:0] period_enable,   // BEAM_EN as taken at the period start
   input  logic [15:0] ssb_enable,
   input  logic [15:0] trs_enable,
   input  logic [15:0] ref_antenna,
@@ -180,6 +181,16 @@ module burst_sched #(
     end
   end
 
+  // BEAM_EN is taken once a period, as the scan restarts, and every window
+  // of the period and the correlator's cut follow this copy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      period_enable <= 16'h0;
+    end else if (time_q[0] != time_parity) begin
+      period_enable <= beam_enable;
+    end
+  end
+
   assign scan_valid = scan_count < 5'(BEAMS);
   assign scan_beam = scan_count[3:0];
 
@@ -255,8 +266,8 @@ module burst_sched #(
     stage4_past_ssb <= stage3_ahead_ssb[31];
     stage4_due_trs <= (stage3_ahead_trs[31:16] == 16'd0) & (stage3_ahead_trs[15:0] <= lead);
     stage4_due_ssb <= (stage3_ahead_ssb[31:16] == 16'd0) & (stage3_ahead_ssb[15:0] <= lead);
-    stage4_trs_on <= beam_enable[stage3_beam] & trs_enable[stage3_beam];
-    stage4_ssb_on <= beam_enable[stage3_beam] & ssb_enable[stage3_beam];
+    stage4_trs_on <= period_enable[stage3_beam] & trs_enable[stage3_beam];
+    stage4_ssb_on <= period_enable[stage3_beam] & ssb_enable[stage3_beam];
     stage4_antenna <= ref_antenna[stage3_beam];
   end
 
@@ -299,9 +310,7 @@ module burst_sched #(
       win_t0 <= 32'd0;
       host_pending <= 1'b0;
     end else begin
-      // A window is not opened for a beam disabled in this cycle. Stage 4
-      // took the enable a cycle before, and the lane takes it a cycle after.
-      trs_open <= trs_now & beam_enable[stage4_beam];
+      trs_open <= trs_now;
       if (trs_now) begin
         trs_open_lane <= {1'b0, stage4_beam};
         trs_open_ref <= stage4_window_trs;

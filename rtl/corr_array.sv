@@ -24,7 +24,7 @@ module corr_array #(
   input  logic [19:0]  trs_offset2,
   input  logic [19:0]  trs_offset3,
   input  logic [31:0]  comb_phase,
-  input  logic [15:0]  beam_enable,
+  input  logic [15:0]  period_enable,   // BEAM_EN at each period start
 
   // TRS BURSTS
   input  logic         trs_open,
@@ -84,16 +84,6 @@ module corr_array #(
 
   assign gate_force = !rst_n || reset_hold_q != 3'd0;
 
-  // BEAM ENABLES
-  // Taken on the ungated clock, so that each lane sees every cycle of a disable.
-  logic [BEAMS-1:0] beam_on_q;
-
-  always_ff @(posedge clk)
-    if (!rst_n)
-      beam_on_q <= '0;
-    else
-      beam_on_q <= beam_enable[BEAMS-1:0];
-
   // WEST SLOT
   logic [4:0] west_slot_q;
   logic [4:0] west_slot;
@@ -151,6 +141,33 @@ module corr_array #(
 
   assign trs_sample = bc_strobe ? trs_sample_q[TRS_DELAY-1] : trs_sample_q[TRS_DELAY];
   assign trs_time   = bc_strobe ? trs_time_next_q : trs_time_q;
+
+  // BEAM ENABLES
+  // Each period's enables are delayed with its samples, so that a lane ends
+  // its burst at the first period whose enable was 0. An open writes 1 into
+  // the stages of the periods before its own, which belong to the burst it
+  // replaces, so that an earlier disable cannot end the new burst. Stage 0 is
+  // left alone: an open that reaches its lane after the next strobe finds that
+  // period's enable there.
+  logic [BEAMS-1:0] enable_history_q [TRS_DELAY+1];
+  logic [BEAMS-1:0] beam_on;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      for (int stage = 0; stage <= TRS_DELAY; stage++)
+        enable_history_q[stage] <= '0;
+    end else begin
+      if (bc_strobe) begin
+        enable_history_q[0] <= period_enable[BEAMS-1:0];
+        for (int stage = 1; stage <= TRS_DELAY; stage++)
+          enable_history_q[stage] <= enable_history_q[stage-1];
+      end
+      if (open_q)
+        for (int stage = 1; stage <= TRS_DELAY; stage++)
+          enable_history_q[stage][open_lane_q[3:0]] <= 1'b1;
+    end
+
+  assign beam_on = bc_strobe ? enable_history_q[TRS_DELAY-1] : enable_history_q[TRS_DELAY];
 
   // JOB ENGINE
   logic        p_read;
@@ -438,7 +455,7 @@ module corr_array #(
       east_strobe_q     <= bc_strobe;
       east_beam_valid_q <= beam_valid;
       east_open_q       <= open_q;
-      east_beam_on_q    <= beam_on_q;
+      east_beam_on_q    <= beam_on;
     end
 
   always_ff @(posedge clk) begin
@@ -549,7 +566,7 @@ module corr_array #(
       assign lane_wake           = lane_open || pss_busy || (beam_job_busy && beam_index == 4'(k));
       assign lane_replica_valid  = replica_valid[k];
       assign lane_comb_phase     = comb_phase[2*k +: 2];
-      assign lane_beam_on        = EAST ? east_beam_on_q[k] : beam_on_q[k];
+      assign lane_beam_on        = EAST ? east_beam_on_q[k] : beam_on[k];
       assign fetch_valid[k]      = lane_fetch_valid;
       assign fetch_symbol[2*k +: 2] = lane_fetch_symbol;
       assign fetch_word[4*k +: 4]   = lane_fetch_word;

@@ -15,7 +15,7 @@ module corr_lane #(
   input  logic [31:0] sample,
 
   // TRS BURSTS
-  input  logic        beam_on,         // BEAM_EN of this lane's beam, registered
+  input  logic        beam_on,         // enable of the period in sample_time
   input  logic        trs_open,
   input  logic [21:0] trs_start,       // low bits of W + TRS_OFFSET_0
   input  logic [65:0] trs_step,        // W_q+1 - W_q for q = 0, 1, 2
@@ -155,9 +155,8 @@ module corr_lane #(
 
   assign start_low_sum = {1'b0, symbol_start_q[10:0]} + {1'b0, symbol_step[10:0]};
 
-  // A burst ends as soon as its beam is disabled, and an open that arrives
-  // while the beam is disabled is not taken. The lane gate is open while the
-  // burst is, so a disable of any length ends it.
+  // A burst ends at the first period whose enable was 0. That period's slot 0
+  // still sees the burst open, so its operands are also masked by beam_on.
   always_ff @(posedge clk_lane)
     if (!rst_n) begin
       burst_open_q     <= 1'b0;
@@ -165,7 +164,7 @@ module corr_lane #(
       burst_dumped_q   <= 1'b0;
       segment_active_q <= 1'b0;
       advance_q        <= 1'b0;
-    end else if (trs_open && TRACKS_BEAM && beam_on) begin
+    end else if (trs_open && TRACKS_BEAM) begin
       burst_open_q     <= 1'b1;
       symbol_q         <= 2'd0;
       burst_dumped_q   <= 1'b0;
@@ -339,7 +338,7 @@ module corr_lane #(
     operand_symbol  = 2'd0;
     operand_first   = 1'b0;
     if (trs_slot) begin
-      operand_enable  = burst_open_q;
+      operand_enable  = burst_open_q && beam_on;
       operand_sample  = slot[3] ? sample[15:0] : sample[31:16];
       operand_code    = {tap_code_q[2*slot[2:0]+1], 1'b0, tap_code_q[2*slot[2:0]], 1'b0};
       operand_zero    = !tap_valid_q[slot[2:0]];

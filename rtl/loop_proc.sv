@@ -84,7 +84,6 @@ module loop_proc #(
 
   always_comb begin
     case (dump_kind)
-      KIND_TRS: dump_accepted = dump_valid && beam_enable[dump_beam[3:0]];
       KIND_UPDATE: dump_accepted = 1'b0;
       default: dump_accepted = dump_valid;
     endcase
@@ -110,36 +109,6 @@ module loop_proc #(
     endcase
     if (dump_accepted && dump_trigger) begin
       trigger_time <= dump_time;
-    end
-  end
-
-  // CUT BURSTS
-  // Clearing BEAM_EN ends the beam's burst in its lane, but the last records
-  // of that burst can reach the accumulate up to 30 cycles later, through the
-  // lane, the dump port, the NCO and the CORDIC. A TRS record is therefore
-  // added, its prompt copied and its burst's update queued only when the beam
-  // has been enabled in this cycle and in each of the 30 before it. The first
-  // record of a burst opened after an enable comes 33 cycles after it at the
-  // earliest.
-  localparam logic [4:0] CUT_FLUSH = 5'd30;
-
-  logic [4:0]  enabled_count [BEAMS];
-  logic [15:0] beam_settled;
-
-  always_ff @(posedge clk) begin
-    for (int m = 0; m < BEAMS; m++) begin
-      if (!rst_n || !beam_enable[m]) begin
-        enabled_count[m] <= 5'd0;
-      end else if (enabled_count[m] != CUT_FLUSH) begin
-        enabled_count[m] <= enabled_count[m] + 5'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    beam_settled = 16'h0;
-    for (int m = 0; m < BEAMS; m++) begin
-      beam_settled[m] = beam_enable[m] && (enabled_count[m] == CUT_FLUSH);
     end
   end
 
@@ -409,7 +378,6 @@ module loop_proc #(
     accumulate_in_write = 1'b0;
     accumulate_in_first = 1'b0;
     if (rotation_valid) begin
-      accumulate_in_valid = beam_settled[cordic_out_detail[6:3]];
       accumulate_in_write = 1'b1;
       accumulate_in_first = cordic_out_detail[8];
       accumulate_in_address = cordic_out_detail[7:0];
@@ -475,16 +443,12 @@ module loop_proc #(
   );
 
   logic [1:0] accumulate_out_source;
-  logic       accumulate_out_settled;
   logic       update_request;
   logic       update_read_valid;
 
   assign accumulate_out_source = accumulate_out_tag[ACCUMULATE_TAG_WIDTH-1 -: 2];
-  assign accumulate_out_settled = beam_settled[accumulate_out_address[6:3]];
-  assign prompt_write = accumulate_out_valid && (accumulate_out_source == SOURCE_TRS) && accumulate_out_tag[0] &&
-                        accumulate_out_settled;
-  assign update_request = accumulate_out_valid && (accumulate_out_source == SOURCE_TRS) && accumulate_out_tag[1] &&
-                          accumulate_out_settled;
+  assign prompt_write = accumulate_out_valid && (accumulate_out_source == SOURCE_TRS) && accumulate_out_tag[0];
+  assign update_request = accumulate_out_valid && (accumulate_out_source == SOURCE_TRS) && accumulate_out_tag[1];
   assign update_read_valid = accumulate_out_valid && (accumulate_out_source == SOURCE_UPDATE);
 
   // LOOP UPDATE
@@ -508,6 +472,10 @@ module loop_proc #(
     .request_valid           (update_request),
     .request_beam            (accumulate_out_address[6:3]),
     .request_time            (trigger_time),
+    .burst_first             (rotation_valid && cordic_out_detail[8]),
+    .burst_first_beam        (cordic_out_detail[6:3]),
+    .host_state_write        (host_state_write),
+    .host_state_beam         (host_beam),
     .state_slot_free         (select_update),
     .state_request           (update_state_request),
     .state_beam              (update_state_beam),

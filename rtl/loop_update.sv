@@ -20,6 +20,10 @@ module loop_update (
   input  logic        request_valid,
   input  logic [3:0]  request_beam,
   input  logic [31:0] request_time,
+  input  logic        burst_first,         // a record of a burst's first segment
+  input  logic [3:0]  burst_first_beam,
+  input  logic        host_state_write,
+  input  logic [3:0]  host_state_beam,
 
   input  logic        state_slot_free,
   output logic        state_request,
@@ -141,18 +145,55 @@ module loop_update (
     end
   end
 
-  // A request is dropped once its beam is disabled, even if the beam is
-  // enabled again before the request is served.
+  // HOST WRITES AND DISABLES SINCE THE BURST BEGAN
+  // A burst that ended before its beam was disabled is still updated, unless
+  // the host has written the beam's loop state since the burst's first
+  // segment, so that the update never overwrites what the host wrote. A beam
+  // disabled since then gives no timing correction, as it restarts from 0.
+  logic [15:0] host_written;
+  logic [15:0] beam_paused;
+  logic        host_hit_request;
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 16; m++) begin
+      if (!rst_n) begin
+        host_written[m] <= 1'b0;
+        beam_paused[m] <= 1'b0;
+      end else begin
+        if (host_state_write && (host_state_beam == 4'(m))) begin
+          host_written[m] <= 1'b1;
+        end else if (burst_first && (burst_first_beam == 4'(m))) begin
+          host_written[m] <= 1'b0;
+        end
+        if (!beam_enable[m]) begin
+          beam_paused[m] <= 1'b1;
+        end else if (burst_first && (burst_first_beam == 4'(m))) begin
+          beam_paused[m] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign host_hit_request = host_written[request_beam] || (host_state_write && (host_state_beam == request_beam));
+
   logic [QUEUE_DEPTH-1:0] queue_live;
+  logic [QUEUE_DEPTH-1:0] queue_quiet;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (!rst_n) begin
         queue_live[i] <= 1'b0;
+        queue_quiet[i] <= 1'b0;
       end else if (queue_push && (queue_tail == 3'(i))) begin
-        queue_live[i] <= 1'b1;
-      end else if (!beam_enable[queue_beam[i]]) begin
-        queue_live[i] <= 1'b0;
+        queue_live[i] <= !host_hit_request;
+        queue_quiet[i] <= beam_paused[request_beam] || !beam_enable[request_beam];
+      end else begin
+        if (host_state_write && (host_state_beam == queue_beam[i])) begin
+          queue_live[i] <= 1'b0;
+        end
+        if (!beam_enable[queue_beam[i]]) begin
+          queue_quiet[i] <= 1'b1;
+        end
       end
     end
   end
@@ -174,9 +215,10 @@ module loop_update (
   logic [7:0]  coast_count;
   logic [7:0]  burst_count;
   logic        coasting;
-  logic        record_enable;
   logic        captured;
-  logic        cancelled;           // the beam was disabled after its request
+  logic        cancelled;           // the host wrote the beam's loop state
+  logic        quiet;               // the beam was disabled, so no timing correction
+  logic        host_hit_beam;
 
   logic [3:0]  read_count;
   logic [3:0]  feed_count;
@@ -404,7 +446,6 @@ module loop_update (
       nco_count <= 2'd0;
       record_count <= 2'd0;
       filter_start <= 1'b0;
-      record_enable <= 1'b0;
       nco_issued <= 2'd0;
       captured <= 1'b0;
     end else begin
@@ -464,14 +505,13 @@ module loop_update (
           end
         end
         COMMIT: begin
-          if (cancelled || !beam_enable[beam]) begin
+          if (cancelled || host_hit_beam) begin
             state <= IDLE;
           end else begin
             state <= WRITE;
           end
         end
         WRITE: begin
-          record_enable <= beam_enable[beam];
           record_count <= 2'd0;
           state <= RECORD;
         end
@@ -492,14 +532,23 @@ module loop_update (
       beam <= 4'h0;
       antenna <= 1'b0;
       cancelled <= 1'b0;
+      quiet <= 1'b0;
     end else if (queue_pop) begin
       beam <= queue_beam[queue_head];
       antenna <= ref_antenna[queue_beam[queue_head]];
-      cancelled <= !queue_live[queue_head] || !beam_enable[queue_beam[queue_head]];
-    end else if (!beam_enable[beam]) begin
-      cancelled <= 1'b1;
+      cancelled <= !queue_live[queue_head] || (host_state_write && (host_state_beam == queue_beam[queue_head]));
+      quiet <= queue_quiet[queue_head] || !beam_enable[queue_beam[queue_head]];
+    end else begin
+      if (host_hit_beam) begin
+        cancelled <= 1'b1;
+      end
+      if (!beam_enable[beam]) begin
+        quiet <= 1'b1;
+      end
     end
   end
+
+  assign host_hit_beam = host_state_write && (host_state_beam == beam);
 
   always_ff @(posedge clk) begin
     if (queue_pop) begin
@@ -587,7 +636,7 @@ module loop_update (
 
   // WRITE-BACK
 
-  assign update_write = (state == WRITE) && beam_enable[beam];
+  assign update_write = (state == WRITE);
   assign update_beam = beam;
   assign update_theta0 = theta0;
   assign update_frequency = frequency;
@@ -616,13 +665,13 @@ module loop_update (
       meas_first <= 1'b0;
       meas_word <= 64'h0;
     end else begin
-      timing_valid <= update_write;
+      timing_valid <= update_write && !quiet;
       if (update_write) begin
         timing_beam <= beam;
         timing_correction <= {{16{timing_whole[15]}}, timing_whole};
       end
-      meas_push <= (state == RECORD) && record_enable;
-      meas_first <= (state == RECORD) && record_enable && (record_count == 2'd0);
+      meas_push <= (state == RECORD);
+      meas_first <= (state == RECORD) && (record_count == 2'd0);
       if (state == RECORD) begin
         case (record_count)
           2'd0: meas_word <= {beam, locked, pll, coasting, 1'b0, burst_count, magnitude_prompt, time_end};

@@ -103,6 +103,7 @@ module ranging_rx #(
   logic [15:0] lock_min;
   logic [7:0]  coast_limit;
   logic [15:0] beam_enable;
+  logic [15:0] period_enable;
   logic [15:0] slot_reserve;
   logic [15:0] ref_antenna;
   logic [15:0] ssb_enable;
@@ -440,7 +441,7 @@ module ranging_rx #(
     .trs_offset2     (trs_offset2),
     .trs_offset3     (trs_offset3),
     .comb_phase      (comb_phase),
-    .beam_enable     (beam_enable),
+    .period_enable   (period_enable),
     .trs_open        (trs_open),
     .trs_open_lane   (trs_open_lane),
     .trs_open_ref    (trs_open_ref),
@@ -526,6 +527,7 @@ module ranging_rx #(
     .scan_en           (scan_en),
     .core_time         (core_time),
     .beam_enable       (beam_enable),
+    .period_enable     (period_enable),
     .ssb_enable        (ssb_enable),
     .trs_enable        (trs_enable),
     .ref_antenna       (ref_antenna),

@@ -32,14 +32,11 @@ units=$(ls "$root"/rtl/*.sv | grep -v '/loop_update.sv$' | grep -v '/ranging_rx.
     | tr '\n' ' ')
 
 # MODEL
-# The clock gates keep their latches, so the clocks are made sampled signals before the model is written. The
-# per-beam test that drops the records of a cut burst (beam_settled) is cut to a free signal: the proof then holds
-# for records dropped in any pattern, and PDR is spared the enable counters, with which it found no proof in 1,800 s.
+# The clock gates keep their latches, so the clocks are made sampled signals before the model is written.
 cat > "$out/model.ys" <<YS
 read_slang src/loop_update.sv $root/tests/regfile_free.sv $units $root/tests/models/ICGx8DC_ASAP7_75t_SL.v --top loop_proc
 hierarchy -top loop_proc
 proc; flatten; opt_clean
-cutpoint w:beam_settled
 chformal -lower
 select -assert-count 1 t:\$assert
 memory_map; opt -fast
