@@ -343,16 +343,36 @@ While a beam is enabled, its TRS and SSB windows open from R_TRS and R_SSB
 (when TRS_EN and SSB_EN are set), its timing correction starts from 0 and follows each update, and each of its bursts
 updates its loop state and gives one measurement record.
 
-Clearing its BEAM_EN bit opens no further window and ends the beam's TRS burst
-that is running. Its lane dumps no further segment of that burst. A segment
-record of it that has not reached the beam-state accumulate before the bit
-clears is dropped, and so is a loop update of the beam that has not been
-written by then. Nothing of the cut burst reaches the beam afterwards, however
-soon the bit is set again: no sum is added, the prompt copies and the loop state
-are not written, and it gives no timing correction and no record.
-The taps keep what was added before the clear until the first segment of the
-beam's next burst writes them. An update written before the clear still sends
-its record.
+The core takes the BEAM_EN bits once a sample period, when the sample time
+advances, and every window and burst of that period follows the bits taken then.
+A bit cleared at period ``T_cut`` opens no further window and ends the beam's
+TRS burst at ``T_cut``. Each period before ``T_cut`` is correlated as usual, so
+every segment that closed before ``T_cut`` is added into the beam state and
+gives its prompt copy, and a burst whose last segment closed before ``T_cut``
+is still updated. Nothing of periods from ``T_cut`` on reaches the beam,
+however soon the bit is set again. The taps keep what was added until the first
+segment of the beam's next burst writes them.
+
+An update of a burst that ended before ``T_cut`` writes the loop state and
+sends its record whether or not the beam is still disabled. It is dropped, with
+no write, no timing correction and no record, if the host writes any word of the
+beam's loop state before the update is written, so it never overwrites what the
+host wrote. The update is written within 6 sample periods plus 2,000 cycles
+after its last segment closed. A host that wants it waits that long after the
+clear before writing the loop state. An update of a beam that was disabled at
+any time after its burst's first segment gives no timing correction, since the
+correction restarts from 0 at the enable.
+
+A window may open as soon as the period after the bit is set again. Its burst
+is not ended by the earlier clear, since its samples start in or after the
+period of its open. Because the lanes correlate each period three periods after
+its samples arrive, a window opened one to three periods after ``T_cut`` replaces
+the cut burst in its lane before the lane has correlated the cut burst's last
+periods. A segment of the cut burst that closes in the three periods before
+the open then gives no records, or, if its dump is running when the open
+reaches the lane, only the records of the slots before it (which can include
+the antenna 0 prompt copy, but never the update). The new burst's first segment
+then writes every tap of the beam.
 
 The host therefore reconfigures a beam by clearing its bit, writing its loop
 state and references, and setting the bit again. Its windows then open from

@@ -353,13 +353,15 @@ Each dump record carries the lane, antenna, tap, symbol, the closing time
 ``T_close`` and two flags. *first* marks the records of the burst's first dumped
 segment, and *symbol end* the records of the last dumped segment of a symbol,
 which is the segment that holds tap 7's last sample. The *symbol end* records of
-symbol 3 end the burst. A burst also ends in the first cycle in which the lane
-sees its beam's BEAM_EN bit clear, and the lane takes no open while the bit is
-clear. The array registers the bits on the ungated clock, the eastern lanes a
-cycle after the western ones as for the opens, and the lane's clock gate is open
-while a burst is, so a disable of any length ends the burst. A segment whose dump has
-begun stops at that cycle, and the loop processor drops the records of the cut
-burst that are still on their way. A segment of an inactive tap is dumped as zero, so the
+symbol 3 end the burst. A burst also ends at the first period whose BEAM_EN
+bit, as the scheduler took it at that period's start, was clear. The array
+delays these bits with the samples (16 beams, 4 stages loaded at the strobe),
+so the lane sees each period's bit with that period's samples, the eastern lanes
+through the merge register. The lane masks the operands of that period and
+closes the burst, and every record of the periods before it is dumped and
+accepted. An open sets the delayed bits of its beam for the three periods
+before its own, which belong to the burst it replaces, so an earlier disable
+never ends the new burst. A segment of an inactive tap is dumped as zero, so the
 first segment writes every entry of the beam whichever taps were active in it. The lane's clock gate is closed while it has
 no TRS burst open and no job step, and it is forced open while the core reset is
 asserted and for 4 cycles after, so that every lane flop sees the synchronous
@@ -506,18 +508,8 @@ compare is made one stage earlier and registered.
 When the record of symbol 1, tap 4, antenna ``a`` with the *symbol end* flag
 is accumulated, the new word is also copied into ``P1_a``.
 
-A TRS record of beam ``m`` is added only if BEAM_EN bit ``m`` is set in the
-cycle in which the record reaches the accumulate and in each of the 30 cycles
-before it. The prompt copy and the update request at the accumulate's output
-take the same test. The last record of a burst cut by a disable reaches the
-accumulate 30 cycles after the bit clears at the latest, so none is added. Its
-last operand is taken in the cycle after the clear, and it then spends 3 cycles
-in the lane, one in the array's merge register, 2 in the dump port, one in the
-loop processor's dump register, 5 in the NCO and 17 in the CORDIC. An eastern
-lane sees the clear a cycle later and has no merge register. The first record
-of a burst opened after an enable reaches the accumulate 33 cycles after it at
-the earliest (4 cycles from the enable to the lane's first operand, then 29), so
-none is lost.
+Every TRS record is added, whatever the BEAM_EN bits are when it arrives,
+because the lane ends a cut burst at the period of the cut.
 
 Job results
 ~~~~~~~~~~~
@@ -562,10 +554,12 @@ record. Here ``e`` is the beam's reference antenna (``REF_ANT``) and ``v(S)`` is
 #. The four words of the measurement record go to the measurement FIFO, and the
    scheduler gets ``(tau0 + 0x8000) >>> 16`` as the beam's timing correction.
 
-An update is dropped if the beam is disabled in any cycle from its request to
-the write-back of step 8. The loop state is then not written, and no timing
-correction and no record are sent. An update whose write-back is done sends its
-record whatever the bit does after.
+An update is made whether or not the beam is enabled. It is dropped if the host
+writes the beam's loop state at any time from the first record of its burst up
+to the cycle before the write-back of step 8, and the loop state is then not
+written, and no timing correction and no record are sent. An update of a beam
+that was disabled in any cycle since the first record of its burst sends no
+timing correction.
 
 The filters are PI filters with clamped integrators, as in the same document's
 section "Dual Discrete-Time PI Current Regulators". Gains are powers of two set by
@@ -591,9 +585,9 @@ advances. ``LEAD`` may take any value from 0 to 65535. A window that opens at
 ``W - T = 0`` is opened in the period ``T = W`` itself, so with ``TRS_OFFSET_0 = 0``
 the sample of that period is the first of its TRS burst, and it is correlated
 like every later one. No TRS burst is opened after its first sample. A reference
-whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not advance. The beam's
-BEAM_EN bit is taken again at the open, so no TRS burst is opened in a cycle in
-which the beam is disabled.
+whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not advance. The scheduler
+takes the BEAM_EN bits once a period, when the sample time advances, and checks
+every beam of that period against this copy.
 
 * A TRS burst opens on the beam's lane with reference ``W``.
 * An SSB window opens in SSB mode at ``W`` on the lowest free slot of the beam's
