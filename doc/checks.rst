@@ -967,12 +967,9 @@ write flag was low in that cycle and the engine's tau did not change across it.
 ``tests/timing_proof.sh`` proves that property on the whole loop processor. It
 adds the check to a copy of ``loop_update.sv`` (``tests/timing_hold_check.patch``)
 and reads the beam-state register files with free read data
-(``tests/regfile_free.sv``). The per-beam test that drops the records of a burst
-cut by a disable (``beam_settled`` in ``loop_proc.sv``) is cut to a free signal,
-so the proof covers records dropped in any pattern. With the enable counters
-behind that test left in, PDR found no proof within the 1,800 s limit. The clock
+(``tests/regfile_free.sv``). The clock
 gates keep their latches, from the model of the reset bench, so the clocks are
-sampled signals in the model (22,614 registers). A PDR run proves the check from
+sampled signals in the model (22,694 registers). A PDR run proves the check from
 a start of zeros under any inputs and resets. With ``--bad`` the write flag is also raised while the engine is idle
 (``tests/cases/update_write_in_idle.patch``), and the check fails at frame 1. A
 bad input that raised the flag while the engine gathers found no trace within
