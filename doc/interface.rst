@@ -353,6 +353,11 @@ is still updated. Nothing of periods from ``T_cut`` on reaches the beam,
 however soon the bit is set again. The taps keep what was added until the first
 segment of the beam's next burst writes them.
 
+A window due in the period of the clear still opens and advances R_TRS or R_SSB,
+which can overwrite a value that the host wrote earlier in that period. The
+host therefore writes R_TRS and R_SSB no sooner than one sample period (25
+cycles) after the write that clears the bit.
+
 An update of a burst that ended before ``T_cut`` writes the loop state and
 sends its record whether or not the beam is still disabled. It is dropped, with
 no write, no timing correction and no record, if the host writes any word of the
