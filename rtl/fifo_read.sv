@@ -156,7 +156,11 @@ module fifo_read (
   logic        consume;
   logic        missing;
   logic        desync;
+  logic        stopped;
+  logic        contradicted;
+  logic        lose;
   logic [1:0]  sync_age_q;
+  logic [2:0]  sync_periods_q;
   logic [31:0] sync_ts_q;
   logic [31:0] sync_time_q;
 
@@ -181,14 +185,21 @@ module fifo_read (
   assign missing = period_start && live && !ready_q;
   assign desync = missing && !head_valid_q && !popped_q && (empty_run_q == 2'd3);
 
+  // The other lane took a sync sample for the coming period, and this lane took its own 1 to 6 periods
+  // before. Both came from one ADC instant, and a lane count can only fall behind, so this lane's is wrong.
+  assign contradicted = live && other_synced && (other_sync_age == 2'd0)
+                     && (sync_periods_q != 3'd0) && (sync_periods_q != 3'd7);
+
+  assign lose = desync || stopped || contradicted;
+
   assign pop = discard_disabled || discard_plain || discard_mismatch || drop || consume;
 
-  assign state_event = learn || record || (synced_q && (!rst_n || !enable_q || desync));
+  assign state_event = learn || record || (synced_q && (!rst_n || !enable_q || lose));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       settle_q <= 2'd3;
-    end else if (pop || learn || period_start || other_event || (lane_enable != enable_q)) begin
+    end else if (pop || learn || lose || period_start || other_event || (lane_enable != enable_q)) begin
       settle_q <= 2'd3;
     end else if (settle_q != 2'd0) begin
       settle_q <= settle_q - 2'd1;
@@ -202,12 +213,12 @@ module fifo_read (
       ready_q <= 1'b0;
     end else begin
       enable_q <= lane_enable;
-      if (!enable_q || desync) begin
+      if (!enable_q || lose) begin
         synced_q <= 1'b0;
       end else if (learn) begin
         synced_q <= 1'b1;
       end
-      if (!enable_q || period_start || pop) begin
+      if (!enable_q || period_start || pop || lose) begin
         ready_q <= 1'b0;
       end else if (mark_ready || learn_ready) begin
         ready_q <= 1'b1;
@@ -222,6 +233,7 @@ module fifo_read (
       sync_ts_q <= '0;
       sync_time_q <= '0;
       sync_age_q <= 2'd3;
+      sync_periods_q <= 3'd7;
     end else begin
       if (learn) begin
         offset_q <= difference_q;
@@ -240,6 +252,13 @@ module fifo_read (
         sync_age_q <= 2'd0;
       end else if (period_start && (sync_age_q != 2'd3)) begin
         sync_age_q <= sync_age_q + 2'd1;
+      end
+      if (learn && use_other) begin
+        sync_periods_q <= {1'b0, other_sync_age};
+      end else if (learn || record) begin
+        sync_periods_q <= 3'd0;
+      end else if (period_start && (sync_periods_q != 3'd7)) begin
+        sync_periods_q <= sync_periods_q + 3'd1;
       end
     end
   end
@@ -278,6 +297,61 @@ module fifo_read (
       end
     end else if (pop) begin
       popped_q <= 1'b1;
+    end
+  end
+
+  // STOPPED CLOCK
+  // A running lane writes every 20 cycles, so 30 cycles without a write mean that its clock stopped and at least
+  // one ADC instant was not sent. A synchronized lane that reaches a marked slot has lost its offset.
+  logic [3:0] wptr_seen_q;
+  logic       armed_q;
+  logic [4:0] write_idle_q;
+  logic       crowded_q;
+  logic       gap;
+  logic [7:0] gap_mark_q;
+  logic [2:0] wptr_next_slot;
+  logic       after_gap;
+
+  // A FIFO near full may skip writes, and a lane just enabled or reset has not written yet, so both hold the count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wptr_seen_q <= '0;
+      armed_q <= 1'b0;
+      write_idle_q <= '0;
+      crowded_q <= 1'b0;
+    end else begin
+      wptr_seen_q <= wptr_sync;
+      crowded_q <= occupancy >= 4'd6;
+      if (!enable_q) begin
+        armed_q <= 1'b0;
+      end else if (wptr_sync != wptr_seen_q) begin
+        armed_q <= 1'b1;
+      end
+      if (!armed_q || crowded_q || (wptr_sync != wptr_seen_q)) begin
+        write_idle_q <= '0;
+      end else if (write_idle_q != 5'd31) begin
+        write_idle_q <= write_idle_q + 5'd1;
+      end
+    end
+  end
+
+  assign gap = write_idle_q == 5'd30;
+  assign wptr_next_slot = wptr_bin[2:0] + 3'd1;
+  assign after_gap = gap_mark_q[rptr_bin_q[2:0]];
+  assign stopped = live && after_gap;
+
+  // After a stop between two samples the first write is the sample before it, so two slots are marked
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap_mark_q <= '0;
+    end else begin
+      if (after_gap) begin
+        gap_mark_q[rptr_bin_q[2:0]] <= 1'b0;
+      end
+      if (gap) begin
+        gap_mark_q[wptr_bin[2:0]] <= 1'b1;
+        gap_mark_q[wptr_next_slot] <= 1'b1;
+      end
     end
   end
 
@@ -336,7 +410,7 @@ module fifo_read (
       drop_event_q <= drop;
       missing_event_q <= missing;
       late_event_q <= missing && period_late;
-      mismatch_event_q <= discard_mismatch;
+      mismatch_event_q <= discard_mismatch || contradicted;
       if (drop_event_q && (dropped_q != 16'hFFFF)) begin
         dropped_q <= dropped_q + 16'd1;
       end
