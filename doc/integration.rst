@@ -176,10 +176,12 @@ The block relies on these properties of the lanes:
 * The transceiver sends a sync sample on both lanes at the same ADC instant at
   every 10 ms radio frame boundary. The block aligns the two antennas only by
   these samples. The two lanes deliver the samples of one ADC instant within one
-  sample period (16.3 ns) of each other. While a lane clock is stopped, the
-  samples of those ADC instants are not sent. A lane that was reset, or whose
-  clock stopped, reads as zero until its next sync sample, so it returns within
-  one radio frame once its clock runs again.
+  sample period (16.3 ns) of each other.
+* While a forwarded clock is stopped, the samples of those ADC instants are not
+  sent. A lane that was reset, or whose clock stopped, reads as zero until its
+  next sync sample, so it returns within one radio frame once its clock runs
+  again. The block takes 30 core cycles (24.4 ns) without a sample as a stop, so
+  a pause that delays a sample by more than 7 ns can be taken as one.
 * The timing holds at the block's pins. The unit interval is 2034.5 ps, and data
   and frame are valid 300 ps either side of every clock edge at those pins. Any
   skew in the chip's routing from the package to these pins must therefore come

@@ -118,12 +118,21 @@ timestamp and core time as follows:
   lane's sync sample, and is then discarded (a sync mismatch) with the lane left
   unsynchronized.
 
-A synchronized lane keeps its offset until it is disabled, reset, or finds its
-FIFO empty at 4 period starts in a row with no word taken. A lane that is not
-live gives zero for its antenna. LANEn_OFFSET, LANEn_SYNC_TS and
-LANEn_SYNC_TIME show the result, and the last two follow every sync sample that
-the lane takes, while the offset does not change. For a synchronized lane,
-timestamp minus offset equals core time for every sample.
+A synchronized lane keeps its offset until one of these happens, and it then
+relearns at its next sync sample as above:
+
+* The lane is disabled or reset.
+* Its forwarded clock stops. The core takes 30 core cycles without a FIFO write
+  as a stop, and the lane gives zero from the stop on.
+* Its FIFO is empty at 4 period starts in a row with no word taken.
+* The other lane takes a sync sample 1 to 6 periods after this lane took its
+  own (a sync mismatch). A lane count can only fall behind the ADC instants, so
+  the lane with the earlier sync sample is the one that lost samples.
+
+A lane that is not live gives zero for its antenna. LANEn_OFFSET, LANEn_SYNC_TS
+and LANEn_SYNC_TIME show the result, and the last two follow every sync sample
+that the lane takes. For a synchronized lane, timestamp minus offset equals core
+time for every sample.
 
 AHB-Lite slave
 --------------
@@ -275,7 +284,8 @@ above, so the host works with differences between reads.
   an enabled lane's FIFO. One gap adds at most 65535. A gap across a disable is
   not counted.
 * Sync mismatches counts sync samples discarded after waiting 4 periods for the
-  other lane's.
+  other lane's, and the offsets lost because the other lane took a sync sample
+  1 to 6 periods after the lane's own.
 * Late periods counts the periods that ended at cycle 24 while the lane was live
   without a ready word.
 * Windows skipped counts TRS and SSB windows whose start was already past when the

@@ -208,17 +208,41 @@ period that is to start next.
     unsynchronized (the sync mismatch count goes up).
 
 * A synchronized lane that takes a sync sample records ``S`` as its last sync
-  time. A sync sample on a synchronized lane does not change its offset.
-* A live lane becomes unsynchronized after 4 periods in a row in which its FIFO
-  was empty at the period start and no word was popped. A lane that is only one
-  or two samples late keeps popping, so it catches up without losing its offset.
+  time, and its offset stays.
+* While a lane's forwarded clock is stopped, the samples of those ADC instants
+  are not sent, so its count falls behind them and its offset no longer holds
+  for the samples after the stop. A running lane writes every 20 cycles, and the
+  read side takes 30 cycles without a write as a stop. It then marks the next two
+  FIFO slots, because after a stop between two samples the first write is the
+  sample before the stop. A synchronized lane whose read pointer reaches a marked
+  slot becomes unsynchronized, so its antenna is zero from the stop until it
+  relearns at its next sync sample, and it holds at most one period to
+  ``c = 24``. The count of cycles starts at the first write after the lane is
+  enabled or reset, and it is held while 6 or more words wait, since a FIFO near
+  full may skip writes.
+* A lane count advances once per complete sample, at most once in four lane
+  clock cycles, and the transceiver sends a sample in every four, so a count can
+  fall behind the ADC instants but never run ahead of them. Two sync samples of
+  one instant that get different core times therefore show that the lane with
+  the earlier one lost samples. When the other lane takes a sync sample at
+  ``S = N`` while a synchronized lane took its last one at ``N - 6`` to
+  ``N - 1``, that lane becomes unsynchronized and relearns at its next sync
+  sample (the sync mismatch count goes up).
+* A live lane also becomes unsynchronized after 4 periods in a row in which its
+  FIFO was empty at the period start and no word was popped. A lane whose words
+  arrive after their periods have started, with no stop of its clock, keeps
+  popping and dropping them, so it catches up without losing its offset. A lane
+  that learns from a sync sample of the other lane with ``S < N`` catches up in
+  this way.
 * A disabled lane discards every word and loses its offset.
 * A read side's offset takes three cycles to reach its time compare, so its
-  decisions are held for three cycles after it learns. In release 1.1 a lane
-  that learns from the other lane's sync sample with ``S = N`` marks its word
-  ready at once, since that word's time is ``N`` by the rule above. Release 1.0
-  waited for the hold, and a period forced at ``c = 24`` could start without the
-  lane, which then missed one period and dropped its sync word.
+  decisions are held for three cycles after it learns or becomes
+  unsynchronized, and a lane that becomes unsynchronized gives up its ready
+  word. In release 1.1 a lane that learns from the other lane's sync sample
+  with ``S = N`` marks its word ready at once, since that word's time is ``N``
+  by the rule above. Release 1.0 waited for the hold, and a period forced at
+  ``c = 24`` could start without the lane, which then missed one period and
+  dropped its sync word.
 * Each read side pops at most one word every 4 cycles, which still clears a full
   FIFO of stale words within two periods.
 
@@ -244,6 +268,10 @@ gives one 19-cycle period about every 2,500 periods at 20 ppm and a slow lane on
 and in a longer one the slots after 19 are idle. Slots 0 to 18 run in every
 period, so no sample or TRS sum is ever lost to pacing. Slot 19 serves only the
 self-paced beam job channel (see the job engine), whose step is simply not taken.
+
+A lane whose clock stopped holds at most one period to ``c = 24`` before it
+becomes unsynchronized (FIFO read and pairing), so each stop leaves at most a
+fifth of a sample more in the other lane's FIFO, and that lane loses nothing.
 
 Requantizer and broadcast
 ~~~~~~~~~~~~~~~~~~~~~~~~~
