@@ -264,9 +264,10 @@ CHECKS := $(BUILD)/checks
 SCAN_NETLIST ?= $(OUT)/3_1_global.v
 
 checks: lane-latency lane-latency-netlist reset-x scan-shift partner-reset accumulator-share search-window ahb-release \
-  meas-overflow core-reset-pulse core-reset-pulse-netlist gates-bench repairs_beam
+  meas-overflow core-reset-pulse core-reset-pulse-netlist gates-bench repairs_beam repairs_lane
 checks-fail: lane-latency-fails lane-latency-netlist-fails reset-x-fails scan-shift-fails partner-reset-fails accumulator-share-fails \
-  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails gates-bench-fails repairs_beam-fails
+  search-window-fails ahb-release-fails core-reset-pulse-fails meas-overflow-fails gates-bench-fails repairs_beam-fails \
+  repairs_lane-fails
 
 # $(call expect_pass,LOG,NAME) and $(call expect_fail,LOG,NAME) after a run that wrote LOG
 expect_pass = grep -q '^$(2) PASS' $(1) || { tail -20 $(1); echo "$(2): no PASS line in $(1)"; exit 1; }
@@ -499,6 +500,29 @@ repairs_beam-fails:
 	@$(call unit_bench_fails,beam/lead,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=lead,BEAM REPAIRS,rtl/corr_array.sv,tests/cases/trs_samples_undelayed.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/beam/lead/bad/run.log
 	grep -q '^FAIL: [0-9]* first-segment taps at a small LEAD' $(CHECKS)/beam/lead/bad/run.log
+
+# LANE REPAIRS BENCH
+# A lane clock stopped for 1 to 9 sample periods at several phases and twelve times for one, where the stopped lane
+# must be zero until its next sync sample and aligned after it while the other lane loses nothing; and core and
+# lane reset pulses from 0.3 ns, after which no lane FIFO may lose a sample or pass a word written before the reset.
+# The bad inputs bring back a lane that keeps its offset across a stopped clock, one that keeps it against a
+# contradicting sync sample, and read sides that leave reset with the resets alone, before their write sides have
+# taken them.
+.PHONY: repairs_lane repairs_lane-fails
+REPAIRS_LANE_FILES = -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) tb/model/ranging_model_pkg.sv tb/ranging_tb_pkg.sv \
+  tb/lane_source.sv tb/ahb_master.sv tests/repairs_lane_tb.sv
+
+repairs_lane:
+	@$(call unit_bench,repairs_lane/lanestop,repairs_lane_tb,$(REPAIRS_LANE_FILES) +test=lanestop,LANE REPAIRS)
+	@$(call unit_bench,repairs_lane/fiforeset,repairs_lane_tb,$(REPAIRS_LANE_FILES) +test=fiforeset,LANE REPAIRS)
+
+repairs_lane-fails:
+	@$(call unit_bench_fails,repairs_lane/stop,repairs_lane_tb,$(REPAIRS_LANE_FILES) +test=lanestop,LANE REPAIRS,rtl/fifo_read.sv,tests/cases/lane_stop_not_detected.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/repairs_lane/stop/bad/run.log
+	@$(call unit_bench_fails,repairs_lane/contradiction,repairs_lane_tb,$(REPAIRS_LANE_FILES) +test=lanestop,LANE REPAIRS,rtl/fifo_read.sv,tests/cases/sync_contradiction_ignored.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/repairs_lane/contradiction/bad/run.log
+	@$(call unit_bench_fails,repairs_lane/fiforeset,repairs_lane_tb,$(REPAIRS_LANE_FILES) +test=fiforeset,LANE REPAIRS,rtl/ranging_rx.sv,tests/cases/read_side_released_early.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/repairs_lane/fiforeset/bad/run.log
 
 # Cell models for the netlist: the kit's typical Liberty turned into Verilog, plus the clock gate, which that leaves
 # out, and the empty tap and fill cells.

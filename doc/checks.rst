@@ -29,6 +29,10 @@ target                           bad inputs of the twin
 ``gates-bench``                  beam 14's loop words without the core reset
                                  (``loop_words_miss_core_reset.patch``), lane 12's job entries
                                  never written (``lane_job_entries_unwritten.patch``)
+``repairs_lane``                 no stop detection (``lane_stop_not_detected.patch``), a
+                                 contradicting sync sample ignored
+                                 (``sync_contradiction_ignored.patch``), read sides released with
+                                 the resets alone (``read_side_released_early.patch``)
 ================================ ==================================================================
 
 ``make checks`` runs the targets of the first column and ``make checks-fail``
@@ -58,6 +62,43 @@ Beams 4 and 13 run one TRS burst while the slot fills, and the burst count in
 their FLAGS must go up by one from the value that the host wrote. A core reset
 in the middle of a search must clear the peaks, the PSS replica and the loop
 state, and leave the slot unchanged for the passes of lanes 6 and 12 that follow.
+
+The lane repairs bench (``tests/repairs_lane_tb.sv``) runs the whole receiver
+with the testbench's lane sources and AHB master, and logs every period's
+broadcast from the front end (time, live flags and requantized samples). Each
+logged sample must be that of the ADC instant that the lanes' sync samples map
+to its core time, or zero where a lane cannot be live. Sync samples come every
+32 to 160 instants, because the design does not depend on their spacing.
+
+* ``+test=lanestop`` holds one lane's forwarded clock low between two samples,
+  and the ADC instants of the stop are not sent: lane 1 for 1 to 5 sample
+  periods at five phases and for 6, 7 and 9, lane 0 for 1, 3, 4, 5 and 8, and
+  lane 1 twelve times for one period, nine instants apart. The stopped lane
+  must be zero from the first instant not sent until its next sync sample, and
+  aligned there and one frame later (LANE0_SYNC_TIME equal to LANE1_SYNC_TIME,
+  sync timestamps and offsets as the counts sent). The other lane's samples
+  lost, late periods, missing and dropped counts must not change. On each lane,
+  pauses of 4.9 ns, too short for a stop, then move its phase late in the sample
+  period, and a last short pause loses one instant with no 30-cycle gap between
+  writes. The lane goes unchecked until its next sync sample, which contradicts
+  its offset, must be zero or aligned from two periods after it, and aligned
+  from its following sync sample on.
+* ``+test=fiforeset`` gives core reset pulses of 0.3, 0.6, 1, 2 and 4 ns, 12 of
+  each at random phases with no sync sample sent. CTRL = 6 is written by the
+  address phase at the 5th ``hclk`` edge after the release, and both
+  LANEn_ERRORS read 400 core cycles later must show no sample lost. Four pulses
+  of each width then come one to three instants after a sync sample, and
+  neither lane may be synchronized before the next one, from which both must
+  learn. Last, each lane's reset gets 0.3 ns pulses with the fall swept over one
+  lane clock period in 48 steps, and 12 pulses each of 0.6, 1, 2 and 4 ns, one
+  to three instants after a sync sample. LANEn_ERRORS read 300 core cycles
+  after the release must show no sample lost, the lane must stay
+  unsynchronized until its next sync sample and learn from it with its count
+  restarted at the pulse, and the other lane must lose nothing.
+
+The lane stop run puts the lanes on the grid of ``clk_core`` half periods at
+the nominal rate, so its phases are those of the stop against the lanes, not
+against ``clk_core``.
 
 The RTL in ``rtl/`` is that of release 2.0. It holds the two fixes of ECO 1,
 which release 1.1 applied as patches to a copy of release 1.0's RTL, and the
