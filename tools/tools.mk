@@ -56,4 +56,4 @@ TIMESTAMP_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-thr
 CORE_RESET_NETLIST_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS) -DNETLIST -I$(1) --top core_reset_pulse_tb
 RESET_SIM_RUN = $(SIM) sim --seed 1 -nospecify -v $(CLOCK_GATE_MODEL) --top reset_x_tb
 SCAN_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --top scan_shift_tb
-UNIT_SIM_RUN = $(SIM) sim --seed 1
+UNIT_SIM_RUN = $(SIM) sim --seed 1 --threads $(THREADS) --build-threads $(THREADS)
