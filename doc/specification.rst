@@ -238,11 +238,9 @@ period that is to start next.
 * A read side's offset takes three cycles to reach its time compare, so its
   decisions are held for three cycles after it learns or becomes
   unsynchronized, and a lane that becomes unsynchronized gives up its ready
-  word. In release 1.1 a lane that learns from the other lane's sync sample
-  with ``S = N`` marks its word ready at once, since that word's time is ``N``
-  by the rule above. Release 1.0 waited for the hold, and a period forced at
-  ``c = 24`` could start without the lane, which then missed one period and
-  dropped its sync word.
+  word. A lane that learns from the other lane's sync sample with ``S = N``
+  marks its word ready at once, without the hold, since that word's time is
+  ``N`` by the rule above.
 * Each read side pops at most one word every 4 cycles, which still clears a full
   FIFO of stale words within two periods.
 
