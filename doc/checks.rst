@@ -29,6 +29,10 @@ target                           bad inputs of the twin
 ``gates-bench``                  beam 14's loop words without the core reset
                                  (``loop_words_miss_core_reset.patch``), lane 12's job entries
                                  never written (``lane_job_entries_unwritten.patch``)
+``repairs_beam``                 early-minus-late DLL error (``dll_early_minus_late.patch``), a
+                                 lane that runs on with a cut burst (``cut_burst_runs_on.patch``),
+                                 lanes 0 to 7 without the TRS sample delay
+                                 (``trs_samples_undelayed.patch``)
 ``repairs_lane``                 no stop detection (``lane_stop_not_detected.patch``), a
                                  contradicting sync sample ignored
                                  (``sync_contradiction_ignored.patch``), read sides released with
@@ -62,6 +66,35 @@ Beams 4 and 13 run one TRS burst while the slot fills, and the burst count in
 their FLAGS must go up by one from the value that the host wrote. A core reset
 in the middle of a search must clear the peaks, the PSS replica and the loop
 state, and leave the slot unchanged for the passes of lanes 6 and 12 that follow.
+
+The beam repairs bench (``tests/repairs_beam_tb.sv``) runs the whole receiver
+with the testbench's lane sources and AHB master, and computes what it checks
+from the samples it sends, with the reference model's CORDIC and requantizer
+functions.
+
+* ``+test=dll`` runs one beam (REF_ANT 0, loop state zero, KP_D 8, KI_D 0,
+  DLL_SHIFT 12, LOCK_MIN 0, LEAD 64) through a TRS burst whose signal starts at
+  tap 3 on both antennas, then through one at tap 5. The beam-state taps must
+  show the signal's tap as the strongest, the DLL error in record word 3 must be
+  ``sat16((L - E) >>> 12)`` of those taps, ID and RHO must follow from it in the
+  record and the registers, and RHO must be negative after the first burst and
+  positive after the second.
+* ``+test=reenable`` cuts four beams' bursts from one reference: beams 2, 6 and
+  10 in symbols 0, 1 and 2, enabled again 45, 62 and 76 periods later with new
+  loop state and ``R_TRS = W + TRS_OFFSET_3 + 4000``, and beam 14 in symbol 1,
+  enabled again by the next AHB write about 20 cycles later. Until the new
+  windows, no record may be sent, the 16 beam-state words and prompt copies of
+  each beam must keep their values at the cut, and the loop words must stay as
+  the host wrote them. Each beam must then give exactly one record, from its new
+  burst, with the burst count one higher.
+* ``+test=lead`` opens a TRS burst on all 16 beams at (LEAD, TRS_OFFSET_0) of
+  (2, 0), (1, 1), (0, 1), (0, 2) and (0, 0), with (3, 0) and (64, 0) as
+  controls, each from a core reset. After the first segment closes, all 256
+  taps must equal the specification's sums of the samples sent, derotated by
+  each beam's THETA0.
+
+Each bad input must also fail on its own item, which the twin target reads from
+the run's count line.
 
 The lane repairs bench (``tests/repairs_lane_tb.sv``) runs the whole receiver
 with the testbench's lane sources and AHB master, and logs every period's
