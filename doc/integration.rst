@@ -126,13 +126,10 @@ shorter ``core_rst_n`` or ``hresetn`` pulse can reset one side of the AHB
 handshake without the other side's synchronizer seeing it, and a pending access
 can then be carried out twice (Ranging receiver specification, section
 "Handshake across a reset"). A read that ends OKAY across a core reset returns
-its register's data. Release 1.1 brought both with ECO 1, and the RTL of release
-2.0 holds the same fixes. Release 1.0 needed ``core_rst_n`` low for at least
-10 ns (four ``hclk`` periods), and at any width a read whose acknowledge was
-crossing back when the pin fell could end OKAY with data 0 (Project checks,
-section "Core reset pulse"). A lane reset shorter than 0.3 ns can be missed by
-the core's partner synchronizer in the same way, and it then clears the lane
-FIFO's write pointer under a read side that was not reset.
+its register's data (Project checks, section "Core reset pulse"). A lane reset
+shorter than 0.3 ns can be missed by the core's partner synchronizer in the same
+way, and it then clears the lane FIFO's write pointer under a read side that was
+not reset.
 
 Each reset may be asserted alone. The outcomes at the ports, and the first AHB
 accesses after each release, are given in Ranging receiver interface, section

@@ -647,9 +647,8 @@ While a domain is in reset its ports accept no transfer.
   specification, section "Handshake across a reset").
 * The first access after the reset may wait a few more ``hclk`` cycles, because
   the core side takes requests only from its 16th cycle out of reset.
-* These outcomes hold for pulses of at least 0.3 ns. Release 1.0 could carry out
-  a pending access again after pulses of up to about 6.7 ns, and could complete
-  a read with OKAY and data 0 (Project checks, section "Core reset pulse").
+* These outcomes hold for pulses of at least 0.3 ns (Project checks, section
+  "Core reset pulse").
 
 ``hresetn`` alone
 ~~~~~~~~~~~~~~~~~
@@ -659,12 +658,11 @@ While a domain is in reset its ports accept no transfer.
   idle too, except that an ERROR response whose first cycle came before that edge
   gives its second cycle there (``hreadyout`` and ``hresp`` high), as AHB-Lite
   requires. At power-up ``hresp`` can likewise be high at the first edge. A
-  pending access is abandoned, so the bus master is expected to be in reset too. An address phase
-  taken during the reset gets a two-cycle ERROR.
+  pending access is abandoned, so the bus master is expected to be in reset too.
+  An address phase taken during the reset gets a two-cycle ERROR.
 * The core side clears its half of the handshake. An access that the core had
-  taken before it saw the reset is carried out, and its response is lost. From
-  release 1.1 the core never takes an access at the edge at which it first sees
-  the reset. A
+  taken before it saw the reset is carried out, and its response is lost. The
+  core never takes an access at the edge at which it first sees the reset. A
   MEAS_LO read carried out in this way pops its word, which no one receives. An
   access that the core had not taken is dropped.
 * Core state, the stream and the lanes are unchanged.

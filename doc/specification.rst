@@ -649,20 +649,20 @@ ignored.
 Handshake across a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.1 is an ECO on release 1.0 that makes the handshake safe across a
-reset of either side. Three things change on the core side:
+Three rules on the core side keep the handshake safe across a reset of either
+side:
 
 * A request level is taken only from the 16th ``clk_core`` cycle after the core
   reset and the core's view of ``hresetn`` are both released (``settle_count``
-  counts to 15). Release 1.0 took it from the 4th cycle, so a request that the
-  AHB side raised before it saw a short core reset could still be high then.
-  It was carried out after the reset, a second time if it had been carried out
+  counts to 15). A request that the AHB side raised before it saw a short core
+  reset can still be high several cycles after the core's release, and taking it
+  then would carry it out after the reset, a second time if it was carried out
   before.
 * A request is never taken at the edge at which the core first sees
   ``hresetn``.
-* The read data register ``hs_rdata`` has no reset. In release 1.0 a core reset
-  that fell while a read's acknowledge crossed back cleared it, and the AHB side
-  still completed the read with OKAY and returned 0.
+* The read data register ``hs_rdata`` has no reset. A core reset that falls while
+  a read's acknowledge crosses back therefore leaves the read's data in it, and
+  the AHB side returns that data if it completes the read with OKAY.
 
 The 16 cycles follow from the synchronizers, each taking the earlier or the
 later of its two edges. Edges are counted after the pin changes.
