@@ -54,12 +54,14 @@ reason = "four-phase request and acknowledge levels between hclk and clk_core, e
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_lane_rx0.wptr_gray_q", "u_lane_rx1.wptr_gray_q", "u_front_end.u_fifo_read0.rptr_gray_q", "u_front_end.u_fifo_read1.rptr_gray_q"]
-reason = "Gray-coded lane FIFO pointers, each bit through a two-flop synchronizer"
+gated_by = ["u_lane_rx0.u_sync_reset_request.stage2_q", "u_lane_rx1.u_sync_reset_request.stage2_q", "reset_request_q", "reset_pending_q"]
+reason = "Gray-coded lane FIFO pointers, each bit through a two-flop synchronizer. In the lane clock the synchronized FIFO reset request clears the stages with the write side, and in clk_core the request and pending flops clear them with the read side"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bank.ctrl"]
-reason = "lane enable into each lane clock through a two-flop synchronizer"
+gated_by = ["u_lane_rx0.u_sync_reset_request.stage2_q", "u_lane_rx1.u_sync_reset_request.stage2_q", "reset_request_q", "reset_pending_q"]
+reason = "lane enable into each lane clock through a two-flop synchronizer, whose stages the synchronized FIFO reset request clears with the write side"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -83,6 +85,11 @@ scheme = "qualified"
 from = ["u_lane_rx0.entry_q", "u_lane_rx1.entry_q"]
 to = ["u_front_end.u_fifo_read0.head_q", "u_front_end.u_fifo_read1.head_q"]
 reason = "FIFO words, written at the same lane edge as the write pointer. The pointer's first synchronizer stage takes the new value at the next core edge at the earliest, and the head register is loaded with its valid flag two core edges later, so at least two core periods (1.63 ns) after the word was written, against a word path bounded to one core period. Each read side leaves reset only once its write pointer has been cleared."
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_sync_rx0.stage2_q", "u_reset_sync_rx1.stage2_q"]
+reason = "each lane's synchronized reset clears its FIFO reset acknowledge at once, without a lane clock edge, so that a lane whose clock has not run since its reset never acknowledges; the acknowledge level then crosses into clk_core through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
