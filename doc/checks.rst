@@ -864,6 +864,17 @@ resets, have no class and are not read.
 Testbench mutants
 -----------------
 
+On release 2.1's RTL (r21) the draw gives 27 of 30 and 17 of 20 control mutants
+caught with the gated registers bench, and 25 and 13 by the locked bench alone.
+The survivors are ``loop_proc.sv:169``, ``loop_update.sv:191``,
+``fifo_read.sv:261``, and in control logic ``job_engine.sv:260``,
+``front_end.sv:152`` and ``loop_update.sv:470``, the last being the mutant
+argued below at its earlier line 412. ``loop_update.sv:191`` lets a host write
+of one beam's loop state cancel every queued update, and ``fifo_read.sv:261``
+stops the period count of the sync contradiction rule. Both are in logic that
+release 2.1 added, and neither has a test that catches it yet. The paragraphs
+below give the earlier draws, with the line numbers of their releases.
+
 The sign-off command also judges the testbench. It draws 30 mutants of the RTL
 and 20 more in control logic, and a mutant is caught when some bench run fails
 or hangs on it. On the frozen RTL three of the 30 survived. One showed a gap in
@@ -1049,8 +1060,7 @@ a start of zeros under any inputs and resets. With ``--bad`` the write flag is a
 bad input that raised the flag while the engine gathers found no trace within
 the 1,800 s limit, because the engine reaches that state only after a whole
 dump has passed through the NCO, the CORDIC and the accumulator. The proof, too,
-does not change the sign-off command's figures. On the working tree after commit
-``24a343c`` it passed in 8 s, and its bad input failed in under a second.
+does not change the sign-off command's figures. On release 2.1's RTL (r21) it passed in 38 s, and its bad input failed at frame 1.
 
 ``corr_lane.sv:385`` removes the reset of ``mac_valid_q`` in lane 10. With
 ``test_mode`` low, the lanes take their reset from the second flop of the core

@@ -84,6 +84,14 @@ r19      ``e2e37d2``                  ECO               +28.5       0          +
 r19      ``e2e37d2``                  sign-off, record  +34.9       0          +8.9      none      0 judged  139,351       42,039 in use, 56%
 r20      ``fcd75ef`` clean clone      sign-off, release +34.9       0          +8.9      none      0 judged  139,351       42,039 in use, 56%
 r20      ``612335f`` clean clone      ECO, rebuilt      +15.8       0          +17.1     none      0         177,355       44,122 in use, 59%
+r21      ``1c31b75``                  synthesis         not timed   not timed  n/a       n/a       n/a       115,734       20,146 cells
+r21      ``1c31b75``                  placement         +16.3       0          -5.2      n/a       n/a       not counted   40,803 in use, 55%
+r21      ``1c31b75``                  clock trees       +10.9       0          +10.0     n/a       n/a       not counted   41,647 in use, 56%
+r21      ``1c31b75``                  global route      +11.1       0          +5.5      none hard n/a       not counted   42,045 in use, 56%
+r21      ``1c31b75``                  detailed route    +14.0       0          +0.8      none      0         not counted   42,045 in use, 56%
+r21      ``1c31b75``                  ECO               +13.8       0          +13.4     none      0         142,885       42,431 in use, 57%
+r21a     ``1c31b75`` clean clone      sign-off, stopped n/a         n/a        n/a       n/a       n/a       142,885       42,431 in use, 57%
+r21      ``de9c9c8`` clean clone      sign-off, record  +25.9       0          +11.4     none      0 judged  142,885       42,431 in use, 57%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -114,3 +122,5 @@ Records:
   recorded whole run on the layout of ``e2e37d2``.
 * :doc:`r20_release20`: release 2.0's release run from a clean checkout at ``fcd75ef``, which failed only on the
   control mutants of the locked bench (12 of 20, bar 14), and release 1.1 rebuilt unchanged in a clean clone.
+* :doc:`r21_repairs`: release 2.1, five functional repairs of release 2.0 on a new layout in its place, the first
+  whole run stopped on two unlisted crossings (r21a), and the recorded whole run that gave SIGNOFF PASS (r21).
