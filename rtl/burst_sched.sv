@@ -10,6 +10,7 @@ module burst_sched #(
   // configuration
   input  logic [15:0] beam_enable,
   output logic [15:0] period_enable,   // BEAM_EN as taken at the period start
+  output logic [15:0] beam_live,       // period copy, cleared at once by a clear
   input  logic [15:0] ssb_enable,
   input  logic [15:0] trs_enable,
   input  logic [15:0] ref_antenna,
@@ -181,15 +182,26 @@ module burst_sched #(
     end
   end
 
-  // BEAM_EN is taken once a period, as the scan restarts, and every window
-  // of the period and the correlator's cut follow this copy.
+  // BEAM_EN is taken once a period, as the scan restarts, and the
+  // correlator's cut follows this copy. The windows, the timing correction
+  // and the host's beam writes follow beam_live, which is the same copy but
+  // falls as soon as a clear lands, so that no window opens or is skipped
+  // after the clear and a host write after it is never overwritten.
+  logic [15:0] live_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       period_enable <= 16'h0;
+      live_q <= 16'h0;
     end else if (time_q[0] != time_parity) begin
       period_enable <= beam_enable;
+      live_q <= beam_enable;
+    end else begin
+      live_q <= live_q & beam_enable;
     end
   end
+
+  assign beam_live = live_q & beam_enable;
 
   assign scan_valid = scan_count < 5'(BEAMS);
   assign scan_beam = scan_count[3:0];
@@ -266,8 +278,8 @@ module burst_sched #(
     stage4_past_ssb <= stage3_ahead_ssb[31];
     stage4_due_trs <= (stage3_ahead_trs[31:16] == 16'd0) & (stage3_ahead_trs[15:0] <= lead);
     stage4_due_ssb <= (stage3_ahead_ssb[31:16] == 16'd0) & (stage3_ahead_ssb[15:0] <= lead);
-    stage4_trs_on <= period_enable[stage3_beam] & trs_enable[stage3_beam];
-    stage4_ssb_on <= period_enable[stage3_beam] & ssb_enable[stage3_beam];
+    stage4_trs_on <= beam_live[stage3_beam] & trs_enable[stage3_beam];
+    stage4_ssb_on <= beam_live[stage3_beam] & ssb_enable[stage3_beam];
     stage4_antenna <= ref_antenna[stage3_beam];
   end
 
@@ -351,8 +363,8 @@ module burst_sched #(
     logic reference_ssb_clock;
 
     // host writes only reach a disabled beam, which never advances
-    assign host_trs = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd1) & !beam_enable[m];
-    assign host_ssb = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd2) & !beam_enable[m];
+    assign host_trs = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd1) & !beam_live[m];
+    assign host_ssb = host_hit & host_write & (host_beam == 4'(m)) & (host_addr[5:2] == 4'd2) & !beam_live[m];
     assign advance_trs_mine = advance_trs & (stage4_beam == 4'(m));
     assign advance_ssb_mine = advance_ssb & (stage4_beam == 4'(m));
     assign reference_trs_enable = !rst_n | host_trs | advance_trs_mine;
@@ -396,7 +408,7 @@ module burst_sched #(
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         correction[m] <= 32'd0;
-      end else if (!beam_enable[m]) begin
+      end else if (!beam_live[m]) begin
         correction[m] <= 32'd0;
       end else if (timing_valid & (timing_beam == 4'(m))) begin
         correction[m] <= timing_correction;

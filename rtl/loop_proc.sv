@@ -20,7 +20,7 @@ module loop_proc #(
   input  logic [19:0] dump_i,
   input  logic [19:0] dump_q,
 
-  input  logic [15:0] beam_enable,
+  input  logic [15:0] beam_live,
   input  logic [15:0] ref_antenna,
   input  logic [3:0]  disc_shift,
   input  logic [4:0]  dll_shift,
@@ -456,7 +456,7 @@ module loop_proc #(
   loop_update u_loop_update (
     .clk                     (clk),
     .rst_n                   (rst_n),
-    .beam_enable             (beam_enable),
+    .beam_live               (beam_live),
     .ref_antenna             (ref_antenna),
     .disc_shift              (disc_shift),
     .dll_shift               (dll_shift),
@@ -559,7 +559,7 @@ module loop_proc #(
   assign host_beam_present = (32'(host_beam) < BEAMS);
 
   assign host_state_write = (host_state == HOST_ACCESS) && host_loop_state && host_write && host_beam_present &&
-                            !beam_enable[host_beam] && !host_word[3];
+                            !beam_live[host_beam] && !host_word[3];
   assign host_read_issue = (host_state == HOST_ACCESS) && host_beam_state && !host_write && !rotation_valid && !update_read_issue;
 
   always_comb begin

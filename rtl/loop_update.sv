@@ -3,7 +3,7 @@ module loop_update (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [15:0] beam_enable,
+  input  logic [15:0] beam_live,
   input  logic [15:0] ref_antenna,
   input  logic [3:0]  disc_shift,
   input  logic [4:0]  dll_shift,
@@ -165,7 +165,7 @@ module loop_update (
         end else if (burst_first && (burst_first_beam == 4'(m))) begin
           host_written[m] <= 1'b0;
         end
-        if (!beam_enable[m]) begin
+        if (!beam_live[m]) begin
           beam_paused[m] <= 1'b1;
         end else if (burst_first && (burst_first_beam == 4'(m))) begin
           beam_paused[m] <= 1'b0;
@@ -186,12 +186,12 @@ module loop_update (
         queue_quiet[i] <= 1'b0;
       end else if (queue_push && (queue_tail == 3'(i))) begin
         queue_live[i] <= !host_hit_request;
-        queue_quiet[i] <= beam_paused[request_beam] || !beam_enable[request_beam];
+        queue_quiet[i] <= beam_paused[request_beam] || !beam_live[request_beam];
       end else begin
         if (host_state_write && (host_state_beam == queue_beam[i])) begin
           queue_live[i] <= 1'b0;
         end
-        if (!beam_enable[queue_beam[i]]) begin
+        if (!beam_live[queue_beam[i]]) begin
           queue_quiet[i] <= 1'b1;
         end
       end
@@ -537,12 +537,12 @@ module loop_update (
       beam <= queue_beam[queue_head];
       antenna <= ref_antenna[queue_beam[queue_head]];
       cancelled <= !queue_live[queue_head] || (host_state_write && (host_state_beam == queue_beam[queue_head]));
-      quiet <= queue_quiet[queue_head] || !beam_enable[queue_beam[queue_head]];
+      quiet <= queue_quiet[queue_head] || !beam_live[queue_beam[queue_head]];
     end else begin
       if (host_hit_beam) begin
         cancelled <= 1'b1;
       end
-      if (!beam_enable[beam]) begin
+      if (!beam_live[beam]) begin
         quiet <= 1'b1;
       end
     end

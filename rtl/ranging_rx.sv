@@ -104,6 +104,7 @@ module ranging_rx #(
   logic [7:0]  coast_limit;
   logic [15:0] beam_enable;
   logic [15:0] period_enable;
+  logic [15:0] beam_live;
   logic [15:0] slot_reserve;
   logic [15:0] ref_antenna;
   logic [15:0] ssb_enable;
@@ -492,7 +493,7 @@ module ranging_rx #(
     .dump_hypothesis   (dump_hypothesis),
     .dump_i            (dump_i),
     .dump_q            (dump_q),
-    .beam_enable       (beam_enable),
+    .beam_live         (beam_live),
     .ref_antenna       (ref_antenna),
     .disc_shift        (disc_shift),
     .dll_shift         (dll_shift),
@@ -528,6 +529,7 @@ module ranging_rx #(
     .core_time         (core_time),
     .beam_enable       (beam_enable),
     .period_enable     (period_enable),
+    .beam_live         (beam_live),
     .ssb_enable        (ssb_enable),
     .trs_enable        (trs_enable),
     .ref_antenna       (ref_antenna),
@@ -636,6 +638,7 @@ module ranging_rx #(
     .lock_min            (lock_min),
     .coast_limit         (coast_limit),
     .beam_enable         (beam_enable),
+    .beam_live           (beam_live),
     .slot_reserve        (slot_reserve),
     .ref_antenna         (ref_antenna),
     .ssb_enable          (ssb_enable),

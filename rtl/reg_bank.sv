@@ -55,6 +55,7 @@ module reg_bank #(
   output logic [15:0] lock_min,
   output logic [7:0]  coast_limit,
   output logic [15:0] beam_enable,
+  input  logic [15:0] beam_live,
   output logic [15:0] slot_reserve,
   output logic [15:0] ref_antenna,
   output logic [15:0] ssb_enable,
@@ -437,7 +438,7 @@ module reg_bank #(
       if (!rst_n) begin
         beam_config[m] <= 5'd0;
       end else if ((state == DECODE) & host_write & region_beam & (host_addr[5:2] == 4'd0) & (beam == 4'(m))
-                   & !beam_enable[m]) begin
+                   & !beam_live[m]) begin
         beam_config[m] <= host_wdata[4:0];
       end
     end
