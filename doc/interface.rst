@@ -321,11 +321,12 @@ Beam configuration and loop state
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Beam ``m`` has its configuration at 0x1000 + 64m and its loop state at
-0x2000 + 64m. The RW registers below may be written only while the beam's
-BEAM_EN bit is 0, and writes at other times are ignored with OKAY. Reads are
-always allowed. Every register here is cleared to 0 by the core reset. With
-``CORR_LANES`` below 16, the blocks of beams ``CORR_LANES`` to 15 read 0, ignore
-writes, and their BEAM_EN bits stay 0.
+0x2000 + 64m. The RW registers below may be written only while the beam is
+disabled, and writes at other times are ignored with OKAY. A beam is disabled
+from the write that clears its BEAM_EN bit until the sample time advances after
+the write that sets it again. Reads are always allowed. Every register here is
+cleared to 0 by the core reset. With ``CORR_LANES`` below 16, the blocks of beams
+``CORR_LANES`` to 15 read 0, ignore writes, and their BEAM_EN bits stay 0.
 
 ====== ============ ====== ==== ==========================================================================
 offset name         access bits fields
@@ -354,19 +355,18 @@ While a beam is enabled, its TRS and SSB windows open from R_TRS and R_SSB
 updates its loop state and gives one measurement record.
 
 The core takes the BEAM_EN bits once a sample period, when the sample time
-advances, and every window and burst of that period follows the bits taken then.
-A bit cleared at period ``T_cut`` opens no further window and ends the beam's
-TRS burst at ``T_cut``. Each period before ``T_cut`` is correlated as usual, so
+advances. A set bit enables its beam from there on, and a write that clears it
+disables the beam at once. No window of the beam is opened or skipped after that
+write, and R_TRS and R_SSB hold what the host writes from the next access on.
+
+The TRS bursts follow the bits as they were taken at each period start. A clear
+ends the beam's TRS burst at ``T_cut``, the first period whose start takes the
+bit as 0. Each period before ``T_cut`` is correlated as usual, so
 every segment that closed before ``T_cut`` is added into the beam state and
 gives its prompt copy, and a burst whose last segment closed before ``T_cut``
 is still updated. Nothing of periods from ``T_cut`` on reaches the beam,
 however soon the bit is set again. The taps keep what was added until the first
 segment of the beam's next burst writes them.
-
-A window due in the period of the clear still opens and advances R_TRS or R_SSB,
-which can overwrite a value that the host wrote earlier in that period. The
-host therefore writes R_TRS and R_SSB no sooner than one sample period (25
-cycles) after the write that clears the bit.
 
 An update of a burst that ended before ``T_cut`` writes the loop state and
 sends its record whether or not the beam is still disabled. It is dropped, with

@@ -611,9 +611,7 @@ advances. ``LEAD`` may take any value from 0 to 65535. A window that opens at
 ``W - T = 0`` is opened in the period ``T = W`` itself, so with ``TRS_OFFSET_0 = 0``
 the sample of that period is the first of its TRS burst, and it is correlated
 like every later one. No TRS burst is opened after its first sample. A reference
-whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not advance. The scheduler
-takes the BEAM_EN bits once a period, when the sample time advances, and checks
-every beam of that period against this copy.
+whose enable (``TRS_EN`` or ``SSB_EN``) is clear does not advance.
 
 * A TRS burst opens on the beam's lane with reference ``W``.
 * An SSB window opens in SSB mode at ``W`` on the lowest free slot of the beam's
@@ -622,6 +620,14 @@ every beam of that period against this copy.
   is freed when the beam job ends.
 * A PSS search is started by the host with a search window and ``PSS_PASSES``.
   Its slot is reserved by the host and never allocated to an SSB.
+
+The scheduler takes the BEAM_EN bits once a period, when the sample time
+advances. A beam is enabled from the first period that begins with its bit set,
+and it is disabled from the cycle after a write clears the bit, in the middle of
+a period as well. The window checks, the timing correction and the host's writes
+to the beam's registers follow this one state, so no window of the beam is opened
+or skipped after the write that clears its bit, and R_TRS and R_SSB keep what the
+host writes after it.
 
 A cell whose timing is unknown is acquired with host windows in search mode,
 which take the 3.84 Msps stream without dropping any prefix. The host steps
