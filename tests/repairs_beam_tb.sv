@@ -129,6 +129,13 @@ module repairs_beam_tb;
     NEW_UPDATE,
     LEAD_SUMS,
     CONTROL_SUMS,
+    CLEAR_IDLE_TRS,
+    CLEAR_LEAD_TRS,
+    CLEAR_LEAD_SSB,
+    CLEAR_IDLE_SSB,
+    CLEAR_COUNTS,
+    CLEAR_TRACKING,
+    CLEAR_REWRITE,
     ITEMS
   } item_e;
 
@@ -147,6 +154,13 @@ module repairs_beam_tb;
       NEW_UPDATE:      return "first updates not made by the new window's burst";
       LEAD_SUMS:       return "first-segment taps at a small LEAD that differ from the sums of the samples";
       CONTROL_SUMS:    return "first-segment taps at the control LEAD that differ from the sums of the samples";
+      CLEAR_IDLE_TRS:  return "R_TRS values moved after a BEAM_EN clear with no window due";
+      CLEAR_LEAD_TRS:  return "R_TRS values moved after a BEAM_EN clear within LEAD before R_TRS";
+      CLEAR_LEAD_SSB:  return "R_SSB values moved after a BEAM_EN clear within LEAD before R_SSB";
+      CLEAR_IDLE_SSB:  return "R_SSB values moved after a BEAM_EN clear with SSB_EN clear";
+      CLEAR_COUNTS:    return "SCHED_COUNTS reads that rose after BEAM_EN clears";
+      CLEAR_TRACKING:  return "references after a BEAM_EN clear while tracking that differ from the windows due before it";
+      CLEAR_REWRITE:   return "R_TRS or R_SSB writes just after a BEAM_EN clear that read back otherwise";
       default:         return "unnamed";
     endcase
   endfunction
@@ -885,6 +899,551 @@ module repairs_beam_tb;
     end
   endtask
 
+  // RUN: DISABLE
+  // Sixteen beams coast (LOCK_MIN 0xFFFF), so that the update of their first burst leaves TAU0 as written and gives
+  // each beam a timing correction t of 1,200 to 2,000 samples. Their BEAM_EN bits are then cleared one write at a
+  // time, each write aimed at a chosen cycle of a chosen period, and no window of a cleared beam may open or be
+  // skipped from its clear on. The first round clears with no window due, the second within LEAD before R_TRS or
+  // R_SSB, and the third at random times while the beams track, four of them followed at once by host writes of
+  // R_TRS and R_SSB.
+  localparam int DISABLE_LEAD = 40;
+  localparam int P_TRS_DISABLE = 6360 + 4459;
+  localparam int P_SSB_DISABLE = 40000;
+  localparam int BEAM_SPACING = 23;
+  localparam int SSB_AHEAD = 400;             // periods from R_SSB to R_TRS for the SSB clears of the second round
+  localparam int FIRST_CYCLES = 4;            // cycles of a period counted as its first
+  localparam int HOST_WRITE_BEAMS = 4;
+  localparam longint UPDATE_DONE = 8700;      // periods from a burst's reference by which its update is written
+
+  // CLEAR LANDING
+  // Core time and BEAM_EN are probed at the falling edge of clk_core, so that the bench knows the period, and the
+  // cycle of it, in which each clear reached the core, and when a host write reached the scheduler.
+  event probed;
+  longint probe_time = 0;
+  int probe_cycle = 0;
+  longint probe_cycles = 0;
+  logic [15:0] probe_enable = 0;
+  longint enable_changed_at = 0;
+  longint enable_changed_time = 0;
+  int enable_changed_cycle = 0;
+  logic [15:0] request_address = 0;
+  longint request_at = 0;
+  longint request_time = 0;
+
+  always @(negedge clk_core) begin
+    probe_cycles++;
+    if (longint'(dut.core_time) != probe_time) begin
+      probe_time = longint'(dut.core_time);
+      probe_cycle = 0;
+    end else begin
+      probe_cycle++;
+    end
+    if (dut.beam_enable !== probe_enable) begin
+      probe_enable = dut.beam_enable;
+      enable_changed_at = probe_cycles;
+      enable_changed_time = probe_time;
+      enable_changed_cycle = probe_cycle;
+    end
+    if (dut.sched_host_req === 1'b1 && dut.host_write === 1'b1) begin
+      request_address = dut.host_addr;
+      request_at = probe_cycles;
+      request_time = probe_time;
+    end
+    -> probed;
+  end
+
+  task automatic wait_core(longint t);
+    while (t - probe_time > 40) begin
+      #((t - probe_time - 20) * 19.0 * 2.0 * grid_ns);
+    end
+    while (probe_time < t) begin
+      @(probed);
+    end
+  endtask
+
+  int beams = 16;
+  int correction[16];
+  longint first_reference[16];
+  logic [31:0] ssb_written[16];
+  int write_latency[3];                       // clk_core cycles from a write's start to the core, by start cycle modulo 3
+  int clears = 0;
+  int landed_first = 0;
+  int landed_before_turn = 0;
+  random_source draw;
+
+  // The write is started so that it reaches the core in the given cycle of period t or up to two cycles later, from
+  // the latency last seen at the same phase of hclk. A write reaches the core only in every third cycle, since hclk is
+  // three clk_core cycles long. A cycle earlier than the latency is reached from the period before, taken as 20
+  // cycles long.
+  task automatic clear_at(int beam, longint t, int cycle, output longint landed_time, output int landed_cycle);
+    longint base;
+    longint cycle0;
+    longint issued_at;
+    int position;
+    int start;
+    int best;
+    int latency;
+    latency = write_latency[0];
+    for (int phase = 1; phase < 3; phase++) begin
+      latency = write_latency[phase] > latency ? write_latency[phase] : latency;
+    end
+    base = cycle > latency ? t : t - 1;
+    position = cycle + (base == t ? 0 : 20);
+    wait_core(base);
+    cycle0 = probe_cycles - probe_cycle;
+    start = position - latency > 0 ? position - latency : 0;
+    best = position + 3;
+    for (int s = 0; s <= position; s++) begin
+      if (s + write_latency[(cycle0 + s) % 3] >= position && s + write_latency[(cycle0 + s) % 3] < best) begin
+        best = s + write_latency[(cycle0 + s) % 3];
+        start = s;
+      end
+    end
+    if (probe_time != base || probe_cycles > cycle0 + start) begin
+      fail(BENCH, $sformatf("bench: clear of beam %0d for cycle %0d of period %0d started late, at cycle %0d of period %0d",
+                            beam, cycle, t, probe_cycle, probe_time));
+    end
+    while (probe_cycles < cycle0 + start) begin
+      @(probed);
+    end
+    issued_at = probe_cycles;
+    set_beam_enable(beam_enable & ~(16'd1 << beam));
+    if (enable_changed_at < issued_at || probe_enable[beam] !== 1'b0) begin
+      fail(BENCH, $sformatf("bench: clear of beam %0d not seen on the BEAM_EN bits", beam));
+    end
+    write_latency[issued_at % 3] = int'(enable_changed_at - issued_at);
+    landed_time = enable_changed_time;
+    landed_cycle = enable_changed_cycle;
+    clears++;
+    landed_first += landed_cycle < FIRST_CYCLES;
+    landed_before_turn += landed_cycle < beam;
+  endtask
+
+  // BEAM_EN set and cleared from each phase of hclk while BEAM_CFG is still 0, so that nothing opens
+  task automatic measure_write_latency();
+    longint issued_at;
+    bit measured[3];
+    for (int n = 0; n < 12 && !(measured[0] && measured[1] && measured[2]); n++) begin
+      repeat (n % 3 + 1) begin
+        @(probed);
+      end
+      issued_at = probe_cycles;
+      set_beam_enable(n % 2 == 0 ? 16'h0001 : 16'h0000);
+      write_latency[issued_at % 3] = int'(enable_changed_at - issued_at);
+      measured[issued_at % 3] = enable_changed_at >= issued_at;
+    end
+    set_beam_enable(0);
+    if (!(measured[0] && measured[1] && measured[2]) || beam_enable != 0) begin
+      fail(BENCH, "bench: BEAM_EN write latency not measured at every phase of hclk");
+    end
+    note($sformatf("BEAM_EN writes reach the core %0d, %0d and %0d cycles after they start, by the start cycle modulo 3",
+                   write_latency[0], write_latency[1], write_latency[2]));
+  endtask
+
+  task automatic configure_beam(int m, logic [31:0] config_word, longint r_trs, longint r_ssb);
+    correction[m] = draw.range(1200, 2000);
+    first_reference[m] = r_trs;
+    ssb_written[m] = 32'(r_ssb);
+    for (int i = 0; i < 8; i++) begin
+      write_reg(LOOP_BASE + 64 * m + 4 * i, i == 3 ? 32'(correction[m] * 65536) : 32'd0);
+    end
+    write_reg(BEAM_CFG_BASE + 64 * m, config_word);
+    write_reg(BEAM_CFG_BASE + 64 * m + 4, 32'(r_trs));
+    write_reg(BEAM_CFG_BASE + 64 * m + 8, 32'(r_ssb));
+  endtask
+
+  task automatic enable_beams(longint w0);
+    longint issued_at;
+    longint now;
+    set_beam_enable(16'((32'd1 << beams) - 1));
+    read_time(now);
+    if (now > w0 - DISABLE_LEAD - 2) begin
+      fail(BENCH, $sformatf("bench: beams enabled by core time %0d, too late for their first window at %0d", now, w0));
+    end
+  endtask
+
+  // one coasting burst each: TAU0 as written, burst count 1, R_TRS one period on
+  task automatic check_first_bursts(longint w0);
+    logic [31:0] data;
+    wait_core(w0 + BEAM_SPACING * (beams - 1) + UPDATE_DONE);
+    for (int m = 0; m < beams; m++) begin
+      read_reg(LOOP_BASE + 64 * m + 12, data);
+      expect_equal(BENCH, $sformatf("TAU0 of beam %0d after its first burst", m), 32'(correction[m] * 65536), data);
+      read_reg(LOOP_BASE + 64 * m + 28, data);
+      expect_equal(BENCH, $sformatf("burst count of beam %0d after its first burst", m), 8'd1, data[23:16]);
+      read_reg(BEAM_CFG_BASE + 64 * m + 4, data);
+      expect_equal(BENCH, $sformatf("R_TRS of beam %0d after its first burst", m), 32'(first_reference[m] + P_TRS_DISABLE),
+                   data);
+    end
+  endtask
+
+  // Each reference is read a few periods after the last clear and again once every window would have been due; a
+  // beam that failed the first read is not counted again.
+  task automatic check_references(string round, item_e trs_item[16], item_e ssb_item[16], logic [31:0] trs_expected[16],
+                                  logic [31:0] counts_before, longint first_read, longint second_read);
+    logic [31:0] data;
+    bit moved[16][2];
+    bit counts_moved;
+    int failed_before;
+    for (int pass = 0; pass < 2; pass++) begin
+      wait_core(pass == 0 ? first_read : second_read);
+      for (int m = 0; m < beams; m++) begin
+        for (int r = 0; r < 2; r++) begin
+          read_reg(BEAM_CFG_BASE + 64 * m + 4 + 4 * r, data);
+          if (!moved[m][r]) begin
+            failed_before = failures[r == 0 ? trs_item[m] : ssb_item[m]];
+            expect_equal(r == 0 ? trs_item[m] : ssb_item[m],
+                         $sformatf("%s: %s of beam %0d %0s", round, r == 0 ? "R_TRS" : "R_SSB", m,
+                                   pass == 0 ? "a few periods after the clears" : "once its windows were due"),
+                         r == 0 ? trs_expected[m] : ssb_written[m], data);
+            moved[m][r] = failures[r == 0 ? trs_item[m] : ssb_item[m]] != failed_before;
+          end
+        end
+      end
+      read_reg(REG_SCHED_COUNTS, data);
+      if (!counts_moved) begin
+        failed_before = failures[CLEAR_COUNTS];
+        expect_equal(CLEAR_COUNTS, $sformatf("%s: SCHED_COUNTS %0s", round,
+                                             pass == 0 ? "a few periods after the clears" : "once the windows were due"),
+                     counts_before, data);
+        counts_moved = failures[CLEAR_COUNTS] != failed_before;
+      end
+      note($sformatf("%s: SCHED_COUNTS %0d skipped, %0d refused %0s, from %0d and %0d before the clears", round,
+                     data[31:16], data[15:0], pass == 0 ? "a few periods after the clears" : "once the windows were due",
+                     counts_before[31:16], counts_before[15:0]));
+    end
+  endtask
+
+  // First round: every clear between the last beam's R_TRS + 10 and 200 periods before the first window is due.
+  task automatic disable_idle_round();
+    longint now;
+    longint w0;
+    longint low;
+    longint high;
+    longint bin;
+    longint landed_time;
+    longint last_due;
+    int landed_cycle;
+    int order[16];
+    int swap;
+    int first_before;
+    int turn_before;
+    logic [31:0] counts_before;
+    logic [31:0] trs_expected[16];
+    item_e trs_item[16];
+    item_e ssb_item[16];
+
+    read_time(now);
+    w0 = now + 400;
+    for (int m = 0; m < beams; m++) begin
+      configure_beam(m, 32'h10, w0 + BEAM_SPACING * m, w0 + P_SSB_DISABLE + m);
+    end
+    enable_beams(w0);
+    check_first_bursts(w0);
+    read_reg(REG_SCHED_COUNTS, counts_before);
+
+    low = w0 + BEAM_SPACING * (beams - 1) + P_TRS_DISABLE + 10;
+    high = NEVER;
+    last_due = 0;
+    for (int m = 0; m < beams; m++) begin
+      longint due;
+      due = first_reference[m] + P_TRS_DISABLE + correction[m] - DISABLE_LEAD;
+      high = due - 200 < high ? due - 200 : high;
+      last_due = due > last_due ? due : last_due;
+      order[m] = m;
+      trs_expected[m] = 32'(first_reference[m] + P_TRS_DISABLE);
+      trs_item[m] = CLEAR_IDLE_TRS;
+      ssb_item[m] = CLEAR_IDLE_SSB;
+    end
+    for (int m = beams - 1; m > 0; m--) begin
+      int k;
+      k = draw.range(0, m);
+      swap = order[m];
+      order[m] = order[k];
+      order[k] = swap;
+    end
+
+    // three clears in four aimed at cycles 0 to 2, one bin of the span each
+    bin = (high - low) / beams;
+    first_before = landed_first;
+    turn_before = landed_before_turn;
+    for (int n = 0; n < beams; n++) begin
+      longint t;
+      int cycle;
+      t = low + n * bin + draw.range(0, int'(bin) - 4);
+      cycle = n % 4 == 3 ? draw.range(FIRST_CYCLES, 17) : draw.range(0, FIRST_CYCLES - 1);
+      clear_at(order[n], t, cycle, landed_time, landed_cycle);
+      if (landed_time < low || landed_time > high) begin
+        fail(BENCH, $sformatf("bench: clear of beam %0d landed at %0d, outside %0d to %0d", order[n], landed_time, low,
+                              high));
+      end
+      note($sformatf("idle clears: beam %0d cleared at cycle %0d (aimed at %0d) of period %0d, %0d periods before its window is due",
+                     order[n], landed_cycle, cycle, landed_time,
+                     first_reference[order[n]] + P_TRS_DISABLE + correction[order[n]] - DISABLE_LEAD - landed_time));
+    end
+    note($sformatf("idle clears: %0d of %0d landed in cycles 0 to %0d of their period, %0d in a cycle below the beam's number",
+                   landed_first - first_before, beams, FIRST_CYCLES - 1, landed_before_turn - turn_before));
+    check_references("idle clears", trs_item, ssb_item, trs_expected, counts_before, landed_time + 5, last_due + 20);
+  endtask
+
+  // Second round: even beams cleared in the LEAD periods before R_TRS, odd beams, with SSB_EN, in those before R_SSB,
+  // which is SSB_AHEAD periods before R_TRS. Every odd window ends before the first even one.
+  task automatic disable_lead_round();
+    longint now;
+    longint w0;
+    longint landed_time;
+    longint last_due;
+    longint last_landed;
+    int landed_cycle;
+    int first_before;
+    int turn_before;
+    logic [31:0] counts_before;
+    logic [31:0] trs_expected[16];
+    item_e trs_item[16];
+    item_e ssb_item[16];
+
+    read_time(now);
+    w0 = now + 400;
+    for (int m = 0; m < beams; m++) begin
+      if (m % 2 == 1) begin
+        configure_beam(m, 32'h18, w0 + BEAM_SPACING * m, w0 + BEAM_SPACING * m + P_TRS_DISABLE - SSB_AHEAD);
+      end else begin
+        configure_beam(m, 32'h10, w0 + BEAM_SPACING * m, w0 + P_SSB_DISABLE + m);
+      end
+    end
+    enable_beams(w0);
+    check_first_bursts(w0);
+    read_reg(REG_SCHED_COUNTS, counts_before);
+
+    last_due = 0;
+    for (int m = 0; m < beams; m++) begin
+      longint due;
+      due = first_reference[m] + P_TRS_DISABLE + correction[m] - DISABLE_LEAD;
+      last_due = due > last_due ? due : last_due;
+      trs_expected[m] = 32'(first_reference[m] + P_TRS_DISABLE);
+      trs_item[m] = m % 2 == 1 ? CLEAR_IDLE_TRS : CLEAR_LEAD_TRS;
+      ssb_item[m] = m % 2 == 1 ? CLEAR_LEAD_SSB : CLEAR_IDLE_SSB;
+    end
+
+    first_before = landed_first;
+    turn_before = landed_before_turn;
+    for (int n = 0; n < beams; n++) begin
+      int m;
+      longint reference;
+      longint t;
+      int cycle;
+      m = n < beams / 2 ? 2 * n + 1 : 2 * (n - beams / 2);
+      reference = m % 2 == 1 ? longint'(ssb_written[m]) : first_reference[m] + P_TRS_DISABLE;
+      t = reference - draw.range(5, DISABLE_LEAD);
+      cycle = n % 4 == 3 ? draw.range(FIRST_CYCLES, 17) : draw.range(0, FIRST_CYCLES - 1);
+      clear_at(m, t, cycle, landed_time, landed_cycle);
+      if (landed_time < reference - DISABLE_LEAD || landed_time >= reference) begin
+        fail(BENCH, $sformatf("bench: clear of beam %0d landed at %0d, not within LEAD before %0d", m, landed_time,
+                              reference));
+      end
+      note($sformatf("LEAD clears: beam %0d cleared at cycle %0d (aimed at %0d) of period %0d, %0d periods before its %s", m,
+                     landed_cycle, cycle, landed_time, reference - landed_time, m % 2 == 1 ? "R_SSB" : "R_TRS"));
+      last_landed = landed_time;
+    end
+    note($sformatf("LEAD clears: %0d of %0d landed in cycles 0 to %0d of their period, %0d in a cycle below the beam's number",
+                   landed_first - first_before, beams, FIRST_CYCLES - 1, landed_before_turn - turn_before));
+    check_references("LEAD clears", trs_item, ssb_item, trs_expected, counts_before, last_landed + 5, last_due + 20);
+  endtask
+
+  // windows of a tracking beam: the first at R_TRS with no correction, then one every P_TRS with it
+  function automatic longint due_at(int m, int j);
+    return first_reference[m] + longint'(j) * P_TRS_DISABLE + (j == 0 ? 0 : correction[m]) - DISABLE_LEAD;
+  endfunction
+
+  // Third round: the beams track, and each is cleared once at a random time at least 4 periods from any of its
+  // windows, except four beams cleared in a period in which both their TRS and their only SSB window fall due, whose
+  // R_TRS and R_SSB are written at once after the clear.
+  task automatic disable_tracking_round();
+    longint now;
+    longint w0;
+    longint at[16];
+    longint landed_time;
+    longint last_due;
+    longint next_due;
+    longint expected;
+    int landed_cycle;
+    int cycle_of[16];
+    int host_window[16];
+    int order[16];
+    int swap;
+    int first_before;
+    int turn_before;
+    int same_period;
+    int ambiguous;
+    logic [31:0] counts_before;
+    logic [31:0] data;
+    logic [31:0] written[16][2];
+    bit host_beam[16];
+    bit accept_next[16];
+    bit placed;
+
+    read_time(now);
+    w0 = now + 400;
+    for (int m = 0; m < beams; m++) begin
+      host_beam[m] = 0;
+      host_window[m] = 0;
+    end
+    for (int n = 0; n < HOST_WRITE_BEAMS; n++) begin
+      int m;
+      m = draw.range(0, beams - 1);
+      while (host_beam[m]) begin
+        m = (m + 1) % beams;
+      end
+      host_beam[m] = 1;
+      host_window[m] = draw.range(1, 2);
+    end
+    for (int m = 0; m < beams; m++) begin
+      if (host_beam[m]) begin
+        configure_beam(m, 32'h18, w0 + BEAM_SPACING * m, w0 + BEAM_SPACING * m + host_window[m] * P_TRS_DISABLE);
+      end else begin
+        configure_beam(m, 32'h10, w0 + BEAM_SPACING * m, w0 + P_SSB_DISABLE + m);
+      end
+    end
+    enable_beams(w0);
+    read_reg(REG_SCHED_COUNTS, counts_before);
+
+    // clear times, kept 8 periods apart
+    for (int m = 0; m < beams; m++) begin
+      if (host_beam[m]) begin
+        at[m] = due_at(m, host_window[m]);
+        cycle_of[m] = 0;
+      end
+    end
+    for (int m = 0; m < beams; m++) begin
+      if (host_beam[m]) begin
+        continue;
+      end
+      placed = 0;
+      for (int attempt = 0; attempt < 1000 && !placed; attempt++) begin
+        at[m] = w0 - 60 + draw.range(0, 5 * P_TRS_DISABLE / 2);
+        placed = 1;
+        for (int j = 0; j < 4; j++) begin
+          placed &= at[m] - due_at(m, j) > 3 || due_at(m, j) - at[m] > 3;
+        end
+        for (int k = 0; k < beams; k++) begin
+          if (k != m && (host_beam[k] || k < m)) begin
+            placed &= at[m] - at[k] >= 8 || at[k] - at[m] >= 8;
+          end
+        end
+      end
+      if (!placed) begin
+        fail(BENCH, $sformatf("bench: no clear time found for beam %0d", m));
+      end
+      cycle_of[m] = m % 2 == 0 ? draw.range(0, FIRST_CYCLES - 1) : draw.range(0, 17);
+    end
+    for (int m = 0; m < beams; m++) begin
+      order[m] = m;
+    end
+    for (int n = 1; n < beams; n++) begin
+      for (int k = n; k > 0 && at[order[k]] < at[order[k - 1]]; k--) begin
+        swap = order[k];
+        order[k] = order[k - 1];
+        order[k - 1] = swap;
+      end
+    end
+    for (int n = 1; n < beams; n++) begin
+      if (at[order[n]] - at[order[n - 1]] < 8) begin
+        fail(BENCH, $sformatf("bench: clears of beams %0d and %0d fall %0d periods apart", order[n - 1], order[n],
+                              at[order[n]] - at[order[n - 1]]));
+      end
+    end
+
+    first_before = landed_first;
+    turn_before = landed_before_turn;
+    same_period = 0;
+    ambiguous = 0;
+    last_due = 0;
+    for (int n = 0; n < beams; n++) begin
+      int m;
+      int opened;
+      m = order[n];
+      clear_at(m, at[m], cycle_of[m], landed_time, landed_cycle);
+      if (host_beam[m]) begin
+        longint cleared_at;
+        cleared_at = enable_changed_at;
+        written[m][0] = 32'(landed_time + 3 * P_TRS_DISABLE + m);
+        written[m][1] = 32'(landed_time + 3 * P_TRS_DISABLE + 1000 + m);
+        write_reg(BEAM_CFG_BASE + 64 * m + 4, written[m][0]);
+        if (request_address == BEAM_CFG_BASE + 64 * m + 4 && request_time == landed_time) begin
+          same_period++;
+        end
+        note($sformatf("host writes: beam %0d cleared at cycle %0d (aimed at %0d) of period %0d, in which window %0d is due; R_TRS written %0d cycles later, in period %0d",
+                       m, landed_cycle, cycle_of[m], landed_time, host_window[m], request_at - cleared_at, request_time));
+        write_reg(BEAM_CFG_BASE + 64 * m + 8, written[m][1]);
+        if (landed_time != at[m]) begin
+          fail(BENCH, $sformatf("bench: clear of beam %0d landed in period %0d, not in %0d where its windows are due", m,
+                                landed_time, at[m]));
+        end
+        next_due = due_at(m, host_window[m] + 1);
+      end else begin
+        opened = 0;
+        accept_next[m] = 0;
+        for (int j = 0; j < 4; j++) begin
+          opened += due_at(m, j) < landed_time;
+          accept_next[m] |= due_at(m, j) == landed_time;
+        end
+        ambiguous += accept_next[m];
+        written[m][0] = 32'(first_reference[m] + opened * P_TRS_DISABLE);
+        written[m][1] = ssb_written[m];
+        next_due = due_at(m, opened + 1);
+        note($sformatf("tracking clears: beam %0d cleared at cycle %0d (aimed at %0d) of period %0d after %0d windows; the next was due at %0d",
+                       m, landed_cycle, cycle_of[m], landed_time, opened, due_at(m, opened)));
+      end
+      last_due = next_due > last_due ? next_due : last_due;
+    end
+    note($sformatf("tracking clears: %0d of %0d landed in cycles 0 to %0d of their period, %0d in a cycle below the beam's number, %0d in a period with a window due",
+                   landed_first - first_before, beams, FIRST_CYCLES - 1, landed_before_turn - turn_before,
+                   ambiguous + HOST_WRITE_BEAMS));
+    note($sformatf("host writes: %0d of %0d R_TRS writes reached the scheduler in the period of their clear", same_period,
+                   HOST_WRITE_BEAMS));
+
+    wait_core(last_due + 20);
+    for (int m = 0; m < beams; m++) begin
+      for (int r = 0; r < 2; r++) begin
+        read_reg(BEAM_CFG_BASE + 64 * m + 4 + 4 * r, data);
+        expected = written[m][r];
+        if (r == 0 && !host_beam[m] && accept_next[m] && data == 32'(expected + P_TRS_DISABLE)) begin
+          expected = data;
+        end
+        expect_equal(host_beam[m] ? CLEAR_REWRITE : CLEAR_TRACKING,
+                     $sformatf("tracking clears: %s of beam %0d", r == 0 ? "R_TRS" : "R_SSB", m), expected, data);
+      end
+    end
+    read_reg(REG_SCHED_COUNTS, data);
+    expect_equal(CLEAR_COUNTS, "tracking clears: SCHED_COUNTS once every window was due", counts_before, data);
+    note($sformatf("tracking clears: SCHED_COUNTS %0d skipped, %0d refused, from %0d and %0d before the clears",
+                   data[31:16], data[15:0], counts_before[31:16], counts_before[15:0]));
+  endtask
+
+  task automatic run_disable();
+    power_on();
+    sync_lanes();
+    draw = new(2812);
+    beams = corr_lanes < 16 ? corr_lanes : 16;
+    write_trs_offsets(MINIMAL_OFFSETS);
+    write_reg(REG_LEAD, DISABLE_LEAD);
+    write_reg(REG_P_TRS, P_TRS_DISABLE);
+    write_reg(REG_P_SSB, P_SSB_DISABLE);
+    write_reg(REG_LOCK_MIN, 32'hFFFF);
+    measure_write_latency();
+    for (int m = 0; m < beams; m++) begin
+      beam_signal b;
+      b = stim.add_beam(m);
+      write_trs_replica(b);
+    end
+    disable_idle_round();
+    disable_lead_round();
+    disable_tracking_round();
+    note($sformatf("%0d clears, %0d in cycles 0 to %0d of their period, %0d in a cycle below the beam's number; write latency %0d, %0d and %0d cycles",
+                   clears, landed_first, FIRST_CYCLES - 1, landed_before_turn, write_latency[0], write_latency[1],
+                   write_latency[2]));
+  endtask
+
   // WATCHDOG
   initial begin
     #(2000.0 * 1000.0);
@@ -902,6 +1461,7 @@ module repairs_beam_tb;
       "dll": run_dll();
       "reenable": run_reenable();
       "lead": run_lead();
+      "disable": run_disable();
       default: fail(BENCH, $sformatf("unknown test %s", test_name));
     endcase
     if (ahb.protocol_errors != 0) begin
