@@ -477,10 +477,11 @@ gates-bench-fails:
 
 # BEAM REPAIRS BENCH
 # The code loop's sign for a signal one sample early and one late, beams enabled again before their cut bursts would
-# have ended, and the first segment of bursts opened fewer than three periods before their first sample. The bad
-# inputs bring back the early-minus-late DLL error, let a lane run on with a burst whose beam was disabled, and give
-# lanes 0 to 7 the broadcast samples without the three periods of delay that the TRS taps need; each run must fail
-# on its own item.
+# have ended, the first segment of bursts opened fewer than three periods before their first sample, and BEAM_EN
+# clears after which no window may open or be skipped. The bad inputs bring back the early-minus-late DLL error, let
+# a lane run on with a burst whose beam was disabled, give lanes 0 to 7 the broadcast samples without the three
+# periods of delay that the TRS taps need, and clear the timing correction with the register bit while the window
+# checks follow the period copy; each run must fail on its own item.
 .PHONY: repairs_beam repairs_beam-fails
 BEAM_REPAIRS_FILES = -nospecify -v $(CLOCK_GATE_MODEL) $(RTL_FILES) tb/model/ranging_model_pkg.sv tb/ranging_tb_pkg.sv \
   tb/lane_source.sv tb/ahb_master.sv tests/repairs_beam_tb.sv
@@ -489,6 +490,7 @@ repairs_beam:
 	@$(call unit_bench,beam/dll,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=dll,BEAM REPAIRS)
 	@$(call unit_bench,beam/reenable,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=reenable,BEAM REPAIRS)
 	@$(call unit_bench,beam/lead,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=lead,BEAM REPAIRS)
+	@$(call unit_bench,beam/disable,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=disable,BEAM REPAIRS)
 
 repairs_beam-fails:
 	@$(call unit_bench_fails,beam/dll,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=dll,BEAM REPAIRS,rtl/loop_update.sv,tests/cases/dll_early_minus_late.patch)
@@ -500,6 +502,9 @@ repairs_beam-fails:
 	@$(call unit_bench_fails,beam/lead,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=lead,BEAM REPAIRS,rtl/corr_array.sv,tests/cases/trs_samples_undelayed.patch)
 	grep '^FAIL: [0-9]' $(CHECKS)/beam/lead/bad/run.log
 	grep -q '^FAIL: [0-9]* first-segment taps at a small LEAD' $(CHECKS)/beam/lead/bad/run.log
+	@$(call unit_bench_fails,beam/disable,repairs_beam_tb,$(BEAM_REPAIRS_FILES) +test=disable,BEAM REPAIRS,rtl/burst_sched.sv,tests/cases/correction_cleared_before_period.patch)
+	grep '^FAIL: [0-9]' $(CHECKS)/beam/disable/bad/run.log
+	grep -q '^FAIL: [0-9]* R_TRS values moved after a BEAM_EN clear with no window due' $(CHECKS)/beam/disable/bad/run.log
 
 # LANE REPAIRS BENCH
 # A lane clock stopped for 1 to 9 sample periods at several phases and twelve times for one, where the stopped lane
