@@ -1311,7 +1311,7 @@ module repairs_beam_tb;
     for (int m = 0; m < beams; m++) begin
       if (host_beam[m]) begin
         at[m] = due_at(m, host_window[m]);
-        cycle_of[m] = 0;
+        cycle_of[m] = 2;
       end
     end
     for (int m = 0; m < beams; m++) begin
