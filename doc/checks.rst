@@ -32,7 +32,9 @@ target                           bad inputs of the twin
 ``repairs_beam``                 early-minus-late DLL error (``dll_early_minus_late.patch``), a
                                  lane that runs on with a cut burst (``cut_burst_runs_on.patch``),
                                  lanes 0 to 7 without the TRS sample delay
-                                 (``trs_samples_undelayed.patch``)
+                                 (``trs_samples_undelayed.patch``), the timing correction cleared
+                                 before the period copy of BEAM_EN
+                                 (``correction_cleared_before_period.patch``)
 ``repairs_lane``                 no stop detection (``lane_stop_not_detected.patch``), a
                                  contradicting sync sample ignored
                                  (``sync_contradiction_ignored.patch``), read sides released with
@@ -92,9 +94,54 @@ functions.
   controls, each from a core reset. After the first segment closes, all 256
   taps must equal the specification's sums of the samples sent, derotated by
   each beam's THETA0.
+* ``+test=disable`` runs 16 coasting beams (LEAD 40, the smallest TRS offsets,
+  ``P_TRS = TRS_OFFSET_3 + 4459``, LOCK_MIN 0xFFFF). The update of each beam's
+  first burst gives it a timing correction of 1,200 to 2,000 samples from the
+  TAU0 that the host wrote, and the BEAM_EN bits are then cleared one write at
+  a time. The testbench probes the core time and the BEAM_EN bits, so each
+  write is aimed at a chosen cycle of a chosen period. In the first round no
+  window is due at any clear. In the second the even beams are cleared within
+  LEAD before R_TRS and the odd beams, with SSB_EN set, within LEAD before
+  R_SSB. In the third the beams track and each is cleared once at a random
+  time, four of them in a period in which both their TRS and their SSB windows
+  fall due, followed at once by host writes of R_TRS and R_SSB. After every
+  clear R_TRS must hold the reference of the next window due, R_SSB must keep
+  its value or the value written, and SCHED_COUNTS must not rise. The bad input
+  clears the timing correction with the register bit while the window checks
+  still follow the period copy, which is release 2.1's behaviour.
 
 Each bad input must also fail on its own item, which the twin target reads from
 the run's count line.
+
+On the RTL of commit ``34f65d8`` the disable run passed with 264 checks in 4.4
+to 4.7 s (4 threads, compilation included). ``make repairs_beam`` took 10 to
+14 s for its four runs and ``make repairs_beam-fails`` 12 to 15 s, over two
+runs of each. A write reaches the core only in every third ``clk_core`` cycle,
+because ``hclk`` is three cycles long, so a clear aimed at cycle 0 lands in
+cycle 0, 1 or 2. Of the 48 clears, 28 landed in cycles 0 to 3 of their period.
+The write of R_TRS after a clear reached the scheduler 21 cycles after it, in
+the next period in all four cases, so the testbench's AHB master cannot put the
+clear and a reference write into one period. The run therefore does not show a
+reference write overwritten in the period of its clear. On release 2.1, three
+of those four clears (cycles 3 and 4) made the scheduler skip a TRS and an SSB
+window each, which only SCHED_COUNTS shows. On release 2.1's RTL the run
+failed in 5.8 s with these counts, and the bad input with the same ones:
+
+=====  ==================================================================
+count  item
+=====  ==================================================================
+8      R_TRS values moved after a BEAM_EN clear with no window due
+5      R_TRS values moved after a BEAM_EN clear within LEAD before R_TRS
+4      R_SSB values moved after a BEAM_EN clear within LEAD before R_SSB
+2      SCHED_COUNTS reads that rose after BEAM_EN clears
+1      references after a BEAM_EN clear while tracking that differ from the
+       windows due before it
+=====  ==================================================================
+
+In the bad input's run a clear moved a reference only when it landed in cycle 2
+or later of its period and no later than the cycle of the beam's own number,
+which is about the beam's turn in the scan. None of the clears in cycles 0 and 1
+moved one, so the counts depend on the cycles aimed at.
 
 The lane repairs bench (``tests/repairs_lane_tb.sv``) runs the whole receiver
 with the testbench's lane sources and AHB master, and logs every period's
