@@ -92,6 +92,13 @@ r21      ``1c31b75``                  detailed route    +14.0       0          +
 r21      ``1c31b75``                  ECO               +13.8       0          +13.4     none      0         142,885       42,431 in use, 57%
 r21a     ``1c31b75`` clean clone      sign-off, stopped n/a         n/a        n/a       n/a       n/a       142,885       42,431 in use, 57%
 r21      ``de9c9c8`` clean clone      sign-off, record  +25.9       0          +11.4     none      0 judged  142,885       42,431 in use, 57%
+r22      ``3fc9490``                  synthesis         not timed   not timed  n/a       n/a       n/a       115,244       20,078 cells
+r22      ``3fc9490``                  placement         +18.5       0          -5.5      n/a       n/a       not counted   40,864 in use, 55%
+r22      ``3fc9490``                  clock trees       +13.7       0          +10.0     n/a       n/a       not counted   41,735 in use, 56%
+r22      ``3fc9490``                  global route      +13.2       0          +10.1     none hard n/a       not counted   42,107 in use, 56%
+r22      ``3fc9490``                  detailed route    +13.3       0          -0.4      none      0         not counted   42,107 in use, 56%
+r22      ``3fc9490``                  ECO               +13.4       0          +11.1     none      0         143,310       42,475 in use, 57%
+r22      ``3fc9490`` clean clone      sign-off, record  +19.1       0          +9.2      none      0 judged  143,310       42,475 in use, 57%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -124,3 +131,6 @@ Records:
   control mutants of the locked bench (12 of 20, bar 14), and release 1.1 rebuilt unchanged in a clean clone.
 * :doc:`r21_repairs`: release 2.1, five functional repairs of release 2.0 on a new layout in its place, the first
   whole run stopped on two unlisted crossings (r21a), and the recorded whole run that gave SIGNOFF PASS (r21).
+* :doc:`r22_disable`: one view of each beam's enable within a sample period, on a new layout in release 2.1's
+  place, and its recorded whole run, which failed only on the static VSS drop (2.51% against 2.5%) in the
+  channel between burst buffers 6 and 7.
