@@ -438,12 +438,19 @@ fails.
 Sign-off state
 --------------
 
-The RTL in ``rtl/`` is that of release 2.1. It is release 2.0's RTL with five
-functional repairs: the DLL error's sign, the cut of a disabled beam's burst,
-a stopped lane clock, the lane FIFO reset, and TRS bursts opened at a small
-LEAD. ``make gds`` and ``make handoff`` build it with the ordinary flow, on
-release 2.0's outline, pins and macro placement. Its whole sign-off run from a
-clean checkout (r21) gave SIGNOFF PASS, and the project's checks passed on its
+The RTL in ``rtl/`` is that of commit ``3fc9490``: release 2.1's RTL with one
+more functional mend, by which a beam is disabled at once by the write that
+clears its BEAM_EN bit. ``make gds`` and ``make handoff`` build it with the
+ordinary flow on release 2.1's outline, pins and macro placement, and its LEF
+view equals release 2.1's (``make lef-compare`` against release 2.0's LEF). Its
+whole run from a clean checkout (r22) failed on one item, the static ``VSS``
+drop of 2.51% against 2.5%, so it is not signed off and is not a hand-off.
+
+Release 2.1, commit ``de9c9c8``, is release 2.0's RTL with five functional
+repairs: the DLL error's sign, the cut of a disabled beam's burst, a stopped
+lane clock, the lane FIFO reset, and TRS bursts opened at a small LEAD. The
+figures in these notes are release 2.1's. Its whole sign-off run from a clean
+checkout (r21) gave SIGNOFF PASS, and the project's checks passed on its
 layout. It has had no release run. At the release bars the locked testbench
 alone catches 25 of 30 mutants and 13 of 20 control mutants, against 26 and 14,
 so release 2.1 is signed off without the release bars only. Its layout, timing,
@@ -463,7 +470,7 @@ of release 1.0 and 2.0. In r15 the worst slew at SS is 0.319 ns against
 
 Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
 1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
-from their own commits, since the make targets now build release 2.1. The
+from their own commits, since the make targets now build ``3fc9490``. The
 limits of release 1.1 are listed in the README under "Open items".
 
 What must not change
