@@ -368,15 +368,18 @@ is still updated. Nothing of periods from ``T_cut`` on reaches the beam,
 however soon the bit is set again. The taps keep what was added until the first
 segment of the beam's next burst writes them.
 
-An update of a burst that ended before ``T_cut`` writes the loop state and
-sends its record whether or not the beam is still disabled. It is dropped, with
-no write, no timing correction and no record, if the host writes any word of the
+An update of a burst that ended before ``T_cut`` writes the loop state and sends
+its record whether or not the beam is still disabled. It is dropped, with no
+write, no timing correction and no record, if the host writes any word of the
 beam's loop state before the update is written, so it never overwrites what the
 host wrote. The update is written within 6 sample periods plus 2,000 cycles
 after its last segment closed. A host that wants it waits that long after the
-clear before writing the loop state. An update of a beam that was disabled at
-any time after its burst's first segment gives no timing correction, since the
-correction restarts from 0 at the enable.
+clear before writing the loop state. The records of that burst also reach the
+loop processor within this time, and those that arrive after a host write of the
+loop state are derotated with the words written, so the beam state and prompt
+copies of the burst are as correlated only if the host waits as well. An update
+of a beam that was disabled at any time after its burst's first segment gives no
+timing correction, since the correction restarts from 0 at the enable.
 
 A window may open as soon as the period after the bit is set again. Its burst
 is not ended by the earlier clear, since its samples start in or after the

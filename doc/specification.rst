@@ -536,6 +536,7 @@ is accumulated, the new word is also copied into ``P1_a``.
 
 Every TRS record is added, whatever the BEAM_EN bits are when it arrives,
 because the lane ends a cut burst at the period of the cut.
+It is derotated with the loop-state words that its beam holds when it arrives.
 
 Job results
 ~~~~~~~~~~~
