@@ -214,9 +214,25 @@ foreach port {clk_core hclk rx0_clk rx1_clk} {
     lappend skip_nets [[[$block findBTerm $port] getNet] getName] [[port_net $port] getName]
 }
 set_cts_config -skip_nets $skip_nets
+
+# The tree builder moves each clock gate to the centre of the registers behind it. The flops of a loop-state word
+# spread over about 100 um on both sides of burst buffer 7, so that centre lay over the macro, and the legalizer put
+# the gates and their root buffers into the channel between burst buffers 6 and 7, whose rails reach the grid
+# through one VSS strap (2.51% VSS drop and 345 ps of clk_core insertion, r22). The gates other than the SRAM gates
+# are therefore held where placement put them, beside their enable logic, while the trees are built.
+set held_gates {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend held_gates $inst
+    }
+}
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx12f_ASAP7_75t_SL -buf_list $clock_buffers \
     -max_skew 50 -max_slew 50
 report_cts -out_file $::env(FLOW_OUTPUT)_cts.txt
+foreach inst $held_gates {
+    $inst setPlacementStatus PLACED
+}
 
 # SRAMS ON THE TREE
 # Each SRAM clock gate joins the tree beside its macro's clock pin, driven from the parent of the leaf nearest to the
@@ -329,10 +345,9 @@ dict for {gate_name hook} $macro_gates {
 
 # CLOCK CELLS OUT OF THE CHANNEL MOUTHS
 # The rails in a channel between two macros reach the grid only through the stacks of the one or two M9 straps that
-# cross it. The tree builder moves each loop-state gate to the centre of its word's flops, which for all 160 words is
-# the mouth of the channel between burst buffers 6 and 7; with the leaf buffers that drive them, the VSS drop there
-# was 3.53% (r18). Each gate and clock buffer within 15 um of a channel's mouth moves out past it, except the SRAM
-# gates and the buffers whose loads all lie in the channel.
+# cross it. Clock gates and buffers that the tree puts within 15 um of a channel's mouth drew the VSS drop at the
+# mouth of the channel between burst buffers 6 and 7 to 3.53% (r18). Each of them moves out past the mouth, except
+# the SRAM gates and the buffers whose loads all lie in the channel.
 set macro_boxes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
