@@ -441,10 +441,12 @@ Sign-off state
 The RTL in ``rtl/`` is that of commit ``3fc9490``: release 2.1's RTL with one
 more functional mend, by which a beam is disabled at once by the write that
 clears its BEAM_EN bit. ``make gds`` and ``make handoff`` build it with the
-ordinary flow on release 2.1's outline, pins and macro placement, and its LEF
-view equals release 2.1's (``make lef-compare`` against release 2.0's LEF). Its
-whole run from a clean checkout (r22) failed on one item, the static ``VSS``
-drop of 2.51% against 2.5%, so it is not signed off and is not a hand-off.
+ordinary flow on release 2.1's outline, pins and macro placement, with the clock
+gates held where placement put them while the trees are built. The whole run of
+this layout from a clean checkout (r23) passed every item but one, a pending row
+left from the previous layout's ``VSS`` drop, under which nothing failed. The row
+is removed, and no whole run has been made since, so this layout is not signed
+off and is not a hand-off.
 
 Release 2.1, commit ``de9c9c8``, is release 2.0's RTL with five functional
 repairs: the DLL error's sign, the cut of a disabled beam's burst, a stopped
@@ -470,8 +472,8 @@ of release 1.0 and 2.0. In r15 the worst slew at SS is 0.319 ns against
 
 Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
 1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
-from their own commits, since the make targets now build ``3fc9490``. The
-limits of release 1.1 are listed in the README under "Open items".
+from their own commits, since the make targets now build the RTL of ``3fc9490``.
+The limits of release 1.1 are listed in the README under "Open items".
 
 What must not change
 --------------------

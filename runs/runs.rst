@@ -99,6 +99,11 @@ r22      ``3fc9490``                  global route      +13.2       0          +
 r22      ``3fc9490``                  detailed route    +13.3       0          -0.4      none      0         not counted   42,107 in use, 56%
 r22      ``3fc9490``                  ECO               +13.4       0          +11.1     none      0         143,310       42,475 in use, 57%
 r22      ``3fc9490`` clean clone      sign-off, record  +19.1       0          +9.2      none      0 judged  143,310       42,475 in use, 57%
+r23      ``531a508``                  clock trees       +2.9        0          +9.9      n/a       n/a       not counted   41,984 in use, 56%
+r23      ``531a508``                  global route      +5.4        0          +10.2     none hard n/a       not counted   42,439 in use, 57%
+r23      ``531a508``                  detailed route    +4.7        0          +3.8      none      0         not counted   42,439 in use, 57%
+r23      ``531a508``                  ECO               +19.3       0          +14.4     none      0         148,764       42,969 in use, 57%
+r23      ``531a508`` clean clone      sign-off, record  +22.5       0          +13.3     none      0 judged  148,764       42,969 in use, 57%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -134,3 +139,6 @@ Records:
 * :doc:`r22_disable`: one view of each beam's enable within a sample period, on a new layout in release 2.1's
   place, and its recorded whole run, which failed only on the static VSS drop (2.51% against 2.5%) in the
   channel between burst buffers 6 and 7.
+* :doc:`r23_gates`: the clock gates held where placement put them while the trees are built, which takes the
+  loop-state gates out of the channel between burst buffers 6 and 7 (VSS drop 1.21%, ``clk_core`` 333.1 ps), and
+  its recorded whole run, whose only failed item was r22's pending row, still listed at its commit.
