@@ -442,11 +442,12 @@ The RTL in ``rtl/`` is that of commit ``3fc9490``: release 2.1's RTL with one
 more functional mend, by which a beam is disabled at once by the write that
 clears its BEAM_EN bit. ``make gds`` and ``make handoff`` build it with the
 ordinary flow on release 2.1's outline, pins and macro placement, with the clock
-gates held where placement put them while the trees are built. The whole run of
-this layout from a clean checkout (r23) passed every item but one, a pending row
-left from the previous layout's ``VSS`` drop, under which nothing failed. The row
-is removed, and no whole run has been made since, so this layout is not signed
-off and is not a hand-off.
+gates held where placement put them while the trees are built, and its LEF view
+equals release 2.1's (``make lef-compare`` against release 2.0's LEF, r23). The
+whole run of this layout from a clean checkout (r23) passed every item but one,
+a pending row left from the previous layout's ``VSS`` drop, under which nothing
+failed. The row is removed, and no whole run has been made since, so this layout
+is not signed off and is not a hand-off.
 
 Release 2.1, commit ``de9c9c8``, is release 2.0's RTL with five functional
 repairs: the DLL error's sign, the cut of a disabled beam's burst, a stopped

@@ -125,10 +125,27 @@ The worst setup path is now in the CORDIC of the loop processor, from ``u_cordic
 (``BUF`` and ``HB`` cells), of which 350 are clock buffers, and 5,104 more cells under the names of the timing,
 hold and slew repairs. The area in use at the ECO stage is 42,969 µm² against r22's 42,475 µm².
 
-IRRUN
+The IR check alone on ``64e7126``
+--------------------------------
+
+``signoff run signoff/ranging_rx.toml --only ir -j 3`` in a clean clone of ``64e7126``, on a copy of r23's
+build, took 31 minutes, with its own workload activity and power::
+
+    PASS  ir           2 of 2 items passed, 1842 s
+    SIGNOFF PARTIAL ranging_rx (not signed off): 1 passed; not run: lock, design, bench, ...
+
+So the ``ir`` check passes with the row removed. A partial run signs nothing off.
+
+The hand-off views
+------------------
+
+``make handoff THREADS=4`` in the clean clone of ``531a508`` wrote the views of r23's layout in 31 minutes and
+passed ``handoff-sdc`` for both modes, and ``make lef-compare`` against release 2.0's LEF (clean clone of
+``fcd75ef``) found the size and all 207 signal pins equal. Its bad input, one moved pin, failed (``lef-compare-fails``).
 
 Not run
 -------
 
-No whole run of ``64e7126`` and no run with the release bars. DRC ran on the default draw of windows only.
-``make handoff`` and ``make lef-compare`` were not run on this layout. CI itself has not run on ``531a508``.
+No whole run of ``64e7126`` and no run with the release bars. DRC ran on the default draw of windows only. CI
+itself has not run on ``531a508`` or ``64e7126``, and ``.ci/run`` was not run locally on them; the flow that CI
+runs ends at global placement, which these commits do not change.
