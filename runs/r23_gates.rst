@@ -141,7 +141,8 @@ The hand-off views
 
 ``make handoff THREADS=4`` in the clean clone of ``531a508`` wrote the views of r23's layout in 31 minutes and
 passed ``handoff-sdc`` for both modes, and ``make lef-compare`` against release 2.0's LEF (clean clone of
-``fcd75ef``) found the size and all 207 signal pins equal. Its bad input, one moved pin, failed (``lef-compare-fails``).
+``fcd75ef``) found the size and all 207 signal pins equal. Its bad input, one moved pin, failed
+(``lef-compare-fails``).
 
 Not run
 -------
