@@ -148,5 +148,5 @@ Not run
 -------
 
 No whole run of ``64e7126`` and no run with the release bars. DRC ran on the default draw of windows only. CI
-itself has not run on ``531a508`` or ``64e7126``, and ``.ci/run`` was not run locally on them; the flow that CI
-runs ends at global placement, which these commits do not change.
+itself has not run on these commits. A local ``.ci/run`` in a clean clone of ``74fa94e`` (the records on
+``64e7126``), with an empty HOME, passed (``2 passed, 0 failed``) in 34 minutes.
