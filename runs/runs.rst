@@ -105,6 +105,7 @@ r23      ``531a508``                  detailed route    +4.7        0          +
 r23      ``531a508``                  ECO               +19.3       0          +14.4     none      0         148,764       42,969 in use, 57%
 r23      ``531a508`` clean clone      sign-off, record  +22.5       0          +13.3     none      0 judged  148,764       42,969 in use, 57%
 r23b     ``64e7126`` clean clone      sign-off, ir only not timed   not timed  n/a       n/a       n/a       148,764       42,969 in use, 57%
+r24      ``db2408d`` clean clone      sign-off, record  +22.5       0          +13.3     none      0 judged  148,764       42,969 in use, 57%
 ======== ============================ ================= =========== ========== ========= ========= ========= ============= =========================
 
 Records:
@@ -144,3 +145,5 @@ Records:
   loop-state gates out of the channel between burst buffers 6 and 7 (VSS drop 1.21%, ``clk_core`` 333.1 ps), and
   its recorded whole run, whose only failed item was r22's pending row, still listed at its commit, and the ``ir``
   check alone once the row was removed (r23b).
+* :doc:`r24_release22`: release 2.2, the whole run of ``db2408d`` from a clean checkout on r23's layout, which gave
+  SIGNOFF PASS (27 passed) with every project step passed.
