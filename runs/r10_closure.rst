@@ -179,7 +179,7 @@ verdict::
 
 Every check but one passed, among them drc, lvs, routing (0 violations, 0 of 170,223 nets open), slack in both
 modes at SS, TT and FF, clocks, sdc, crossings, gatesim, equiv, rtl, power and IR. The recorded figures are in
-``runs/signoff.csv``, as the command wrote them. The run found no ``../shared`` lock to compare, as in CI.
+``runs/signoff.csv``, as the command wrote them. The clone had no locked files beside it to compare, as in CI.
 
 =========================== =========================== ==========================
 item                        r06 or r08                  r11
