@@ -6,8 +6,8 @@ I/Q at 61.44 Msps from the RF transceiver, tracks up to 16 gNB beams by their SS
 and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
-valid/ready stream. The core runs at 1228.8 MHz. Release 2.1 has 17 SRAM macros
-and 115,734 standard cells at synthesis, 142,885 after routing (r21), and it is
+valid/ready stream. The core runs at 1228.8 MHz. Release 2.2 has 17 SRAM macros
+and 115,244 standard cells at synthesis, 148,764 after routing (r24), and it is
 delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
@@ -190,11 +190,11 @@ Lane capture margins
 --------------------
 
 The table gives the slack of each capture flop at the lane pins, on the routed
-layout of release 2.1 (r21) with extracted wires, the constraints' 5% derates,
+layout of release 2.2 (r24) with extracted wires, the constraints' 5% derates,
 and 85 ps of setup and 8 ps of hold uncertainty. The lane budgets are the
 specification's: data and frame valid 300 ps either side of every clock edge at
-the pins. Every margin is positive. The smallest are 227.22 ps of setup (rx0,
-falling edge, FF) and 167.26 ps of hold (rx1, falling edge, SS).
+the pins. Every margin is positive. The smallest are 222.42 ps of setup (rx0,
+falling edge, FF) and 178.34 ps of hold (rx1, falling edge, SS).
 
 ``make lane-margins`` rebuilds it from the routed design
 (``build/ranging_rx/final.def`` unless ``ROUTED_DEF`` names another), into
@@ -205,22 +205,22 @@ window before each edge, and every lane 0 setup item then fails.
 ===== ====== ======= =========== ========== =========== ==========
 lane  edge   flop    setup SS    hold SS    setup FF    hold FF
 ===== ====== ======= =========== ========== =========== ==========
-rx0   rise   data0     255.98 ps  181.98 ps   240.26 ps  232.69 ps
-rx0   rise   data1     255.58 ps  182.35 ps   240.01 ps  232.96 ps
-rx0   rise   data2     255.56 ps  182.24 ps   240.18 ps  232.64 ps
-rx0   rise   frame     256.08 ps  181.81 ps   240.41 ps  232.42 ps
-rx0   fall   data0     237.34 ps  167.95 ps   227.40 ps  228.94 ps
-rx0   fall   data1     237.03 ps  168.27 ps   227.23 ps  229.10 ps
-rx0   fall   data2     236.90 ps  168.34 ps   227.22 ps  229.03 ps
-rx0   fall   frame     245.44 ps  167.82 ps   230.48 ps  228.99 ps
-rx1   rise   data0     256.54 ps  181.44 ps   240.57 ps  232.35 ps
-rx1   rise   data1     256.20 ps  181.74 ps   240.39 ps  232.53 ps
-rx1   rise   data2     256.09 ps  181.72 ps   240.46 ps  232.31 ps
-rx1   rise   frame     256.61 ps  181.27 ps   240.72 ps  232.04 ps
-rx1   fall   data0     237.76 ps  167.44 ps   227.64 ps  228.66 ps
-rx1   fall   data1     237.49 ps  167.72 ps   227.50 ps  228.79 ps
-rx1   fall   data2     237.42 ps  167.70 ps   227.58 ps  228.59 ps
-rx1   fall   frame     245.88 ps  167.26 ps   230.78 ps  228.62 ps
+rx0   rise   data0     242.20 ps  194.29 ps   235.63 ps  236.64 ps
+rx0   rise   data1     241.52 ps  194.82 ps   235.36 ps  236.89 ps
+rx0   rise   data2     241.50 ps  194.77 ps   235.39 ps  236.77 ps
+rx0   rise   frame     241.53 ps  194.72 ps   235.47 ps  236.68 ps
+rx0   fall   data0     223.19 ps  179.66 ps   222.70 ps  232.81 ps
+rx0   fall   data1     222.62 ps  180.27 ps   222.42 ps  233.08 ps
+rx0   fall   data2     222.62 ps  180.23 ps   222.45 ps  232.98 ps
+rx0   fall   frame     230.66 ps  180.23 ps   225.52 ps  233.10 ps
+rx1   rise   data0     243.77 ps  192.88 ps   236.32 ps  236.13 ps
+rx1   rise   data1     243.43 ps  193.15 ps   236.18 ps  236.26 ps
+rx1   rise   data2     242.81 ps  193.49 ps   236.00 ps  236.25 ps
+rx1   rise   frame     243.92 ps  192.62 ps   236.56 ps  235.71 ps
+rx1   fall   data0     225.05 ps  178.58 ps   223.46 ps  232.39 ps
+rx1   fall   data1     224.75 ps  178.92 ps   223.29 ps  232.55 ps
+rx1   fall   data2     224.29 ps  179.33 ps   223.17 ps  232.55 ps
+rx1   fall   frame     233.25 ps  178.34 ps   226.67 ps  232.26 ps
 ===== ====== ======= =========== ========== =========== ==========
 
 Port budgets
@@ -274,8 +274,8 @@ modes.
 
 In ``func``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_clk`` are held at 0
 and have no budget. The chip's side of each path must fit within the delays
-above. The block's clock insertion at its registers at SS is 260.0 to 313.7 ps on
-``clk_core`` (r21, ``make clock-tree``). On ``hclk`` it was 170.3 to 184.0 ps on
+above. The block's clock insertion at its registers at SS is 272.5 to 333.1 ps on
+``clk_core`` (r24, ``make clock-tree``). On ``hclk`` it was 170.3 to 184.0 ps on
 release 2.0's layout (r19, derates off), and it was not measured again.
 
 Scan and tester timing
@@ -288,12 +288,13 @@ are bypassed, so every domain is out of reset. With ``scan_en`` also high the
 chains shift and every clock gate is open. Shift is timed at 100 MHz. Capture is
 not a timed mode. The reset synchronizer flops are not on any chain.
 
-Chain 1 holds the 86 ``hclk`` flops. Chains 0, 2 to 7, 9 and 11 to 15 hold the
-``clk_core`` flops, 2,943 in chain 0 and 2,953 in each of the others. Chain 8
-holds the 551 flops of ``rx1_clk`` and chain 10 the 551 of ``rx0_clk``. The
-chains of ``clk_core`` and of the lane clocks invert their data and the ``hclk``
-chain does not (r21's layout, chain list checked against the routed netlist by
-``make scan-shift``, which shifts all 16 in 3,209 cycles).
+Chain 4 holds the 86 ``hclk`` flops. Chains 0 to 3, 5 to 8 and 11 to 15 hold the
+``clk_core`` flops, 2,947 in chain 0 and 2,954 in each of the others. Chain 9
+holds the 551 flops of ``rx0_clk`` and chain 10 the 551 of ``rx1_clk``. Chain 0
+and the lane chains invert their data, and the other chains do not (r24's
+layout, chain list checked against the routed netlist by ``make scan-shift``,
+which shifts all 16 in 3,210 cycles). The chains are stitched by placement, so
+their order and lengths can change with each layout.
 
 The shift constraints assume this of the tester:
 
@@ -347,12 +348,13 @@ active, and the chip must budget its grid for the rest.
 =================================== ================================================== ======
 figure                              value                                              run
 =================================== ================================================== ======
+power at TT, under the workload     104.29 mW, release 2.2                             r24
 power at TT, under the workload     104.46 mW, release 2.1                             r21
 power at TT, under the workload     103.14 mW, release 2.0                             r20
 power at TT, under the workload     193.16 mW, releases 1.0 and 1.1                    r11
 SRAM power, stated, always active   53.5 mW (8 × 4 mW, 7 × 2.5 mW, 2 × 2 mW)           n/a
-static IR drop, VDD and VSS         1.646% (11.5 mV), 1.366% (9.57 mV), limit 2.5%     r21
-SLVT share of standard cells        8.1% of 142,885, limit 32%                         r21
+static IR drop, VDD and VSS         1.057% (7.40 mV), 1.213% (8.49 mV), limit 2.5%     r24
+SLVT share of standard cells        8.7% of 148,764, limit 32%                         r24
 =================================== ================================================== ======
 
 The workload is the testbench's sustained peak (``+test=workload``) with
@@ -360,14 +362,14 @@ The workload is the testbench's sustained peak (``+test=workload``) with
 period, with comb phases 0 to 3, while a PSS search and a beam job run through
 the last TRS symbol. The lane clocks are 12 ppm off nominal and the stream sink
 is ready 70% of the time. The power and IR figures come from the sign-off
-command's power and IR checks in release 2.1's whole run (r21), which feed each
-rail at its 42 M9 straps as ideal supplies. Of the 104.46 mW, the macros take
-58.20 mW, flops 25.07 mW, the clock tree 15.64 mW, logic 5.54 mW and leakage
-2.44 mW. The worst drops are at clock buffers: on ``VDD`` at (117.6, 202.8) µm,
-among the burst buffers, and on ``VSS`` at (279.9, 137.7) µm, in the east
-region. The SRAM and register file views are
-typical-only, so the power and IR figures are estimates. LVT cells are not
-limited. Release 1.1 drew 193.16 mW with drops of 1.774% and 1.894% (r11).
+command's power and IR checks in release 2.2's whole run (r24), which feed each
+rail at its 42 M9 straps as ideal supplies. Of the 104.29 mW, the macros take
+58.19 mW, flops 25.11 mW, the clock tree 15.39 mW, logic 5.61 mW and leakage
+2.47 mW (r23, the same layout and the same total). The worst drop on ``VDD`` is
+at (117.2, 162.8) µm, at a cell beside burst buffer 2, and on ``VSS`` at
+(269.7, 180.9) µm, at a clock buffer in the channel between burst buffers 6
+and 7. The SRAM and register file views are typical-only, so the power and IR
+figures are estimates. LVT cells are not limited. Release 1.1 drew 193.16 mW with drops of 1.774% and 1.894% (r11).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -377,7 +379,7 @@ time, and the clock pins of the SRAMs while they are not enabled (specification,
 section "Power"). The gates are inside the block and change nothing at its pins.
 
 * ``clk_core`` still enters at one pin and loads one buffer. Its insertion to the
-  registers stays within 350 ps (313.7 ps at SS, r21).
+  registers stays within 350 ps (333.1 ps at SS, r24).
 * In ``shift`` (``scan_en`` high) every gate is open, so every flop shifts as
   before. In capture the gates follow their functional enables, so a pattern
   generator must model the gates, which are ``ICGx8DC_ASAP7_75t_SL`` cells with
@@ -388,7 +390,7 @@ section "Power"). The gates are inside the block and change nothing at its pins.
   half of release 1.1's power under the workload, and less while beams are idle.
 * The pins, the LEF view, the port budgets and the supply pins are those of
   release 1.1. The clock insertion at the registers is not, so the chip's tree
-  must be balanced again to the mean insertion that release 2.1's Liberty views
+  must be balanced again to the mean insertion that release 2.2's Liberty views
   give for ``clk_core`` and ``hclk``.
 
 Hand-off views
@@ -426,45 +428,42 @@ that the views give for paths through an SRAM is an estimate. The timing models
 leave out the exceptions that end at a register (``set_max_delay -to`` on the
 clock crossings), as the flow's model writer warns, so paths that cross clock
 domains inside the block are not in them. ASAP7 has one set of extraction
-rules, so the SS and FF SPEF files hold the same parasitics. Release 2.1's
-views were built from the layout of r21, and ``make handoff-sdc`` passed for
-both modes (func: 32 clock, 292 input delay, 396 output delay and 19 case
-analysis items equal; shift: 4, 332, 460 and 6). ``make lef-compare``, given
-release 2.0's LEF view from a clean clone of ``fcd75ef``, found the size and all
-207 signal pins, with their layers and shapes, equal, so release 2.1 drops into
-the place of releases 1.1 and 2.0. With one pin moved it reports ``rx0_clk`` and
-fails.
+rules, so the SS and FF SPEF files hold the same parasitics. Release 2.2's
+views were built from the layout of r23, which r24 built again unchanged, and
+``make handoff-sdc`` passed for both modes (func: 32 clock, 292 input delay, 396
+output delay and 19 case analysis items equal; shift: 4, 332, 460 and 6).
+``make lef-compare``, given release 2.0's LEF view from a clean clone of
+``fcd75ef``, found the size and all 207 signal pins, with their layers and
+shapes, equal, so release 2.2 drops into the place of releases 1.1, 2.0 and
+2.1. With one pin moved it reports ``rx0_clk`` and fails.
 
 Sign-off state
 --------------
 
-The RTL in ``rtl/`` is that of commit ``3fc9490``: release 2.1's RTL with one
-more functional mend, by which a beam is disabled at once by the write that
+Release 2.2, commit ``db2408d``, is the hand-off. Its RTL is release 2.1's with
+one more functional mend, by which a beam is disabled at once by the write that
 clears its BEAM_EN bit. ``make gds`` and ``make handoff`` build it with the
 ordinary flow on release 2.1's outline, pins and macro placement, with the clock
-gates held where placement put them while the trees are built, and its LEF view
-equals release 2.1's (``make lef-compare`` against release 2.0's LEF, r23). The
-whole run of this layout from a clean checkout (r23) passed every item but one,
-a pending row left from the previous layout's ``VSS`` drop, under which nothing
-failed. The row is removed, and no whole run has been made since, so this layout
-is not signed off and is not a hand-off.
+gates held where placement put them while the trees are built. The figures in
+these notes are release 2.2's unless they name another run. Its whole sign-off
+run from a clean checkout (r24) gave SIGNOFF PASS, and the project's checks
+passed on its layout. It has had no release run. At the release bars the locked
+testbench alone catches 25 of 30 mutants and 13 of 20 control mutants, against
+26 and 14, so release 2.2 is signed off without the release bars only.
 
 Release 2.1, commit ``de9c9c8``, is release 2.0's RTL with five functional
 repairs: the DLL error's sign, the cut of a disabled beam's burst, a stopped
-lane clock, the lane FIFO reset, and TRS bursts opened at a small LEAD. The
-figures in these notes are release 2.1's. Its whole sign-off run from a clean
-checkout (r21) gave SIGNOFF PASS, and the project's checks passed on its
-layout. It has had no release run. At the release bars the locked testbench
-alone catches 25 of 30 mutants and 13 of 20 control mutants, against 26 and 14,
-so release 2.1 is signed off without the release bars only. Its layout, timing,
-power and hand-off views do not change when the testbench does.
+lane clock, the lane FIFO reset, and TRS bursts opened at a small LEAD. Its
+whole sign-off run from a clean checkout (r21) gave SIGNOFF PASS, without the
+release bars. The layouts, timing, power and hand-off views of releases 2.1 and
+2.2 do not change when the testbench does.
 
 Release 2.0, commit ``fcd75ef``, is release 1.1's function with the clock gates
 of the power plan. Its release run (r20) failed only on the control mutants at
 the release bar, 12 of 20 caught by the locked testbench alone against 14.
 
-The last hand-off signed off is release 1.1, commit ``612335f``: ECO 1 on
-release 1.0's routed database. Its whole sign-off run from a clean checkout
+The last hand-off signed off with the release bars is release 1.1, commit
+``612335f``: ECO 1 on release 1.0's routed database. Its whole sign-off run from a clean checkout
 (r15, with the release bars) gave SIGNOFF PASS on the ECO's configuration, and
 the ECO's project checks passed. Its flow, rebuilt in a clean clone of its
 commit, gave the same databases in r20. Its LEF view and pin positions are those
@@ -473,7 +472,7 @@ of release 1.0 and 2.0. In r15 the worst slew at SS is 0.319 ns against
 
 Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
 1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
-from their own commits, since the make targets now build the RTL of ``3fc9490``.
+from their own commits, since the make targets now build release 2.2's RTL.
 The limits of release 1.1 are listed in the README under "Open items".
 
 What must not change
