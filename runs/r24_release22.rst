@@ -52,3 +52,9 @@ No run with the release bars. The design's own bench alone catches 25 of 30 muta
 in this draw, against bars of 26 and 14, with the same six survivors as r21 to r23. DRC ran on the command's
 default draw of 157 of the 782 windows only. The hand-off views were not written again in this clone, since the
 layout is r23's, whose views passed ``handoff-sdc`` in both modes and whose LEF equals release 2.0's.
+
+CI
+--
+
+``.ci/run`` in a clean clone of ``1ff6209`` (release 2.2 with release 1.1's ECO files kept in ``eco/release-1.1/``,
+which nothing in the build reads), with an empty HOME, passed in 20 minutes: ``2 passed, 0 failed``.
