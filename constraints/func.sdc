@@ -9,8 +9,10 @@ set_clock_uncertainty -setup 122 [get_clocks {rx0_clk rx1_clk}]
 set_clock_uncertainty -setup 75 [get_clocks hclk]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Capture flops at the lane pins take the 85 ps of the lane budget in place of the lane-internal 122 ps.
+# Capture flops at the lane pins take the 85 ps of setup of the lane budget in place of the lane-internal 122 ps, and
+# the 8 ps of hold of every path. Their clock pins carry both sides.
 set_clock_uncertainty -setup 85 [get_pins {u_lane_rx*.rise_data_q*/CLK u_lane_rx*.rise_frame_q*/CLK u_lane_rx*.fall_data_q*/CLK u_lane_rx*.fall_frame_q*/CLK}]
+set_clock_uncertainty -hold 8 [get_pins {u_lane_rx*.rise_data_q*/CLK u_lane_rx*.rise_frame_q*/CLK u_lane_rx*.fall_data_q*/CLK u_lane_rx*.fall_frame_q*/CLK}]
 
 # MODE
 # Functional mode selects the port clocks at the four clock muxes and keeps every scan multiplexer on its data input.
