@@ -905,7 +905,15 @@ input drops the capture flops' 85 ps from the functional constraints, so both
 lanes' capture paths carried the lane clock's 122 ps and failed.
 
 The check reads one path per endpoint, so an uncertainty that differs between
-paths to one endpoint would go unseen. Paths from unclocked inputs, such as the
+paths to one endpoint would go unseen. It runs in the router's timer, which
+gives a clock pin that has a setup uncertainty of its own and no hold
+uncertainty the hold uncertainty of its clock. OpenSTA, as openroad runs it on
+this machine, gives such a pin no hold uncertainty at all: on a probe of two
+flops with 8 ps of hold on the clock and 85 ps of setup alone on the second
+flop's clock pin, the router's timer put 8 ps on that flop's hold path and
+openroad none. So the check does not see a pin whose constraints give setup
+alone, and the functional constraints give each capture flop's clock pin both
+sides. Paths from unclocked inputs, such as the
 resets, have no class and are not read.
 
 Testbench mutants
