@@ -6,8 +6,8 @@ I/Q at 61.44 Msps from the RF transceiver, tracks up to 16 gNB beams by their SS
 and TRS bursts, and reports each beam's timing, carrier phase and frequency to
 the navigation engine. The host configures it and reads it over a 32-bit
 AHB-Lite slave, and the measurement records can also leave on a 64-bit
-valid/ready stream. The core runs at 1228.8 MHz. Release 2.2 has 17 SRAM macros
-and 115,244 standard cells at synthesis, 148,764 after routing (r24), and it is
+valid/ready stream. The core runs at 1228.8 MHz. Release 2.3 has 17 SRAM macros
+and 115,244 standard cells at synthesis, 148,764 after routing (r25), and it is
 delivered as one hard macro of 339.390 × 227.610 µm (r06, frozen with the RTL).
 
 Ports, registers, record formats and the rules for requests that meet are given
@@ -428,24 +428,34 @@ that the views give for paths through an SRAM is an estimate. The timing models
 leave out the exceptions that end at a register (``set_max_delay -to`` on the
 clock crossings), as the flow's model writer warns, so paths that cross clock
 domains inside the block are not in them. ASAP7 has one set of extraction
-rules, so the SS and FF SPEF files hold the same parasitics. Release 2.2's
-views were built from the layout of r23, which r24 built again unchanged, and
-``make handoff-sdc`` passed for both modes (func: 32 clock, 292 input delay, 396
-output delay and 19 case analysis items equal; shift: 4, 332, 460 and 6).
+rules, so the SS and FF SPEF files hold the same parasitics. Release 2.3's
+views were built in r25's clean clone from the layout of r23, which r24 and r25
+built again unchanged, and ``make handoff-sdc`` passed for both modes (func: 48
+clock, 292 input delay, 396 output delay and 19 case analysis items equal;
+shift: 4, 332, 460 and 6). The functional SDC gives each of the 16 capture
+flops' clock pins 85 ps of setup and 8 ps of hold uncertainty.
 ``make lef-compare``, given release 2.0's LEF view from a clean clone of
 ``fcd75ef``, found the size and all 207 signal pins, with their layers and
-shapes, equal, so release 2.2 drops into the place of releases 1.1, 2.0 and
-2.1. With one pin moved it reports ``rx0_clk`` and fails.
+shapes, equal, so release 2.2, and release 2.3 with the same layout, drop into
+the place of releases 1.1, 2.0 and 2.1. With one pin moved it reports ``rx0_clk`` and fails.
 
 Sign-off state
 --------------
 
-Release 2.2, commit ``db2408d``, is the hand-off. Its RTL is release 2.1's with
+Release 2.3, commit ``a855d85``, is the hand-off. It is release 2.2 with the
+lane capture flops' clock pins given 8 ps of hold uncertainty beside their 85 ps
+of setup in the functional constraints. The flow built release 2.2's layout
+again from them, unchanged, and its whole sign-off run from a clean checkout
+(r25) gave SIGNOFF PASS with release 2.2's figures, and the project's checks
+passed on its layout. The figures in these notes are release 2.2's (r24) and
+hold for release 2.3, unless they name another run. It has had no release run,
+for the reason below.
+
+Release 2.2, commit ``db2408d``, is the hand-off before it. Its RTL is release 2.1's with
 one more functional mend, by which a beam is disabled at once by the write that
 clears its BEAM_EN bit. ``make gds`` and ``make handoff`` build it with the
 ordinary flow on release 2.1's outline, pins and macro placement, with the clock
-gates held where placement put them while the trees are built. The figures in
-these notes are release 2.2's unless they name another run. Its whole sign-off
+gates held where placement put them while the trees are built. Its whole sign-off
 run from a clean checkout (r24) gave SIGNOFF PASS, and the project's checks
 passed on its layout. It has had no release run. At the release bars the locked
 testbench alone catches 25 of 30 mutants and 13 of 20 control mutants, against
@@ -472,7 +482,7 @@ of release 1.0 and 2.0. In r15 the worst slew at SS is 0.319 ns against
 
 Release 1.0, commit ``c98d0a0``, was signed off in r13. It differs from release
 1.1 at the ports only in the reset behaviour above. Both releases are rebuilt
-from their own commits, since the make targets now build release 2.2's RTL.
+from their own commits, since the make targets now build release 2.3's RTL.
 The limits of release 1.1 are listed in the README under "Open items".
 
 What must not change

@@ -147,3 +147,6 @@ Records:
   check alone once the row was removed (r23b).
 * :doc:`r24_release22`: release 2.2, the whole run of ``db2408d`` from a clean checkout on r23's layout, which gave
   SIGNOFF PASS (27 passed) with every project step passed.
+* :doc:`r25_release23`: release 2.3, the whole run of ``a855d85`` from a clean checkout, with 8 ps of hold
+  uncertainty on the lane capture flops' clock pins beside their 85 ps of setup; the flow built r23's layout
+  again, and the run gave SIGNOFF PASS (27 passed) with the same figures as r24.
